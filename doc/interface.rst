@@ -193,9 +193,12 @@ with TUSER = 0 that ends a packet is taken as a pixel beat.
 Pixels
 ~~~~~~
 
-A pixel is 16 beats with TUSER = 0, component b (12-bit unsigned) in bits 11:0 of beat b. The first pass of
-a tile sets its pixel count N, 1 to 4,096, by TLAST on beat 15 of pixel N - 1. Pixel beats that arrive while
-no configuration is in force are accepted and dropped.
+A pixel is 16 beats with TUSER = 0, component b (12-bit unsigned) in bits 11:0 of beat b. Bits 15:12 are
+ignored. The first pass of a tile sets its pixel count N, 1 to 4,096, by TLAST on beat 15 of pixel N - 1. Pixel
+beats that arrive while no configuration is in force are accepted and dropped.
+
+The block does not check that the passes of a tile repeat the same pixels. Each pass works on the beats that it
+receives, and the results are those of the scoring pass's pixels.
 
 Result word
 ~~~~~~~~~~~
@@ -215,7 +218,7 @@ The scoring pass returns one result word per pixel, in pixel order, with TLAST o
    * - 27
      - Invalid class: the class has no weights, and the score is 0
    * - 28
-     - Tile error
+     - Tile error, set only on the error word (see Tile errors)
    * - 31:29
      - 0
 
@@ -260,6 +263,10 @@ where sat32 clamps to -2^31 and 2^31 - 1 after each addition. Every word starts 
 |d| <= 4,095, a term is at most 262,016 in magnitude, and a word at most 1,073,221,632 after 4,096 pixels,
 about half of 2^31. Saturation is therefore unreachable from the ports.
 
+Because every term is floored, each word carries a bias of about -n/2 for a class of n pixels, the same in every
+word. A compact class, with a spread of a few tens of LSB, or a class of fewer than about 50 pixels can
+therefore have a non-positive pivot, and is then invalid.
+
 FP32 arithmetic
 ~~~~~~~~~~~~~~~
 
@@ -298,7 +305,7 @@ For each class c in turn, in this exact order of operations, with p = a product,
    m(i) = clamp(round(w(i) * 2^-E), -32,768, 32,767), rounded to nearest with ties to even.
 
 q equals u' S^-1 u with S the class's covariance, so w = S^-1 u / (u' S^-1 u), and a pixel equal to the
-target scores 1.0. The weights do not depend on the scale of S, so the covariance words are not divided by
+target scores 1.0, up to the rounding of the stored weights (within about 0.1%). The weights do not depend on the scale of S, so the covariance words are not divided by
 the class count. A class with no pixel or a single pixel has a singular S, and its pivot test decides whether
 it is valid. A target equal to a class's final centroid gives u = 0 and q = 0, so that class is invalid.
 
@@ -333,7 +340,7 @@ Tile errors
      - In a later pass, beat 15 of pixel N - 1 without TLAST
 
 On any tile error the block ends the tile. The result words of the scoring-pass pixels completed before the
-error are delivered as normal. Then one error word follows, 0x10000000 (bit 28 set, class 0, score 0) with
+error are delivered as normal, and a pixel whose beat causes the error has no result word. Then one error word follows, 0x10000000 (bit 28 set, class 0, score 0) with
 TLAST, and ``tile_done`` pulses after it is taken. The configuration is ended, so every later pixel beat is
 accepted and dropped until a well-formed configuration packet arrives or the block is reset. The beat that
 caused the error is consumed, and a configuration beat that caused it is the first beat of a new packet. The
