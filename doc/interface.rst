@@ -260,8 +260,8 @@ A(c, i, j), for every pair i <= j, are updated in any order as
    A(c, i, j) = sat32(A(c, i, j) + floor(d(i) d(j) / 64))
 
 where sat32 clamps to -2^31 and 2^31 - 1 after each addition. Every word starts at 0 in each tile. Because
-|d| <= 4,095, a term is at most 262,016 in magnitude, and a word at most 1,073,221,632 after 4,096 pixels,
-about half of 2^31. Saturation is therefore unreachable from the ports.
+|d| <= 4,095, a term lies between -262,017 and 262,016, and a word stays within 1,073,221,632 in magnitude
+after 4,096 pixels, about half of 2^31. Saturation is therefore unreachable from the ports.
 
 Because every term is floored, each word carries a bias of about -n/2 for a class of n pixels, the same in every
 word. A compact class, with a spread of a few tens of LSB, or a class of fewer than about 50 pixels can
@@ -398,7 +398,8 @@ the next read of that port returns. Write-through (read and write enables both h
 Ports A and B on one address in one cycle have no conflict handling: a read beside a write returns an
 undefined word, and two writes leave an undefined word.
 
-When ``bist_en`` is sampled low, ``bist_ack`` falls after the next edge, requests stop counting, one cycle
+Once you drop ``bist_en``, keep it low until ``bist_ack`` has fallen. When ``bist_en`` is sampled low,
+``bist_ack`` falls after the next edge, requests stop counting, one cycle
 passes with every memory enable low, the SRAMs return to their functional inputs, a second such cycle passes,
 and only then can ``s_axis_tready`` rise. A new configuration packet is needed after every BIST session,
 because BIST may have overwritten the stored centroids and target.
