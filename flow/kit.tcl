@@ -1,0 +1,47 @@
+# Kit views and wire values
+
+set top edelweiss_mfd
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+
+set pnr_dir $::env(PNR_DIR)
+
+# Cells that the kit's LibreLane set-up keeps out of layout
+set exclude [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells]
+set layout_dont_use [string trim [read $exclude]]
+close $exclude
+
+# Per-micron wire values of the RC fit that the kit's LibreLane set-up publishes
+proc set_wire_values {} {
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 2.0E-3
+  }
+  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+}
+
+proc read_slow_libs {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Step timer
+set step_start [clock milliseconds]
+proc finish_step {name} {
+  set now [clock milliseconds]
+  puts [format "step %s done in %.1f s" $name [expr {($now - $::step_start) / 1000.0}]]
+  set ::step_start $now
+}

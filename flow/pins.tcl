@@ -1,0 +1,47 @@
+# Pin placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/kit.tcl
+source $flow_dir/settings.tcl
+
+read_db $pnr_dir/macros.odb
+read_slow_libs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$::block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  if {$names eq {}} {
+    error "no port matches $patterns"
+  }
+  return $names
+}
+
+# Fix clock and reset at the west end of the south edge
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list $reset_pin_x 0] -force_to_die_boundary
+
+# Constrain the interfaces to their edges
+set middle [expr {$die_height / 2}]
+set west [format "left:%.2f-%.2f" [expr {$middle - $west_pin_span / 2}] [expr {$middle + $west_pin_span / 2}]]
+set east [format "right:%.2f-%.2f" [expr {$middle - $east_pin_span / 2}] [expr {$middle + $east_pin_span / 2}]]
+set_io_pin_constraint -pin_names [ports {s_axis_*}] -region $west
+set_io_pin_constraint -pin_names [ports {m_axis_* tile_done}] -region $east
+set_io_pin_constraint -pin_names [ports {scan_en test_mode scan_in* scan_out*}] \
+  -region "bottom:[join $scan_pin_range -]"
+set_io_pin_constraint -pin_names [ports {bist_*}] -region "bottom:[join $bist_pin_range -]"
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+write_db $pnr_dir/pins.odb
+finish_step pins

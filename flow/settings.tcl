@@ -1,0 +1,55 @@
+# Layout settings
+
+# Floorplan
+set utilization_pct 54.0
+set aspect_ratio 1.6
+set core_margin_x 9.60
+set core_margin_y 7.56
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+# Allow 15 % for the clock tree and timing repair, the low end of what they add on this kit.
+set tree_repair_growth 0.15
+# SRAM input hold is padded with delay cells, about 1,600 of them.
+set hold_pad_cells 1600
+set hold_pad_cell sg13g2_dlygate4sd3_1
+
+# Macros
+set west_strip 220.0
+set east_strip 320.0
+set column_gap 60.0
+set south_strip 50.0
+# Keep two rows between the back-to-back SRAM rows instead of abutting their outlines.
+set back_gap 7.56
+set macro_halo 10.0
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set clock_pin_x 20.0
+set reset_pin_x 30.0
+set west_pin_span 320.0
+set east_pin_span 420.0
+set scan_pin_range {60 260}
+set bist_pin_range {300 1700}
+
+# Power grid
+set rail_width 0.44
+set strap_width_tm1 2.20
+set strap_pitch_tm1 75.6
+set strap_offset_tm1 13.6
+set sram_strap_width 2.00
+set sram_strap_pitch 27.0
+set sram_strap_offset 6.0
+
+# Placement
+set signal_layers Metal2-Metal5
+set place_density 0.45
+set scan_chains 8
+set scan_buffer sg13g2_buf_4
+
+# Global routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

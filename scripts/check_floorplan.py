@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed design."""
+
+import argparse
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+TARGET_UTILIZATION = 54.0
+TARGET_ASPECT = 1.6
+SRAM_CELL = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+SIGNAL_PIN_LAYERS = {"Metal2", "Metal3"}
+TOP_SIGNAL_LAYER = "Metal5"
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+ROW_ORIENT = ["N", "FS", "N", "FS"]
+CHAIN_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate)\w*")
+WEST_END_UM = 100.0
+MANUFACTURING_GRID = 5
+
+failures = []
+passes = []
+
+
+def check(ok, message):
+    print(("PASS  " if ok else "FAIL  ") + message)
+    (passes if ok else failures).append(message)
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            value = match.group(2).strip("{}").split()
+            settings[match.group(1)] = value[0] if len(value) == 1 else value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Def:
+    """The parts of a DEF file that the check reads."""
+
+    def __init__(self, path):
+        text = open(path).read()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [int(v) for v in die.groups()]
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+            self.rows.append((x, y, x + count_x * step_x, y + max(count_y, 1) * max(step_y, 0)))
+        self.components = {}
+        for body in self.section(text, "COMPONENTS"):
+            match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", body)
+            if not match:
+                raise SystemExit(f"unparsed component: {body[:120]}")
+            name, cell, status, x, y, orient = match.groups()
+            self.components[unescape(name)] = (cell, status, int(x or 0), int(y or 0), orient)
+        self.pins = {}
+        for body in self.section(text, "PINS"):
+            name = body.split()[1]
+            layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", body)
+            if not layers or not place:
+                raise SystemExit(f"unparsed pin: {body[:120]}")
+            x, y = int(place.group(1)), int(place.group(2))
+            boxes = [(layer, x + int(x0), y + int(y0), x + int(x1), y + int(y1))
+                     for layer, x0, y0, x1, y1 in layers]
+            self.pins.setdefault(name, []).extend(boxes)
+        self.blockages = []
+        for body in self.section(text, "BLOCKAGES"):
+            match = re.match(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+            if match:
+                self.blockages.append(tuple(int(v) for v in match.groups()[1:]))
+        self.special_layers = set()
+        for body in self.section(text, "SPECIALNETS"):
+            self.special_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", body))
+        self.net_pins = {}
+        self.net_layers = set()
+        for body in self.section(text, "NETS"):
+            name = unescape(body.split()[1])
+            self.net_pins[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
+            self.net_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", body))
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            raise SystemExit(f"DEF has no {name} section")
+        return [item.strip() for item in re.split(r"\n\s*(?=- )", "\n" + match.group(1)) if item.strip()]
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_floorplan(design, derivation, settings, sizes):
+    dbu = design.dbu
+    core_width = derivation["core_width_um"]
+    core_height = derivation["core_height_um"]
+    margin_x = float(settings["core_margin_x"])
+    margin_y = float(settings["core_margin_y"])
+    core = [int(round(v * dbu)) for v in (margin_x, margin_y, margin_x + core_width, margin_y + core_height)]
+    print("Outline")
+    check(abs(float(settings["utilization_pct"]) - TARGET_UTILIZATION) < 0.01,
+          f"flow targets {settings['utilization_pct']} % utilization (specification {TARGET_UTILIZATION} %)")
+    check(abs(float(settings["aspect_ratio"]) - TARGET_ASPECT) < 0.01,
+          f"flow targets an aspect of {settings['aspect_ratio']} (specification {TARGET_ASPECT})")
+    die_ok = design.die == [0, 0, core[2] + core[0], core[3] + core[1]]
+    rows_ok = all(core[0] <= r[0] and r[2] <= core[2] and core[1] <= r[1] and r[3] <= core[3] for r in design.rows)
+    check(die_ok and rows_ok and design.rows,
+          f"core {core_width:.2f} x {core_height:.2f} um holds the rows, die {design.die[2] / dbu:.2f} x "
+          f"{design.die[3] / dbu:.2f} um")
+    aspect = core_width / core_height
+    check(abs(aspect - TARGET_ASPECT) < 0.03, f"core aspect {aspect:.3f}")
+
+    core_area = core_width * core_height
+    planned = sum(derivation[key] for key in
+                  ("cell_area_um2", "scan_growth_um2", "tree_repair_um2", "hold_pad_um2", "sram_area_um2"))
+    check(abs(100 * planned / core_area - TARGET_UTILIZATION) < 1.0,
+          f"planned utilization at sign-off {100 * planned / core_area:.1f} %")
+    cells = macros = 0.0
+    for cell, *_ in design.components.values():
+        if cell not in sizes:
+            raise SystemExit(f"no LEF size for cell {cell}")
+        width, height = sizes[cell]
+        if cell == SRAM_CELL:
+            macros += width * height
+        elif not re.match(r"sg13g2_(fill|decap)", cell):
+            cells += width * height
+    placed = 100 * (cells + macros) / core_area
+    allowance = 100 * (derivation["tree_repair_um2"] + derivation["hold_pad_um2"]) / core_area
+    check(TARGET_UTILIZATION - allowance - 3 <= placed <= TARGET_UTILIZATION + 1,
+          f"placed utilization {placed:.1f} % ({cells:.0f} um2 of cells, {macros:.0f} um2 of SRAM), "
+          f"with {allowance:.1f} % left for the tree, repair and hold padding")
+    return core
+
+
+def check_macros(design, core, settings, sizes):
+    dbu = design.dbu
+    width, height = (int(round(v * dbu)) for v in sizes[SRAM_CELL])
+    halo = float(settings["macro_halo"]) * dbu
+    banks = {}
+    for name, (cell, status, x, y, orient) in design.components.items():
+        if cell == SRAM_CELL:
+            match = re.search(r"lane_bank\[(\d+)\]", name)
+            if not match:
+                check(False, f"SRAM {name} belongs to no lane")
+                continue
+            banks[int(match.group(1))] = (name, status, x, y, orient)
+    print("SRAMs")
+    check(sorted(banks) == list(range(8)), f"SRAMs of lanes {sorted(banks)}")
+    if sorted(banks) != list(range(8)):
+        return []
+    boxes = []
+    for lane, (name, status, x, y, orient) in sorted(banks.items()):
+        band = lane // 2
+        box = (x, y, x + width, y + height)
+        on_grid = x % MANUFACTURING_GRID == 0 and y % MANUFACTURING_GRID == 0
+        inside = core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3]
+        check(orient == ROW_ORIENT[band] and status == "FIXED" and on_grid and inside,
+              f"bank {lane} in row {band + 1}: {status} {orient} at ({x / dbu:.3f}, {y / dbu:.3f}), "
+              f"planned FIXED {ROW_ORIENT[band]} on the grid in the core")
+        boxes.append(box)
+    for band in range(4):
+        west, east = banks[2 * band], banks[2 * band + 1]
+        check(west[3] == east[3] and west[2] < east[2], f"row {band + 1}: bank {2 * band} west of bank {2 * band + 1}")
+    rows_y = [banks[2 * band][3] for band in range(4)]
+    check(rows_y == sorted(rows_y, reverse=True), "rows 1 to 4 run north to south")
+    north_gap = (core[3] - rows_y[0] - height) / dbu
+    channel_1 = (rows_y[0] - rows_y[1] - height) / dbu
+    back_gap = (rows_y[1] - rows_y[2] - height) / dbu
+    channel_2 = (rows_y[2] - rows_y[3] - height) / dbu
+    south = (rows_y[3] - core[1]) / dbu
+    column_gap = (banks[1][2] - banks[0][2] - width) / dbu
+    west_strip = (banks[0][2] - core[0]) / dbu
+    east_strip = (core[2] - banks[1][2] - width) / dbu
+    check(west_strip >= float(settings["west_strip"]) - 1 and east_strip >= float(settings["east_strip"]) - 1,
+          f"west strip {west_strip:.2f} um, east strip {east_strip:.2f} um")
+    check(north_gap < 4, f"row 1 is {north_gap:.2f} um from the north core edge")
+    check(abs(channel_1 - channel_2) < 4 and min(channel_1, channel_2) >= 250,
+          f"lane channels {channel_1:.2f} and {channel_2:.2f} um, equal and at least 250 um")
+    check(back_gap <= 2 * float(settings["back_gap"]), f"rows 2 and 3 back to back, {back_gap:.2f} um apart")
+    check(south >= float(settings["south_strip"]), f"south strip {south:.2f} um")
+    check(50 <= column_gap <= 70, f"column gap {column_gap:.2f} um")
+
+    print("Keep-outs")
+    crowded = []
+    for lane, box in enumerate(boxes):
+        keep_out = (box[0] - halo + 1, box[1] - halo + 1, box[2] + halo - 1, box[3] + halo - 1)
+        if any(overlap(row, keep_out) for row in design.rows):
+            crowded.append(lane)
+    check(not crowded, f"no row within {halo / dbu:.1f} um of a bank (too close: {crowded or 'none'})")
+    gap_x0 = boxes[0][2]
+    gap_x1 = boxes[1][0]
+    for band in (0, 2, 3):
+        y0, y1 = boxes[2 * band][1], boxes[2 * band][3]
+        covered = any(b[0] <= gap_x0 and b[2] >= gap_x1 and b[1] <= y0 and b[3] >= y1 for b in design.blockages)
+        check(covered, f"placement blockage over the column gap beside row {band + 1}")
+    intruders = []
+    for name, (cell, status, x, y, orient) in design.components.items():
+        if cell != SRAM_CELL and cell in sizes:
+            cell_box = (x, y, x + int(sizes[cell][0] * dbu), y + int(sizes[cell][1] * dbu))
+            if any(overlap(cell_box, box) for box in boxes):
+                intruders.append(name)
+    check(not intruders, f"no cell on an SRAM ({len(intruders)} found{': ' + intruders[0] if intruders else ''})")
+    return boxes
+
+
+def edge_of(box, die, dbu):
+    _, x0, y0, x1, y1 = box
+    distances = {"west": x0 - die[0], "east": die[2] - x1, "south": y0 - die[1], "north": die[3] - y1}
+    edge = min(distances, key=distances.get)
+    return edge if distances[edge] <= dbu else "inside"
+
+
+def check_pins(design):
+    dbu = design.dbu
+    print("Pins")
+    rules = [
+        (r"s_axis_", "west"), (r"m_axis_", "east"), (r"tile_done$", "east"),
+        (r"(clk|rst_n)$", "south"), (r"(scan_|test_mode$)", "south"), (r"bist_", "south"),
+    ]
+    counts = defaultdict(int)
+    for name, boxes in sorted(design.pins.items()):
+        if name in ("VDD", "VSS"):
+            check({box[0] for box in boxes} == {"TopMetal1"}, f"supply pin {name} on TopMetal1 only")
+            continue
+        wanted = next((edge for pattern, edge in rules if re.match(pattern, name)), None)
+        edges = {edge_of(box, design.die, dbu) for box in boxes}
+        layers = {box[0] for box in boxes}
+        ok = wanted is not None and edges == {wanted} and layers <= SIGNAL_PIN_LAYERS
+        if name in ("clk", "rst_n"):
+            ok = ok and boxes[0][1] - design.die[0] <= WEST_END_UM * dbu
+        if not ok:
+            check(False, f"pin {name} on {sorted(edges)} {sorted(layers)}, planned {wanted}")
+        counts[wanted] += 1
+    check(not any(f.startswith("pin ") for f in failures),
+          "pins on their edges: " + ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items())))
+
+
+def check_chains(design, chain_count):
+    print("Scan chains")
+    loads = defaultdict(list)
+    output_of = {}
+    for net, pins in design.net_pins.items():
+        for inst, pin in pins:
+            loads[net].append((inst, pin))
+            output_of[(inst, pin)] = net
+    port_net = {}
+    for net, pins in design.net_pins.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_net[pin] = net
+    flops = {name for name, comp in design.components.items() if comp[0].startswith("sg13g2_sdf")}
+    seen = set()
+    lengths = []
+    for chain in range(chain_count):
+        net = port_net.get(f"scan_in[{chain}]")
+        members = []
+        reached_out = False
+        while net is not None and not reached_out:
+            frontier = [(net, 0)]
+            found = []
+            visited = set()
+            while frontier:
+                current, inversions = frontier.pop()
+                if current in visited:
+                    continue
+                visited.add(current)
+                for inst, pin in loads[current]:
+                    if inst == "PIN" and pin == f"scan_out[{chain}]":
+                        found.append(("out", inversions))
+                    elif inst in flops and pin == "SCD":
+                        found.append((inst, inversions))
+                    elif inst in design.components and CHAIN_CELLS.match(design.components[inst][0]) and pin == "A":
+                        following = output_of.get((inst, "Y")) or output_of.get((inst, "X"))
+                        if following:
+                            inverting = design.components[inst][0].startswith("sg13g2_inv")
+                            frontier.append((following, inversions + inverting))
+            if len(found) != 1 or found[0][1] % 2:
+                check(False, f"chain {chain} splits, inverts or stops after {len(members)} flops")
+                break
+            if found[0][0] == "out":
+                reached_out = True
+                break
+            flop = found[0][0]
+            if flop in seen or flop in members:
+                check(False, f"chain {chain} passes {flop} twice")
+                break
+            members.append(flop)
+            net = output_of.get((flop, "Q"))
+        if reached_out:
+            lengths.append(len(members))
+            seen.update(members)
+            last = members[-1] if members else ""
+            check(not last.startswith("u_reset_sync."),
+                  f"chain {chain}: scan_in[{chain}] through {len(members)} flops to scan_out[{chain}], ending on {last}")
+    if len(lengths) == chain_count:
+        check(max(lengths) - min(lengths) <= 1, f"chains balanced, {min(lengths)} to {max(lengths)} flops")
+        check(seen == flops, f"{len(seen)} of {len(flops)} scan flops in the chains")
+
+
+def check_layers(design, settings):
+    print("Layers")
+    top = settings["signal_layers"].split("-")[-1]
+    check(top == TOP_SIGNAL_LAYER, f"signal routing up to {top}")
+    used = design.net_layers | {box[0] for name, boxes in design.pins.items() if name not in ("VDD", "VSS") for box in boxes}
+    above = [layer for layer in used if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index(TOP_SIGNAL_LAYER)]
+    check(not above, f"no signal wire or pin above {TOP_SIGNAL_LAYER} ({', '.join(sorted(used)) or 'no wires yet'})")
+    every = used | design.special_layers | {box[0] for boxes in design.pins.values() for box in boxes}
+    check("TopMetal2" not in every, f"nothing on TopMetal2 (supply grid on {', '.join(sorted(design.special_layers))})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--derivation", required=True, help="floorplan.json of the floorplan stage")
+    parser.add_argument("--settings", required=True, help="flow/settings.tcl")
+    parser.add_argument("--chains", help="scan_chains.txt of the placement stage, for a count check")
+    args = parser.parse_args()
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    sizes = read_lef_sizes([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+                            os.path.join(kit, "sg13g2_sram", "lef", SRAM_CELL + ".lef")])
+    settings = read_settings(args.settings)
+    derivation = json.load(open(args.derivation))
+    print(f"checking {args.def_path}")
+    design = Def(args.def_path)
+
+    core = check_floorplan(design, derivation, settings, sizes)
+    check_macros(design, core, settings, sizes)
+    check_pins(design)
+    chain_count = int(settings["scan_chains"])
+    check(chain_count == 8, f"{chain_count} scan chains set")
+    check_chains(design, chain_count)
+    if args.chains:
+        listed = defaultdict(int)
+        for line in open(args.chains):
+            listed[line.split()[0]] += 1
+        check(len(listed) == chain_count, f"chain list holds {len(listed)} chains")
+    check_layers(design, settings)
+
+    print(f"{len(passes)} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
