@@ -341,7 +341,9 @@ Tile errors
 
 On any tile error the block ends the tile. The result words of the scoring-pass pixels completed before the
 error are delivered as normal, and a pixel whose beat causes the error has no result word. Then one error word follows, 0x10000000 (bit 28 set, class 0, score 0) with
-TLAST, and ``tile_done`` pulses after it is taken. The configuration is ended, so every later pixel beat is
+TLAST, and ``tile_done`` pulses after it is taken. The time from the beat that causes the error to the error word
+is not specified. A beat that is accepted after the last beat of a pass can wait in the input register until the
+next pass starts, and an error that it causes is then seen only at that point. The configuration is ended, so every later pixel beat is
 accepted and dropped until a well-formed configuration packet arrives or the block is reset. The beat that
 caused the error is consumed, and a configuration beat that caused it is the first beat of a new packet. The
 DMA recovers by sending a configuration packet and then the tile again from its first pass.
