@@ -374,9 +374,9 @@ Reset
 two-flop reset synchronizer, and the other two give the SRAMs one cycle with every memory enable low on each
 side of the BIST enable falling, as the SRAM datasheet demands before and after a change of BIST enable.
 
-While ``rst_n`` is low, and until the block's synchronized reset is released two edges after ``rst_n`` is
-seen high, ``s_axis_tready``, ``m_axis_tvalid``, ``tile_done`` and ``bist_ack`` are low and no port accepts a
-transfer. Reset ends any tile, packet, configuration and BIST session, empties the output FIFO and clears
+Let m be the first edge at which ``rst_n`` is seen high. While ``rst_n`` is low, and through edge m + 2,
+``s_axis_tready``, ``m_axis_tvalid``, ``tile_done`` and ``bist_ack`` are low and no port accepts a transfer.
+The first beat can be accepted at edge m + 3, and ``bist_en`` is first sampled for BIST entry at edge m + 2. Reset ends any tile, packet, configuration and BIST session, empties the output FIFO and clears
 the tile-error flag. A tile interrupted by reset produces no further word and no ``tile_done``. SRAM contents
 are not cleared, and no result depends on them. With ``test_mode`` high, ``rst_n`` acts directly with no
 synchronizer.
@@ -389,19 +389,21 @@ which it is high and no tile is in progress, BIST entry begins: the configuratio
 progress are ended, and every beat accepted after edge k is dropped. A tile that is in progress at edge k,
 including one whose first pixel beat is accepted at edge k, runs to its ``tile_done`` first, and entry begins
 after it. During entry the block stops accepting beats, lets one cycle pass with every memory enable low,
-switches the SRAMs to their BIST inputs, lets a second such cycle pass, and then raises ``bist_ack``, at most
-8 edges after entry begins.
+switches the SRAMs to their BIST inputs, lets a second such cycle pass, and then raises ``bist_ack``, so that it
+is seen high at most 9 edges after entry begins. After a tile, entry begins at the edge at which ``tile_done``
+is seen high.
 
 While ``bist_ack`` is high, ``bist_sel`` selects one bank, and the BIST ports act on its ports A and B. A
 request (enables, address, data and mask of a port, and ``bist_sel``) is sampled at an edge and counts only if
 ``bist_en`` and ``bist_ack`` are both high at that edge. A write sampled at edge k is done at edge k + 1.
-A read sampled at edge k returns its word on ``bist_p_dout`` after edge k + 3, and the output holds it until
-the next read of that port returns. Write-through (read and write enables both high) returns the new word.
+A read sampled at edge k returns its word on ``bist_p_dout`` after edge k + 3 (seen at edge k + 4), and the
+output holds it until the next read of that port returns, also outside BIST sessions. A read sampled at least
+one edge after a write to the same word returns the new word. Write-through (read and write enables both high) returns the new word.
 Ports A and B on one address in one cycle have no conflict handling: a read beside a write returns an
 undefined word, and two writes leave an undefined word.
 
-Once you drop ``bist_en``, keep it low until ``bist_ack`` has fallen. When ``bist_en`` is sampled low,
-``bist_ack`` falls after the next edge, requests stop counting, one cycle
+Once you drop ``bist_en``, keep it low until ``bist_ack`` has fallen. When ``bist_en`` is sampled low at edge
+k, ``bist_ack`` falls after edge k + 1 (seen low at edge k + 2), requests stop counting, one cycle
 passes with every memory enable low, the SRAMs return to their functional inputs, a second such cycle passes,
 and only then can ``s_axis_tready`` rise. A new configuration packet is needed after every BIST session,
 because BIST may have overwritten the stored centroids and target.
