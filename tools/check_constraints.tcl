@@ -1,0 +1,76 @@
+# Constraint check of a netlist or placed design
+
+# Inputs from the environment: CHECK_DESIGN (.def or .v) and CHECK_SDC, optionally CHECK_TOP, CHECK_LEFS
+# (technology LEF first) and CHECK_LIBS (macro Liberty last)
+set top edelweiss_mfd
+if {[info exists env(CHECK_TOP)]} { set top $env(CHECK_TOP) }
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lefs [list \
+    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+if {[info exists env(CHECK_LEFS)]} { set lefs $env(CHECK_LEFS) }
+set libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+if {[info exists env(CHECK_LIBS)]} { set libs $env(CHECK_LIBS) }
+set design $env(CHECK_DESIGN)
+set sdc $env(CHECK_SDC)
+set findings 0
+
+# Load the design
+foreach lef $lefs { read_lef $lef }
+foreach lib $libs { read_liberty $lib }
+if {[file extension $design] eq ".def"} {
+    read_def $design
+} else {
+    read_verilog $design
+    link_design $top
+}
+puts "check_constraints: $design with $sdc"
+
+# Read the constraints; any warning fails, such as a name that matches nothing or an exception left empty
+with_output_to_variable sdc_messages { read_sdc $sdc }
+foreach line [split $sdc_messages "\n"] {
+    if {[regexp {^\[WARNING|^\[ERROR|^Warning|^Error} $line]} {
+        puts "check_constraints: FAIL reading $sdc: $line"
+        incr findings
+    }
+}
+
+# Run the setup checks and sort their findings
+# An input without delay counts only if no set_max_delay bounds a path from it, as is done for the asynchronous reset.
+with_output_to_variable setup_report { check_setup -verbose }
+set section ""
+foreach line [split $setup_report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
+        if {![string match "input port* missing set_input_delay" $section]} {
+            puts "check_constraints: FAIL check_setup: [string range $line 9 end]"
+            incr findings
+        }
+        continue
+    }
+    set name [string trim $line]
+    if {[string match "input port* missing set_input_delay" $section]} {
+        set port [get_ports $name]
+        if {[llength [find_timing_paths -from $port -path_delay max]]} {
+            puts "check_constraints: note: $name has no input delay and is bounded by set_max_delay"
+            continue
+        }
+        puts "check_constraints: FAIL check_setup: input $name has neither an input delay nor a bound"
+        incr findings
+    } elseif {$section ne ""} {
+        puts "check_constraints: FAIL check_setup: $section: $name"
+        incr findings
+    } else {
+        puts "check_constraints: FAIL check_setup: $line"
+        incr findings
+    }
+}
+
+if {$findings} {
+    puts "check_constraints: FAIL $findings findings in $sdc"
+    exit 1
+}
+puts "check_constraints: PASS $sdc"
