@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan of Edelweiss-MFD was reviewed against its requirements before any design work, by working concrete
+cases through it. Each finding below gives the failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. Testbench runs are named by their plusargs (``test=resets`` is the run with
+``+test=resets``), and cases by their file in tests/cases/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile with P = 0 after a P = 4 tile classifies on its own initial centroids but centers its covariance
+       on the centroid copy that the earlier tile left in the bank, or on random contents after power-up.
+     - Serious
+     - The configuration writes the initial centroids to the banks, every tile start copies them into the
+       lane registers and the centering words, the divider writes both, and every pass clears what it
+       accumulates before its first pixel.
+     - ``test=random`` (r1_a then r1_b back to back), ``test=resets`` (a tile after a mid-pass reset), gate-level
+       simulation from random and all-ones states in sign-off
+   * - R2
+     - A reset in the middle of a configuration packet lets the freshly reset parser take the remainder as a new
+       packet, with a wrong pass count and missing classes.
+     - Serious
+     - Only a packet of exactly 145 TUSER beats closed by TLAST on the last becomes a configuration, and any
+       other is discarded.
+     - ``test=resets`` (reset at a spread of beats of a packet and of a pixel, next tile bit-exact),
+       ``test=errors`` (err_packet_short, err_packet_long)
+   * - R3
+     - A target equal to a class mean gives u = 0, a normalizer of 0 and weights of 0/0.
+     - Serious
+     - A normalizer that is not finite and positive makes the class invalid: weights 0, scores 0, flag set.
+     - ``test=special`` with r3_p0 and r3_p4
+   * - R4
+     - BIST enable rising during a configuration packet lets the bank writes of the packet reach macros in
+       BIST mode, which ignore them, so the target and weights are wrong with no flag.
+     - Serious
+     - The block grants BIST through ``bist_ack``, finishes a tile first, holds the input and leaves a guard
+       cycle with every memory enable low on each side of the BIST enable change.
+     - ``test=bist`` (bist_en at a spread of beats of a packet and of a tile, and in the first cycle after
+       reset), assertions on the guard cycles in the bank wrapper
+   * - R5
+     - With the first stage cuts the bank read capture keeps about 1.0 ns of slack while a plain broadcast
+       stage keeps 5.1 ns, far outside 1.5 ns of the tightest.
+     - Serious
+     - Every lane and FP32 stage carries about 5 to 6.5 ns of logic: ``lb_`` takes the centroid select,
+       difference and Booth recode, products stay in carry-save form into ``la_``, ``fd_`` retires two bits,
+       and the FP32 multiplier and adder have two stages each.
+     - The per-stage slack report at placement (runs/), and on the routed design
+   * - R6
+     - An early SRAM clock spends the skew budget and still leaves hold into the SRAM inputs failing.
+     - Serious
+     - The SRAM clock pins hang on the register tree with no planned offset, and hold into the SRAM inputs is
+       padded with delay cells, counted in the area.
+     - Hold at both corners after placement repair; the clock-tree measurement over every register and SRAM
+       clock pin (routed flow)
+   * - R7
+     - The first outline missed 54%, and its band stack left the centre band facing only SRAM backs.
+     - Serious
+     - The core is derived from the measured area at 54% and 1.6:1, the inner rows stand back to back, the
+       channels are about 300 um, a 60 um column gap carries north-south wiring, and the east strip holds
+       argmin, score and fp32.
+     - The floorplan check in CI and the placed congestion map (runs/)
+   * - R8
+     - The shift-mode output budget of 50% of the period is below the functional share of 50.4%, and some
+       targets are left to the project's own scripts.
+     - Serious
+     - The shift output budget is 50.5% of the period. The cell ceiling of twice the estimate stays, and the
+       cell count is recorded against the estimate. Clock insertion and skew are measured by the project's own
+       script over every register and SRAM clock pin.
+     - ``signoff run --early`` in CI on the placed DEF; the clock-tree script in ``make signoff``
+   * - M1
+     - The latency was about 19 cycles because four bank reads on port A were serialized.
+     - Minor
+     - Centroid and weight share one centering word, and both ports read in scoring. The specification states
+       the exact latency.
+     - ``test=workload`` (FIGURE latency_cycles, checked for every pixel)
+   * - M2
+     - The tile time keeps only about 14,000 cycles of margin, and the FP32 budget holds only with a fast
+       schedule.
+     - Minor
+     - The FP32 phase is budgeted at most 12,500 cycles a class, and the tile time is measured.
+     - ``test=workload`` (FIGURE tile_cycles against 600,000)
+   * - M3
+     - Covariance saturation is unreachable: a term is at most 262,016 and a word at most 1,073,221,632 after
+       4,096 pixels.
+     - Minor
+     - The bound is stated in the specification, coverage excludes the saturation branches with it as the
+       reason, and a formal proof covers the lane's saturating add.
+     - formal/cov_sat_add.sby
+   * - M4
+     - The unit table did not add up, and the SRAM pin layers were misstated.
+     - Minor
+     - Corrected in the specification.
+     - None needed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A BIST session overwrites the stored initial centroids and target while the configuration stays in
+       force, so the next tile gives plausible but wrong results with no flag. BIST granted between two beats
+       of a packet lets the packet resume and be accepted although its first words were overwritten.
+     - Serious
+     - BIST entry ends the configuration and any packet in progress. A new configuration packet is needed
+       after every BIST session, and pixels are dropped until it arrives.
+     - ``test=bist`` (pixels after a BIST session dropped, packet interrupted by BIST discarded)
+   * - S2
+     - A discarded packet has already overwritten part of the configuration that was meant to stay, and the
+       DMA and the block then disagree on the pass count.
+     - Serious
+     - The first beat of a packet ends the configuration in force, and only a well-formed packet sets a new
+       one. Pixels are dropped until then.
+     - ``test=errors`` (err_packet_short, err_packet_long, err_packet_tuser_drop)
+   * - S3
+     - After a tile error the block and the DMA count passes differently, so later tiles are scored with the
+       wrong centroids and no new error is seen.
+     - Serious
+     - Any tile error ends the tile with an error word and ``tile_done``, and ends the configuration. Pixels
+       are dropped until a well-formed packet or reset.
+     - ``test=errors`` (every tile error followed by a recovery)
+   * - S4
+     - An overflowing forward solve makes the normalizer infinite, which passes a positive-and-not-NaN test,
+       and every weight becomes infinity over infinity.
+     - Serious
+     - The normalizer must be finite and positive, every pivot finite and positive, and every weight finite,
+       else the class is invalid.
+     - ``test=special`` with nan_norm

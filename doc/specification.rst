@@ -1,0 +1,272 @@
+Edelweiss-MFD implementation specification
+==========================================
+
+Edelweiss-MFD is the cluster-based matched-filter detector of the hyperspectral payload processor. It is
+one flat hard macro in IHP SG13G2 that runs at 140 MHz. The pixel stream and the result stream are
+specified in the interface specification (doc/interface.rst). This document gives the implementation: the
+units, the pipeline, the memories, the clocking and the floorplan, with the sizes and margins derived from
+the specification's limits.
+
+The top module and the sign-off level are both ``edelweiss_mfd``. There is no hardened partition.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Clock
+     - ``clk``, 7.14 ns (140 MHz) in mode ``func``, 40 ns in mode ``shift`` on the same pin
+   * - Uncertainty
+     - 0.21 ns setup, 0.05 ns hold
+   * - On-chip variation
+     - 5% derate, early and late, on cells and nets
+   * - Setup corner
+     - slow, 1.08 V, 125 C
+   * - Hold corners
+     - slow and fast (1.32 V, -40 C)
+   * - Input delay
+     - 3.2 ns
+   * - Output delay
+     - 3.6 ns on results and ``tile_done``
+   * - Clock tree
+     - insertion delay at most 2.7 ns, skew at most 0.6 ns over every register and SRAM clock pin
+   * - Latency
+     - at most 22 cycles from a pixel's last component to its result
+   * - Tile time
+     - at most 600,000 cycles for 4,096 pixels and P = 4
+   * - Outline
+     - rectangle of about 1.6:1 at 54% utilization, fixed at RTL freeze
+   * - Layers
+     - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip
+   * - IR drop
+     - at most 3% per rail
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``axis_in``
+     - Input skid register, packet parser, beat and pixel counters, double pixel buffer
+   * - ``sequencer``
+     - Pass state, tile length checks, error flag, configuration-valid flag, BIST grant, clock-gate enables
+   * - ``lane`` (8)
+     - Centroid registers (16 x 12 bits), difference, one 17 x 13 signed multiplier in two stages that serves
+       distances, covariance products and score products, accumulators, bank read-modify-write
+   * - ``bank`` (8)
+     - Wrapper of one RM_IHPSG13_2P_256x32_c2_bm_bist with its read-data capture registers
+   * - ``argmin``
+     - Eight-way minimum of the lane distances, ties to the lower index
+   * - ``divider``
+     - New centroids, floor((2S + n) / 2n), two quotient bits per cycle
+   * - ``fp32``
+     - FP32 multiplier, adder and converter, divide and square root of two bits per cycle, and the sequencer
+       of the weight computation
+   * - ``score``
+     - Adder tree over the lane partial sums, exponent shift, 24-bit saturation, result word
+   * - ``axis_out``
+     - Result FIFO of four words, TLAST, ``tile_done``
+   * - ``bist_port``
+     - Registered BIST inputs, bank select, registered read data, ``bist_ack``
+   * - ``clock_gate``
+     - Wrapper of sg13g2_slgcp_1, one per lane and one for ``fp32``
+   * - ``reset_sync``
+     - Two-flop reset synchronizer with a test-mode bypass
+
+The top parameter ``LANES`` sets the number of lanes and banks. Only ``LANES = 8`` is built. With fewer lanes
+each lane would serve two classes in turn and the iteration pass would cost 32 cycles per pixel, so that a
+4,096-pixel tile with P = 4 would need about 4 x 32 x 4,096 = 524,288 cycles for the iteration passes alone,
+and the tile time of 600,000 cycles could not be met.
+
+Bank use
+--------
+
+Lane k owns bank k. The bank map is given in the interface specification. Port A reads and port B writes in
+every functional phase except scoring, in which both ports read so that a lane fetches its two centering
+words in one cycle. Two accesses to one word meet only in a read-modify-write, and its repeat distance (16
+cycles in an iteration pass, 33 in the covariance pass) exceeds the update latency. In the FP32 phase the
+FP32 unit reads through port A and writes through port B of any bank, never both on one word in a cycle.
+
+Every pass clears the words that it accumulates before its first pixel. The configuration packet writes the
+initial centroids, and every tile start copies them into the lane registers and the centering words, so a
+tile with P = 0 centers on its own initial centroids and never on a value left by an earlier tile.
+
+Pipeline and stage names
+------------------------
+
+Register names carry their stage, so that the per-stage slack report can group endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Content
+   * - ``lb_``
+     - Lane broadcast register, with centroid select, difference and Booth recode
+   * - ``lm1_``, ``lm2_``
+     - Lane multiplier, product kept in carry-save form
+   * - ``la_``
+     - Lane accumulate
+   * - ``lr_``
+     - Bank read capture, loaded straight from the SRAM output
+   * - ``fm1_``, ``fm2_``
+     - FP32 multiply
+   * - ``fa1_``, ``fa2_``
+     - FP32 add and convert
+   * - ``fd_``
+     - FP32 divide and square root step, two bits
+
+The bank read capture sets the tightest stage. The SRAM's clock-to-output is 5.32 ns at the slow corner, and
+with 5% derate and the capture flop's setup the stage keeps about 1.0 ns of slack. Every other stage must then
+carry about 5 to 6.5 ns of logic so that all stages' worst slacks lie within 1.5 ns of each other. The band
+index, the pass state and the lane enables fan out to every lane, so each lane registers its own copy of them
+in its ``lb_`` stage, and synthesis keeps these copies.
+
+Every port is registered next to its pin with no logic in between.
+
+Tile time
+---------
+
+For LANES = 8, N = 4,096 and P = 4, the budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Phase
+     - Cost
+     - Cycles
+   * - Configuration packet
+     - 145 beats
+     - 145
+   * - Tile start
+     - copy of the initial centroids
+     - 40
+   * - Iteration passes
+     - 4 x (16 N + 100)
+     - 262,544
+   * - Centroid updates
+     - 4 x 3,500 at most
+     - 14,000
+   * - Covariance pass
+     - 33 N + 200
+     - 135,368
+   * - FP32 phase
+     - at most 12,500 a class
+     - 100,000
+   * - Scoring pass
+     - 18 N + 22
+     - 73,750
+   * - Total
+     -
+     - 585,847
+
+This leaves about 14,000 cycles to the target of 600,000. The measured figure comes from the workload run of
+the testbench and is recorded in runs/.
+
+Latency
+-------
+
+In the scoring pass a pixel's class is known a few cycles after its last component. The lanes then read their
+two centering words, and the two score products of the pixel take the multipliers for two cycles in the middle
+of the next pixel, at a fixed time, so the input stalls for those two cycles whether or not the next pixel has
+arrived. The result latency is therefore fixed, and it is given in the interface specification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - ``clk`` period
+     - Case analysis
+   * - ``func``
+     - 7.14 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync``. ``test_mode`` selects ``rst_n``
+directly. Each lane and the FP32 unit have their own clock gate, whose test enable is ``scan_en``. The SRAMs,
+the banks' capture registers and the control logic run on the ungated clock. Full scan uses eight chains,
+swapped in after the floorplan and stitched by location after global placement.
+
+Clock tree budget
+-----------------
+
+The clock enters at the southwest corner of the core. The farthest sinks, at the northeast corner, lie about
+2,010 + 1,255 = 3,265 um away in Manhattan distance. A buffered trunk on Metal4 and Metal5 from the corner to
+the middle of the core, then branches along the two lane channels and into the two strips, keep the longest
+path near 2.8 mm. At about 0.6 ns per mm of buffered wire at the slow corner this is about 1.7 ns, and the
+clock gate and two to three leaf levels add about 0.6 ns, so the insertion delay stays near 2.3 ns, under the
+limit of 2.7 ns. The SRAM clock pins hang on the register tree with no planned offset. Hold into the SRAM inputs
+is met by delay cells, whose area the outline allows for.
+
+Port budgets
+------------
+
+Every port is registered next to its pin. An input has 7.14 - 3.2 - 0.21 = 3.73 ns, less 5% derate, from the
+pin to its register, and an output 7.14 - 3.6 - 0.21 = 3.33 ns from the clock at its register to the pin. Both
+count from the mean clock arrival at the registers, so the port registers must lie close to that mean.
+
+Floorplan
+---------
+
+Utilization is the standard-cell and macro area over the core area. The eight SRAMs are 702.83 x 136.97 um each,
+770,133 um2 in all. The plan's estimate of the standard cells, after scan, the clock tree, repair and hold
+padding, is about 0.59 mm2. At 54% this gives a core of (0.59 + 0.770) / 0.54 = 2.52 mm2, or about 2,010 x
+1,255 um at 1.6:1. The outline is derived again from the measured cell area by the floorplan script, and is
+fixed at RTL freeze.
+
+The SRAMs, with all pins on their bottom edge, stand in two columns of four rows, with a vertical routing gap of
+about 60 um between the columns. Rows face each other in pairs across a lane channel, so that each lane sits
+along the pin edge of its own bank, and the two inner rows stand back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Band, north to south
+     - Content
+   * - Row 1, R0, pins down, at the north core edge
+     - Banks 0 and 1
+   * - Channel 1, about 300 um
+     - Lanes 0 to 3
+   * - Row 2, MX, pins up
+     - Banks 2 and 3
+   * - Row 3, R0, pins down, back to back with row 2
+     - Banks 4 and 5
+   * - Channel 2, about 300 um
+     - Lanes 4 to 7
+   * - Row 4, MX, pins up
+     - Banks 6 and 7
+   * - South strip, about 50 um
+     - ``bist_port``, pin escape
+
+A west strip of about 220 um holds ``axis_in``, ``sequencer`` and ``divider``. An east strip of about 320 um
+holds ``argmin``, ``score``, ``fp32`` and ``axis_out``. Data flows west to east: pixels are broadcast along both
+channels, distances and the FP32 bank bus run to the east strip along the channels, and classes return along
+them, so no signal has to cross an SRAM row. Metal5 runs horizontally, so nothing is planned to cross the rows
+north to south except through the column gap and the two strips.
+
+Pins: the pixel input is on the west edge, the results and ``tile_done`` on the east edge, ``clk`` and
+``rst_n`` at the west end of the south edge, and the scan and SRAM BIST ports on the south edge.
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAM supply pins on Metal4, and vertical
+TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the chip. The IR-drop limit is 3% per
+rail.
