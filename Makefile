@@ -81,3 +81,9 @@ $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sum
 # Continuous integration chain
 ci: bench synth $(CI_LAYOUT) check-constraints eqcheck early
 	@echo "ci: PASS"
+
+# Proof of the lane's saturating add
+.PHONY: formal
+formal:
+	@mkdir -p $(BUILD)/formal
+	cd formal && sby -j 2 -f cov_sat_add.sby --prefix $(abspath $(BUILD))/formal/cov_sat_add
