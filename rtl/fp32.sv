@@ -466,8 +466,10 @@ module fp32 (
         QUANTIZE_READ: begin
           read_count <= read_count + 8'd1;
           // Store E = max(e_max - 14, -128) from the largest biased exponent
-          if (read_count == 8'd0) begin
-            class_exponent[{class_index, 3'd0} +: 8] <= class_scale - 8'd141;
+          for (int c = 0; c < 8; c++) begin
+            if (read_count == 8'd0 && class_index == 3'(c)) begin
+              class_exponent[8*c +: 8] <= class_scale - 8'd141;
+            end
           end
           if (read_count == 8'd15) begin
             state <= QUANTIZE_DRAIN;
