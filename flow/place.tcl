@@ -21,6 +21,15 @@ finish_step scan_stitch
 # Repair slew, load and fanout, the scan enable included
 estimate_parasitics -placement
 repair_design -case_ports
+finish_step repair_design
+
+# Size and buffer the late paths on the placed wires. This runs ahead of the clock tree because the kit's slew
+# and load limits leave small cells driving long lane wires, and the stage report should show the logic of
+# each stage rather than those drivers.
+estimate_parasitics -placement
+repair_timing -setup
+finish_step repair_timing
+
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name $pnr_dir/place_check.rpt

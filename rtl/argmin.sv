@@ -6,7 +6,9 @@ module argmin (
   input  logic         strobe,
   input  logic [223:0] distance,
   output logic         class_valid,
-  output logic [2:0]   class_index
+  output logic [2:0]   class_index,
+  output logic [7:0]   lane_class_valid,
+  output logic [23:0]  lane_class_index
 );
 
   logic [27:0] value [8];
@@ -51,6 +53,20 @@ module argmin (
       class_valid <= strobe;
       if (strobe) begin
         class_index <= winner;
+      end
+    end
+  end
+
+  // Give every lane its own copy of the class, because a single register reaching all lanes across the
+  // die took about half the period in placed timing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_class_valid <= '0;
+      lane_class_index <= '0;
+    end else begin
+      lane_class_valid <= {8{strobe}};
+      if (strobe) begin
+        lane_class_index <= {8{winner}};
       end
     end
   end

@@ -49,9 +49,7 @@ module axis_in (
   logic        ready;
   logic        skid_valid_next;
 
-  logic [11:0] buffer [2][16];
-  logic        write_half;
-  logic        post_half;
+  logic [11:0] buffer [15];
 
   logic [7:0]  beat_index;
   logic        packet_beat;
@@ -102,8 +100,6 @@ module axis_in (
     if (!rst_n) begin
       band <= '0;
       pixel <= '0;
-      write_half <= 1'b0;
-      post_half <= 1'b0;
     end else if (counters_clear) begin
       band <= '0;
       pixel <= '0;
@@ -111,22 +107,24 @@ module axis_in (
       band <= band + 4'd1;
       if (band == 4'd15) begin
         pixel <= pixel + 12'd1;
-        write_half <= !write_half;
-        post_half <= write_half;
       end
     end
   end
 
-  // Fill one pixel buffer while the lanes read the other
+  // Collect the first fifteen bands, and hand the whole pixel to the lanes with its last band. The lanes
+  // then read a register, not a select of two buffers that fans out to every lane.
   always_ff @(posedge clk) begin
-    if (pixel_process) begin
-      buffer[write_half][band] <= head_data;
+    if (pixel_process && band != 4'd15) begin
+      buffer[band] <= head_data;
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      post_pixel[12*b +: 12] = buffer[post_half][b];
+  always_ff @(posedge clk) begin
+    if (pixel_process && band == 4'd15) begin
+      post_pixel[191:180] <= head_data;
+      for (int b = 0; b < 15; b++) begin
+        post_pixel[12*b +: 12] <= buffer[b];
+      end
     end
   end
 

@@ -17,6 +17,9 @@ module divider (
 );
 
   logic [12:0] count [8];
+  logic        load;
+  logic [23:0] sum_held;
+  logic [12:0] count_held;
   logic [13:0] divisor;
   logic [15:0] divisor_triple;
   logic [13:0] remainder;
@@ -24,6 +27,9 @@ module divider (
   logic [2:0]  steps;
   logic [25:0] dividend;
   logic [15:0] shifted;
+  logic [16:0] minus_one;
+  logic [16:0] minus_two;
+  logic [16:0] minus_three;
   logic [1:0]  digit;
   logic [15:0] reduced;
 
@@ -48,22 +54,43 @@ module divider (
     end
   end
 
+  // Take the band sum from the far bank read in one cycle, and start dividing in the next
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load <= 1'b0;
+    end else begin
+      load <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      sum_held <= sum;
+      count_held <= count[class_index];
+    end
+  end
+
   // Divide 2S + n by 2n, which rounds the mean half up. The quotient is below 4,096
   // because S is at most 4,095 n, so the top 14 dividend bits start below the divisor.
-  assign dividend = {1'b0, sum, 1'b0} + {13'd0, count[class_index]};
+  assign dividend = {1'b0, sum_held, 1'b0} + {13'd0, count_held};
 
   assign shifted = {remainder, dividend_low[11:10]};
 
+  // Try the three multiples of the divisor side by side
+  assign minus_one = {1'b0, shifted} - {3'b000, divisor};
+  assign minus_two = {1'b0, shifted} - {2'b00, divisor, 1'b0};
+  assign minus_three = {1'b0, shifted} - {1'b0, divisor_triple};
+
   always_comb begin
-    if (shifted >= divisor_triple) begin
+    if (!minus_three[16]) begin
       digit = 2'd3;
-      reduced = shifted - divisor_triple;
-    end else if (shifted >= {1'b0, divisor, 1'b0}) begin
+      reduced = minus_three[15:0];
+    end else if (!minus_two[16]) begin
       digit = 2'd2;
-      reduced = shifted - {1'b0, divisor, 1'b0};
-    end else if (shifted >= {2'b00, divisor}) begin
+      reduced = minus_two[15:0];
+    end else if (!minus_one[16]) begin
       digit = 2'd1;
-      reduced = shifted - {2'b00, divisor};
+      reduced = minus_one[15:0];
     end else begin
       digit = 2'd0;
       reduced = shifted;
@@ -77,7 +104,7 @@ module divider (
       done <= 1'b0;
     end else begin
       done <= steps == 3'd1;
-      if (start) begin
+      if (load) begin
         steps <= 3'd6;
       end else if (steps != '0) begin
         steps <= steps - 3'd1;
@@ -86,9 +113,9 @@ module divider (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      divisor <= {count[class_index], 1'b0};
-      divisor_triple <= {2'b00, count[class_index], 1'b0} + {1'b0, count[class_index], 2'b00};
+    if (load) begin
+      divisor <= {count_held, 1'b0};
+      divisor_triple <= {2'b00, count_held, 1'b0} + {1'b0, count_held, 2'b00};
       remainder <= dividend[25:12];
       dividend_low <= dividend[11:0];
     end else if (steps != '0) begin

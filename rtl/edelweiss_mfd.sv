@@ -77,6 +77,8 @@ module edelweiss_mfd #(
   logic         argmin_strobe;
   logic         class_valid;
   logic [2:0]   class_index;
+  logic [7:0]   lane_class_valid;
+  logic [23:0]  lane_class_index;
 
   logic         sequencer_read;
   logic [2:0]   sequencer_read_bank;
@@ -352,8 +354,8 @@ module edelweiss_mfd #(
       .beat_data(head_data),
       .band_clear(counters_clear),
       .pass_kind(pass_kind),
-      .class_valid(class_valid),
-      .class_index(class_index),
+      .class_valid(lane_class_valid[k]),
+      .class_index(lane_class_index[3*k +: 3]),
       .pixel_data(post_pixel[24*k +: 24]),
       .center_difference(difference_bus[26*k +: 26]),
       .difference_bus(difference_bus),
@@ -421,7 +423,9 @@ module edelweiss_mfd #(
     .strobe(argmin_strobe),
     .distance(distance),
     .class_valid(class_valid),
-    .class_index(class_index)
+    .class_index(class_index),
+    .lane_class_valid(lane_class_valid),
+    .lane_class_index(lane_class_index)
   );
 
   clock_gate u_fp32_cg (

@@ -105,21 +105,21 @@ module lane #(
   logic [2:0]  lb_class;
   logic [4:0]  lb_step;
   logic [25:0] lb_center_difference;
-  logic [6:0]  lb_negative;
-  logic [6:0]  lb_one;
-  logic [6:0]  lb_two;
+  logic [11:0] lb_centroid;
+  logic [7:0]  lb_bands;
+  logic [12:0] lb_operand;
   logic [15:0] lb_multiplicand;
   logic [1:0]  lb_kind;
   logic        lb_first;
   logic [7:0]  lb_address;
 
-  logic [ProductWidth-1:0] lm1_row [4];
+  logic [ProductWidth-1:0] lm1_sum;
+  logic [ProductWidth-1:0] lm1_carry;
   logic [1:0]  lm1_kind;
   logic        lm1_first;
   logic [7:0]  lm1_address;
 
-  logic [ProductWidth-1:0] lm2_sum;
-  logic [ProductWidth-1:0] lm2_carry;
+  logic [ProductWidth-1:0] lm2_product;
   logic [1:0]  lm2_kind;
   logic        lm2_first;
   logic [7:0]  lm2_address;
@@ -142,8 +142,8 @@ module lane #(
   logic        covariance_step;
   logic        sum_step;
   logic        second_band;
+  logic [3:0]  band_next;
   logic [4:0]  slot;
-  logic [7:0]  slot_bands;
   logic [7:0]  covariance_address;
   logic [7:0]  center_address;
   logic [11:0] own_component;
@@ -165,7 +165,6 @@ module lane #(
   logic [2*ProductWidth-1:0] level_b1;
   logic [2*ProductWidth-1:0] level_c;
   logic [2*ProductWidth-1:0] level_d;
-  logic [ProductWidth-1:0] product;
   logic signed [31:0] covariance_sum;
   logic [23:0] band_sum;
 
@@ -185,6 +184,8 @@ module lane #(
   end
 
   // Keep the lane's own copies of the broadcast controls
+  assign band_next = band_clear ? 4'd0 : beat_process ? lb_band + 4'd1 : lb_band;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lb_band <= '0;
@@ -193,12 +194,14 @@ module lane #(
     end else begin
       lb_pass <= pass_kind;
       lb_enable <= beat_enable;
-      if (band_clear) begin
-        lb_band <= '0;
-      end else if (beat_process) begin
-        lb_band <= lb_band + 4'd1;
-      end
+      lb_band <= band_next;
     end
+  end
+
+  // Fetch the centroid of the next beat's band a cycle ahead. A centroid write leaves this copy stale
+  // for one cycle, and no beat follows a write that closely.
+  always_ff @(posedge clk) begin
+    lb_centroid <= centroid[band_next];
   end
 
   // Step through the work on a classified pixel
@@ -216,44 +219,44 @@ module lane #(
     end
   end
 
+  // Look up the bands of the next step's covariance pair, so that the bus select comes from a register
+  always_ff @(posedge clk) begin
+    lb_bands <= Pairs[8 * 5'(lb_step - 5'd3) +: 8];
+  end
+
   // Select the operands of the multiplier
   assign own_component = second_band ? pixel_data[23:12] : pixel_data[11:0];
   assign own_word = second_band ? lr_b_data : lr_a_data;
-  assign beat_difference = {1'b0, beat_data} - {1'b0, centroid[lb_band]};
+  assign beat_difference = {1'b0, beat_data} - {1'b0, lb_centroid};
   assign score_difference = {1'b0, own_component} - {1'b0, own_word[11:0]};
   assign slot = lb_step - 5'd4;
-  assign slot_bands = Pairs[8 * slot +: 8];
   assign covariance_address = {lb_class, 4'b0000} + {5'b00000, lb_class} + {3'b000, slot};
 
+  // Beats never meet the work on a pixel, so the data select leaves the beat out
   always_comb begin
-    operand = beat_difference;
-    multiplicand = {{3{beat_difference[12]}}, beat_difference};
+    if (score_step) begin
+      operand = score_difference;
+      multiplicand = own_word[31:16];
+    end else if (covariance_step) begin
+      operand = difference_bus[13 * lb_bands[7:4] +: 13];
+      multiplicand = {{3{difference_bus[13 * lb_bands[3:0] + 12]}},
+                      difference_bus[13 * lb_bands[3:0] +: 13]};
+    end else begin
+      operand = beat_difference;
+      multiplicand = {{3{beat_difference[12]}}, beat_difference};
+    end
+  end
+
+  always_comb begin
     kind = KindNone;
     first = lb_band == 4'd0;
     if (beat_process) begin
       kind = KindDistance;
     end else if (score_step) begin
-      operand = score_difference;
-      multiplicand = own_word[31:16];
       kind = KindScore;
       first = !second_band;
     end else if (covariance_step) begin
-      operand = difference_bus[13 * slot_bands[7:4] +: 13];
-      multiplicand = {{3{difference_bus[13 * slot_bands[3:0] + 12]}},
-                      difference_bus[13 * slot_bands[3:0] +: 13]};
       kind = KindCovariance;
-    end
-  end
-
-  // Recode the operand in radix 4
-  assign operand_bits = {operand[12], operand, 1'b0};
-
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      booth_negative[i] = operand_bits[2*i+2];
-      booth_one[i] = operand_bits[2*i+1] ^ operand_bits[2*i];
-      booth_two[i] = (operand_bits[2*i+2] & ~operand_bits[2*i+1] & ~operand_bits[2*i])
-                   | (~operand_bits[2*i+2] & operand_bits[2*i+1] & operand_bits[2*i]);
     end
   end
 
@@ -266,9 +269,7 @@ module lane #(
   end
 
   always_ff @(posedge clk) begin
-    lb_negative <= booth_negative;
-    lb_one <= booth_one;
-    lb_two <= booth_two;
+    lb_operand <= operand;
     lb_multiplicand <= multiplicand;
     lb_first <= first;
     lb_address <= covariance_address;
@@ -284,30 +285,46 @@ module lane #(
 
   assign center_difference = lb_center_difference;
 
+  // Recode the operand in radix 4
+  assign operand_bits = {lb_operand[12], lb_operand, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      booth_negative[i] = operand_bits[2*i+2];
+      booth_one[i] = operand_bits[2*i+1] ^ operand_bits[2*i];
+      booth_two[i] = (operand_bits[2*i+2] & ~operand_bits[2*i+1] & ~operand_bits[2*i])
+                   | (~operand_bits[2*i+2] & operand_bits[2*i+1] & operand_bits[2*i]);
+    end
+  end
+
   // Form the partial products and a correction row for the negative digits
   always_comb begin
     logic [17:0] selected;
     logic [ProductWidth-1:0] corrections;
     corrections = '0;
     for (int i = 0; i < 7; i++) begin
-      selected = lb_one[i] ? {{2{lb_multiplicand[15]}}, lb_multiplicand}
-               : lb_two[i] ? {lb_multiplicand[15], lb_multiplicand, 1'b0}
+      selected = booth_one[i] ? {{2{lb_multiplicand[15]}}, lb_multiplicand}
+               : booth_two[i] ? {lb_multiplicand[15], lb_multiplicand, 1'b0}
                : 18'd0;
-      if (lb_negative[i]) begin
+      if (booth_negative[i]) begin
         selected = ~selected;
       end
       rows[i] = ProductWidth'({{(ProductWidth-18){selected[17]}}, selected} << (2 * i));
-      corrections[2*i] = lb_negative[i];
+      corrections[2*i] = booth_negative[i];
     end
     rows[7] = corrections;
   end
 
-  // Reduce eight rows to four
+  // Reduce eight rows to the carry-save product
   assign level_a0 = compress(rows[0], rows[1], rows[2]);
   assign level_a1 = compress(rows[3], rows[4], rows[5]);
   assign level_b0 = compress(level_a0[ProductWidth-1:0], level_a0[2*ProductWidth-1:ProductWidth],
                              level_a1[ProductWidth-1:0]);
   assign level_b1 = compress(level_a1[2*ProductWidth-1:ProductWidth], rows[6], rows[7]);
+  assign level_c = compress(level_b0[ProductWidth-1:0], level_b0[2*ProductWidth-1:ProductWidth],
+                            level_b1[ProductWidth-1:0]);
+  assign level_d = compress(level_c[ProductWidth-1:0], level_c[2*ProductWidth-1:ProductWidth],
+                            level_b1[2*ProductWidth-1:ProductWidth]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -318,17 +335,11 @@ module lane #(
   end
 
   always_ff @(posedge clk) begin
-    lm1_row[0] <= level_b0[ProductWidth-1:0];
-    lm1_row[1] <= level_b0[2*ProductWidth-1:ProductWidth];
-    lm1_row[2] <= level_b1[ProductWidth-1:0];
-    lm1_row[3] <= level_b1[2*ProductWidth-1:ProductWidth];
+    lm1_sum <= level_d[ProductWidth-1:0];
+    lm1_carry <= level_d[2*ProductWidth-1:ProductWidth];
     lm1_first <= lb_first;
     lm1_address <= lb_address;
   end
-
-  // Reduce four rows to the carry-save product
-  assign level_c = compress(lm1_row[0], lm1_row[1], lm1_row[2]);
-  assign level_d = compress(level_c[ProductWidth-1:0], level_c[2*ProductWidth-1:ProductWidth], lm1_row[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,25 +349,22 @@ module lane #(
     end
   end
 
+  // Resolve the product
   always_ff @(posedge clk) begin
-    lm2_sum <= level_d[ProductWidth-1:0];
-    lm2_carry <= level_d[2*ProductWidth-1:ProductWidth];
+    lm2_product <= lm1_sum + lm1_carry;
     lm2_first <= lm1_first;
     lm2_address <= lm1_address;
   end
 
-  // Accumulate distances and score partial sums straight from the carry-save rows
+  // Accumulate distances and score partial sums
   always_ff @(posedge clk) begin
     if (lm2_kind == KindDistance) begin
-      la_distance <= (lm2_first ? 28'd0 : la_distance) + lm2_sum[27:0] + lm2_carry[27:0];
+      la_distance <= (lm2_first ? 28'd0 : la_distance) + lm2_product[27:0];
     end
     if (lm2_kind == KindScore) begin
-      la_partial <= (lm2_first ? 30'd0 : la_partial) + lm2_sum + lm2_carry;
+      la_partial <= (lm2_first ? 30'd0 : la_partial) + lm2_product;
     end
   end
-
-  // Resolve the covariance product
-  assign product = lm2_sum + lm2_carry;
 
   assign distance = la_distance;
   assign partial = la_partial;
@@ -364,7 +372,7 @@ module lane #(
   // Add the floored covariance term to the word read back
   cov_sat_add u_cov_sat_add (
     .acc(lr_a_data),
-    .term(product[24:6]),
+    .term(lm2_product[24:6]),
     .sum(covariance_sum)
   );
 
@@ -437,5 +445,9 @@ module lane #(
   // Central requests come only while no pixel is in work
   assert property (@(posedge clk) disable iff (!rst_n)
     !((request_read || request_write) && (class_valid || lb_step != '0 || lm2_kind == KindCovariance)));
+
+  // The prefetched centroid is stale for one cycle after a centroid write
+  assert property (@(posedge clk) disable iff (!rst_n)
+    centroid_write && centroid_class == 3'(INDEX) |=> !beat_process);
 
 endmodule

@@ -117,8 +117,9 @@ module sequencer (
   logic [1:0]   bist_count;
   logic [7:0]   work_address;
   logic [7:0]   copy_index;
-  logic [2:0]   copy_valid;
-  logic [6:0]   copy_tag [3];
+  logic [3:0]   copy_valid;
+  logic [6:0]   copy_tag [4];
+  logic [11:0]  copy_value;
   logic [6:0]   update_index;
   update_step_t update_step;
   logic [1:0]   update_wait;
@@ -331,9 +332,9 @@ module sequencer (
   // Copy the initial centroids to the lanes and the centering words. BIST entry can cut the copy
   // short, so reads still in flight are dropped rather than written after the entry.
   assign copy_issue = state == PrepareCopy && !copy_index[7];
-  assign copy_write = copy_valid[2] && state == PrepareCopy;
-  assign copy_class = copy_tag[2][6:4];
-  assign copy_band = copy_tag[2][3:0];
+  assign copy_write = copy_valid[3] && state == PrepareCopy;
+  assign copy_class = copy_tag[3][6:4];
+  assign copy_band = copy_tag[3][3:0];
 
   // Update the centroids with one divider
   assign update_class = update_index[6:4];
@@ -351,7 +352,7 @@ module sequencer (
     end else if (state != PrepareCopy) begin
       copy_valid <= '0;
     end else begin
-      copy_valid <= {copy_valid[1:0], copy_issue};
+      copy_valid <= {copy_valid[2:0], copy_issue};
     end
   end
 
@@ -359,6 +360,13 @@ module sequencer (
     copy_tag[0] <= copy_index[6:0];
     copy_tag[1] <= copy_tag[0];
     copy_tag[2] <= copy_tag[1];
+    copy_tag[3] <= copy_tag[2];
+  end
+
+  // Register each copied word here, so that the read from a far bank and the write to every lane
+  // take a cycle each
+  always_ff @(posedge clk) begin
+    copy_value <= read_data[11:0];
   end
 
   // Drive the central bank requests
@@ -387,7 +395,7 @@ module sequencer (
     centroid_write = 1'b0;
     centroid_class = copy_class;
     centroid_band = copy_band;
-    centroid_value = read_data[11:0];
+    centroid_value = copy_value;
     if (config_write) begin
       bank_write = 1'b1;
       bank_write_bank = config_write_bank;
@@ -397,7 +405,7 @@ module sequencer (
       bank_write = 1'b1;
       bank_write_bank = copy_band[3:1];
       bank_write_address = 8'd152 + {4'd0, copy_class, copy_band[0]};
-      bank_write_data = {20'd0, read_data[11:0]};
+      bank_write_data = {20'd0, copy_value};
       bank_write_mask = 32'h0000_0fff;
       centroid_write = 1'b1;
     end else if (update_write) begin
