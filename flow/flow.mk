@@ -14,8 +14,9 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export PNR_DIR DESIGN_NETLIST DESIGN_SDC
 
-FLOW_KIT := $(addprefix $(PDK_ROOT)/ihp-sg13g2/, \
-  libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_KIT := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef sg13g2_stdcell.lef) \
+  $(addprefix $(PDK_ROOT)/ihp-sg13g2/, \
   libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \

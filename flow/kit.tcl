@@ -2,8 +2,14 @@
 
 set top edelweiss_mfd
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Technology and cell abstracts of the kit's OpenROAD platform, which sign-off reads too, so that the
+# generated via rules of the power grid carry names that sign-off knows
+set platform_lef_dir /opt/orfs/flow/platforms/ihp-sg13g2/lef
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+}
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
 set slow_libs [list \
