@@ -52,9 +52,10 @@ First review
      - With the first stage cuts the bank read capture keeps about 1.0 ns of slack while a plain broadcast
        stage keeps 5.1 ns, far outside 1.5 ns of the tightest.
      - Serious
-     - Every lane and FP32 stage carries about 5 to 6.5 ns of logic: ``lb_`` takes the centroid select,
-       difference and Booth recode, products stay in carry-save form into ``la_``, ``fd_`` retires two bits,
-       and the FP32 multiplier and adder have two stages each.
+     - Every lane and FP32 stage carries a similar share of logic. Measured at placement, the multiplier is
+       only about 3 ns of logic, so ``lb_`` takes the centroid select and difference, ``lm1_`` the Booth recode
+       and the carry-save tree, ``lm2_`` the product's carry-propagate add and ``la_`` the accumulate; ``fd_``
+       retires two bits, and the FP32 multiplier and adder have two stages each.
      - The per-stage slack report at placement (runs/), and on the routed design
    * - R6
      - An early SRAM clock spends the skew budget and still leaves hold into the SRAM inputs failing.

@@ -55,7 +55,7 @@ Units
    * - Unit
      - Function
    * - ``axis_in``
-     - Input skid register, packet parser, beat and pixel counters, double pixel buffer
+     - Input skid register, packet parser, beat and pixel counters, pixel collect register and held pixel
    * - ``sequencer``
      - Pass state, tile length checks, error flag, configuration-valid flag, BIST grant, clock-gate enables
    * - ``lane`` (8)
@@ -111,11 +111,13 @@ Register names carry their stage, so that the per-stage slack report can group e
    * - Stage
      - Content
    * - ``lb_``
-     - Lane broadcast register, with centroid select, difference and Booth recode
-   * - ``lm1_``, ``lm2_``
-     - Lane multiplier, product kept in carry-save form
+     - Lane broadcast register, with centroid select and difference
+   * - ``lm1_``
+     - Booth recode, partial products and the whole carry-save tree
+   * - ``lm2_``
+     - Carry-propagate add of the product
    * - ``la_``
-     - Lane accumulate
+     - Lane accumulate, or the saturating covariance add
    * - ``lr_``
      - Bank read capture, loaded straight from the SRAM output
    * - ``fm1_``, ``fm2_``
@@ -125,13 +127,25 @@ Register names carry their stage, so that the per-stage slack report can group e
    * - ``fd_``
      - FP32 divide and square root step, two bits
 
-The bank read capture sets the tightest stage. The SRAM's clock-to-output is 5.32 ns at the slow corner, and
-with 5% derate and the capture flop's setup the stage keeps about 1.0 ns of slack. Every other stage must then
-carry about 5 to 6.5 ns of logic so that all stages' worst slacks lie within 1.5 ns of each other. The band
+The SRAM's clock-to-output is 5.32 ns at the slow corner, so with 5% derate and the capture flop's setup the
+bank read capture keeps about 1.0 ns of slack before wires. Every stage must carry enough logic that all lane
+and FP32 stages' worst slacks lie within 1.5 ns of each other. The 17 x 13 multiplier is only about 3 ns of
+logic, so the Booth recode moved from ``lb_`` into ``lm1_`` with the whole carry-save tree, and ``lm2_`` resolves
+the product, which leaves ``la_`` the accumulate alone. ``scripts/stage_slack.py`` reports the worst slack of
+every lane and FP32 stage at placement, and runs/ records it. The band
 index, the pass state and the lane enables fan out to every lane, so each lane registers its own copy of them
 in its ``lb_`` stage, and synthesis keeps these copies.
 
 Every port is registered next to its pin with no logic in between.
+
+Size
+----
+
+The first synthesis of the full design at ``LANES = 8`` counted 55,232 cells, 7,319 of them flip-flops, and
+807,983 um2 of standard cells (runs/00_first_synthesis.rst). The plan's estimate of about 32,000 cells is
+corrected by that count: the lanes came out at about 3,800 cells each against 2,500, and the FP32 unit at
+about 7,900 against 6,000. The design is neither padded nor cut to the estimate. ``LANES`` stays 8, because it
+is the only value from 6 to 8 that keeps the tile time, as shown under Units.
 
 Tile time
 ---------
@@ -170,8 +184,9 @@ For LANES = 8, N = 4,096 and P = 4, the budget is:
      -
      - 585,847
 
-This leaves about 14,000 cycles to the target of 600,000. The measured figure comes from the workload run of
-the testbench and is recorded in runs/.
+This leaves about 14,000 cycles to the target of 600,000. The workload run of the testbench measures the
+real figure: 534,212 cycles, with the FP32 phase at about 56,000 cycles and each centroid update at about
+1,400.
 
 Latency
 -------
@@ -179,7 +194,7 @@ Latency
 In the scoring pass a pixel's class is known a few cycles after its last component. The lanes then read their
 two centering words, and the two score products of the pixel take the multipliers for two cycles in the middle
 of the next pixel, at a fixed time, so the input stalls for those two cycles whether or not the next pixel has
-arrived. The result latency is therefore fixed, and it is given in the interface specification.
+arrived. The result latency is therefore fixed at 17 cycles, as the interface specification states.
 
 Clocks, resets and modes
 ------------------------
@@ -207,11 +222,11 @@ Clock tree budget
 -----------------
 
 The clock enters at the southwest corner of the core. The farthest sinks, at the northeast corner, lie about
-2,010 + 1,255 = 3,265 um away in Manhattan distance. A buffered trunk on Metal4 and Metal5 from the corner to
+2,313 + 1,452 = 3,765 um away in Manhattan distance. A buffered trunk on Metal4 and Metal5 from the corner to
 the middle of the core, then branches along the two lane channels and into the two strips, keep the longest
-path near 2.8 mm. At about 0.6 ns per mm of buffered wire at the slow corner this is about 1.7 ns, and the
-clock gate and two to three leaf levels add about 0.6 ns, so the insertion delay stays near 2.3 ns, under the
-limit of 2.7 ns. The SRAM clock pins hang on the register tree with no planned offset. Hold into the SRAM inputs
+path near 3.0 mm. At about 0.6 ns per mm of buffered wire at the slow corner this is about 1.8 ns, and the
+clock gate and two to three leaf levels add about 0.6 ns, so the insertion delay should stay near 2.4 ns,
+under the limit of 2.7 ns. This is an estimate until the tree is built. The SRAM clock pins hang on the register tree with no planned offset. Hold into the SRAM inputs
 is met by delay cells, whose area the outline allows for.
 
 Port budgets
@@ -225,10 +240,11 @@ Floorplan
 ---------
 
 Utilization is the standard-cell and macro area over the core area. The eight SRAMs are 702.83 x 136.97 um each,
-770,133 um2 in all. The plan's estimate of the standard cells, after scan, the clock tree, repair and hold
-padding, is about 0.59 mm2. At 54% this gives a core of (0.59 + 0.770) / 0.54 = 2.52 mm2, or about 2,010 x
-1,255 um at 1.6:1. The outline is derived again from the measured cell area by the floorplan script, and is
-fixed at RTL freeze.
+770,133 um2 in all. The floorplan script derives the core from the synthesized cell area: 783,565 um2 of cells
+in the current netlist, plus 100,169 um2 for the scan flip-flops, 15% for the clock tree and repair, and
+26,127 um2 for about 1,600 hold delay cells, is 1.04 mm2. With the SRAMs, 54% and 1.6:1 give a core of
+2,312.64 x 1,451.52 um. The plan's estimate, 0.59 mm2 of cells and a core of about 2,010 x 1,255 um, came
+before the first synthesis and is superseded. The outline is fixed at RTL freeze.
 
 The SRAMs, with all pins on their bottom edge, stand in two columns of four rows, with a vertical routing gap of
 about 60 um between the columns. Rows face each other in pairs across a lane channel, so that each lane sits
@@ -242,21 +258,22 @@ along the pin edge of its own bank, and the two inner rows stand back to back.
      - Content
    * - Row 1, R0, pins down, at the north core edge
      - Banks 0 and 1
-   * - Channel 1, about 300 um
+   * - Channel 1, about 400 um
      - Lanes 0 to 3
    * - Row 2, MX, pins up
      - Banks 2 and 3
    * - Row 3, R0, pins down, back to back with row 2
      - Banks 4 and 5
-   * - Channel 2, about 300 um
+   * - Channel 2, about 400 um
      - Lanes 4 to 7
    * - Row 4, MX, pins up
      - Banks 6 and 7
-   * - South strip, about 50 um
+   * - South strip, about 60 um
      - ``bist_port``, pin escape
 
-A west strip of about 220 um holds ``axis_in``, ``sequencer`` and ``divider``. An east strip of about 320 um
-holds ``argmin``, ``score``, ``fp32`` and ``axis_out``. Data flows west to east: pixels are broadcast along both
+The core that the measured area gives is wider and taller than the plan's, and the extra width and height
+go to the strips and channels. A west strip of about 350 um holds ``axis_in``, ``sequencer`` and ``divider``. An
+east strip of about 500 um holds ``argmin``, ``score``, ``fp32`` and ``axis_out``. Data flows west to east: pixels are broadcast along both
 channels, distances and the FP32 bank bus run to the east strip along the channels, and classes return along
 them, so no signal has to cross an SRAM row. Metal5 runs horizontally, so nothing is planned to cross the rows
 north to south except through the column gap and the two strips.
