@@ -5,9 +5,12 @@
 set top edelweiss_mfd
 if {[info exists env(CHECK_TOP)]} { set top $env(CHECK_TOP) }
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The layout reads the abstracts of the kit's OpenROAD platform, whose via rule names its DEF carries
+set platform /opt/orfs/flow/platforms/ihp-sg13g2/lef
+if {[info exists env(FLOW_HOME)]} { set platform $env(FLOW_HOME)/platforms/ihp-sg13g2/lef }
 set lefs [list \
-    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $platform/sg13g2_tech.lef \
+    $platform/sg13g2_stdcell.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
 if {[info exists env(CHECK_LEFS)]} { set lefs $env(CHECK_LEFS) }
 set libs [list \
