@@ -20,6 +20,8 @@ FLOW_KIT := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef 
   libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells)
 FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(FLOW_KIT)
 PNR_SETTINGS := $(PNR) $(shell $(firstword $(PNR)) -version 2>/dev/null | tail -1) $(DESIGN_NETLIST) $(DESIGN_SDC)

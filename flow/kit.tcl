@@ -15,6 +15,10 @@ set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+# The SRAM has no view at -40 C, so its fast corner is the one at -55 C
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 
 set pnr_dir $::env(PNR_DIR)
 
@@ -41,6 +45,17 @@ proc set_wire_values {} {
 proc read_slow_libs {} {
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+}
+
+# Load the slow and fast corners. Setup binds at the slow one, and hold is timed at both.
+proc read_corner_libs {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
   }
 }
 

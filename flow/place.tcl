@@ -4,8 +4,10 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/kit.tcl
 source $flow_dir/settings.tcl
 
+# Both corners share one session. Corners mix there only in generated clocks and written timing views, and this
+# design has one clock, no generated clock, and writes no view from this stage.
 read_db $pnr_dir/pdn.odb
-read_slow_libs
+read_corner_libs
 read_sdc $::env(DESIGN_SDC)
 set_wire_values
 set_routing_layers -signal $signal_layers
@@ -30,6 +32,12 @@ estimate_parasitics -placement
 repair_timing -setup
 finish_step repair_timing
 
+# Pad hold at both corners, the SRAM inputs most of all. Delay cells, which synthesis never uses, are allowed
+# here. The clock is still ideal, so the repair after the clock tree settles what its skew and slew move.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $place_hold_margin
+finish_step repair_hold
+
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name $pnr_dir/place_check.rpt
@@ -51,8 +59,58 @@ report_design_area
 report_worst_slack -max -digits 3
 report_wns -digits 3
 report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
   > $pnr_dir/place_timing.rpt
+
+# Report setup at the slow corner, hold at both, and the SRAM inputs on their own
+proc corner_slack {corner check {pins {}}} {
+  set to [expr {$pins eq {} ? {} : [list -to $pins]}]
+  set paths [find_timing_paths -path_delay $check -corner $corner {*}$to]
+  set worst [lindex [lsort -real [lmap path $paths {get_property $path slack}]] 0]
+  set failing [find_timing_paths -path_delay $check -corner $corner {*}$to -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set total [tcl::mathop::+ 0.0 {*}[lmap path $failing {get_property $path slack}]]
+  return [format "worst %7.3f ns, total %9.3f ns over %4d failing endpoints" $worst $total [llength $failing]]
+}
+set srams [get_cells -hierarchical -filter "ref_name == $sram_cell" *]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set summary [list "ideal clock, constraints $::env(DESIGN_SDC), hold margin $place_hold_margin ns" \
+  "slow setup                 [corner_slack slow max]" \
+  "slow hold                  [corner_slack slow min]" \
+  "slow hold at SRAM inputs   [corner_slack slow min $sram_inputs]" \
+  "fast hold                  [corner_slack fast min]" \
+  "fast hold at SRAM inputs   [corner_slack fast min $sram_inputs]"]
+
+# Count the cells that hold repair added, which it names hold*
+set dbu [$block getDbUnitsPerMicron]
+set hold_cells [dict create]
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    set master [$inst getMaster]
+    dict incr hold_cells [$master getName]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set hold_count [tcl::mathop::+ 0 {*}[dict values $hold_cells]]
+lappend summary [format "hold cells %d, %.1f um2" $hold_count $hold_area]
+foreach master [lsort [dict keys $hold_cells]] {
+  lappend summary [format "  %-24s %6d" $master [dict get $hold_cells $master]]
+}
+
+set report [open $pnr_dir/place_hold.rpt w]
+foreach line $summary {
+  puts $line
+  puts $report $line
+}
+close $report
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -to $sram_inputs -format full_clock_expanded -fields {slew cap} \
+    -digits 3 >> $pnr_dir/place_hold.rpt
+}
+
 source $flow_dir/endpoint_slack.tcl
 write_endpoint_slack $pnr_dir/place_endpoints.tsv
 

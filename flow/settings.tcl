@@ -50,6 +50,9 @@ set signal_layers Metal2-Metal5
 set place_density 0.45
 set scan_chains 8
 set scan_buffer sg13g2_buf_4
+# Hold margin beyond the 0.05 ns uncertainty. The ideal clock has no slew, and the SRAM's hold time rises with
+# the slew at its clock pin, by 0.09 ns on address and enables for 0.1 ns of slew at the slow corner.
+set place_hold_margin 0.10
 
 # Global routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

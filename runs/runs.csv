@@ -12,3 +12,4 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 05_bus_three_bands,04_final with the difference bus cut to three bands each way (measurement only),place,0.475,0.000,-,4795,-,-,not functional; overflow of a 78-bit crossing
 05_bus_none,04_final with no difference bus between the channels (measurement only),place,0.422,0.000,-,5312,-,1692184,not functional; overflow without the crossing
 05b_platform_abstracts,494a0f2,place,0.505,0.000,-,-,-,1710540,platform abstracts in the layout; early sign-off passes lock sdc constrained exceptions; 45 of 45 stages in band
+06_hold,2cdb43f + both corners and hold repair at placement,place,0.405,0.000,0.098,5685,-,1732895,ideal clock; hold 0.122 slow and 0.098 fast (SRAM inputs the worst at both); 1526 hold cells; 45 of 45 stages in band; placed netlist proved equal to the RTL
