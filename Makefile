@@ -87,3 +87,8 @@ ci: bench synth $(CI_LAYOUT) check-constraints eqcheck early
 formal:
 	@mkdir -p $(BUILD)/formal
 	cd formal && sby -j 2 -f cov_sat_add.sby --prefix $(abspath $(BUILD))/formal/cov_sat_add
+
+# The README's picture, reduced from the placed layout's
+.PHONY: layout-picture
+layout-picture: $(PNR_DIR)/place.png
+	convert $< -resize 640x -colors 64 PNG8:doc/layout.png

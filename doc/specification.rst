@@ -27,7 +27,7 @@ Targets
    * - Setup corner
      - slow, 1.08 V, 125 C
    * - Hold corners
-     - slow and fast (1.32 V, -40 C)
+     - slow and fast (1.32 V, -40 C; the SRAM's fast view is characterized at -55 C and stands in for it)
    * - Input delay
      - 3.2 ns
    * - Output delay
@@ -226,8 +226,11 @@ The clock enters at the southwest corner of the core. The farthest sinks, at the
 the middle of the core, then branches along the two lane channels and into the two strips, keep the longest
 path near 3.0 mm. At about 0.6 ns per mm of buffered wire at the slow corner this is about 1.8 ns, and the
 clock gate and two to three leaf levels add about 0.6 ns, so the insertion delay should stay near 2.4 ns,
-under the limit of 2.7 ns. This is an estimate until the tree is built. The SRAM clock pins hang on the register tree with no planned offset. Hold into the SRAM inputs
-is met by delay cells, whose area the outline allows for.
+under the limit of 2.7 ns. This is an estimate until the tree is built.
+
+The SRAM clock pins hang on the register tree with no planned offset. Hold into the SRAM inputs is met by delay
+cells, whose area the outline allows for: placement's hold repair at both corners added 1,526 cells (runs/06),
+against the 1,600 that the outline counts.
 
 Port budgets
 ------------
