@@ -63,9 +63,9 @@ $(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sum
 	$(SIGNOFF) run $(CONFIG) --early $(CHECKED_DESIGN) --out $(EARLY_DIR)/signoff -j 4
 	@touch $@
 
-# Testbench on the RTL
+# Testbench, coverage and mutants on the RTL
 BENCH_DIR := $(BUILD)/bench
-BENCH_INPUTS = design.json $(CONFIG) signoff/edelweiss_mfd.limits.toml $(RTL_FILES) \
+BENCH_INPUTS = design.json $(CONFIG) signoff/edelweiss_mfd.limits.toml $(wildcard signoff/pending) $(RTL_FILES) \
   $(sort $(shell find tb tests/cases model -type f 2>/dev/null))
 bench: $(BENCH_DIR)/pass
 
@@ -75,7 +75,7 @@ $(BENCH_DIR)/inputs.sum: FORCE
 
 $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sum
 	@rm -f $@
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BENCH_DIR)/signoff -j 4
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)/signoff -j 8
 	@touch $@
 
 # Continuous integration chain
