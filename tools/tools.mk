@@ -57,7 +57,7 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sum
 	  EQCHECK_THREADS=$(EQCHECK_THREADS) tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR)/work \
 	    $(RTL_FILES) < /dev/null > $(EQCHECK_DIR)/run.log 2>&1; \
 	  status=$$?; \
-	  grep -E '^eqcheck:|Verdict|diagnosis' $(EQCHECK_DIR)/run.log; \
+	  grep -E '^eqcheck:|^    |Verdict|diagnosis' $(EQCHECK_DIR)/run.log; \
 	  echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s, log $(EQCHECK_DIR)/run.log"; \
 	  test $$status -eq 0
 	@touch $@

@@ -32,12 +32,20 @@ echo "eqcheck: writing the reference"
 gatesyn ref --top edelweiss_mfd --lib "$stdcell_lib" --lib "$sram_lib" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" "$@"
 
+# Let an x of the RTL take any value only where the reference has one, as synthesis may choose it
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" > "$work/in/unknowns.txt"; then
+    golden_x=dont_care
+    echo "eqcheck: note: the RTL leaves values open, so they may take any value in the netlist:"
+    sed 's/^/    /' "$work/in/unknowns.txt"
+fi
+
 # Netlist copy without the scan outputs
 python3 "$root/tools/eqcheck/strip_ports.py" "$netlist" "$work/in/netlist.v" --top edelweiss_mfd --port scan_out
 cp -r "$stages" "$work/in/stages"
 
 sed -e "s|@STDCELL_LIB@|$stdcell_lib|" -e "s|@SRAM_LIB@|$sram_lib|" \
-    -e "s|@THREADS@|$threads|" -e "s|@WALL_SECONDS@|$wall_seconds|" \
+    -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$threads|" -e "s|@WALL_SECONDS@|$wall_seconds|" \
     "$root/tools/eqcheck/job.yaml" > "$work/job.yaml"
 
 # Pass only on a proof; a difference, an undecided point or a time-out fails
