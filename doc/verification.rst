@@ -1,0 +1,105 @@
+Verification
+============
+
+The block is verified against the interface specification (doc/interface.rst) by a bit-exact Python model, a
+self-checking top-level testbench written from the specification, unit benches of the RTL's authors, one formal
+proof and the checks of the layout flow. The ``signoff`` command judges the bench, coverage, mutants and the
+rest of sign-off; the project writes no copy of its checks. This page lists the project's own checks, how each
+was seen to fail on a bad input, and what they leave out.
+
+Model and cases
+---------------
+
+model/fp32_ops.py computes every FP32 operation exactly with integers and rounds once, and
+model/mfd_model.py runs a tile or a whole input stream. tests/test_model.py (11 tests, about 1 s) compares the
+FP32 operations with the host's binary32 arithmetic on 20,000 random operands each where flush-to-zero cannot
+matter, checks 55 special cases, a worked tile, the centroid and tie rules, the weights of correlated classes
+against a double-precision solve, and the stream rules against the tile runs. It failed on copies of the model
+with ties rounded away from zero, a truncating instead of flooring covariance term, a back solve that read
+L(i, k) for L(k, i), and the misplaced-TLAST check removed.
+
+tests/cases/gen_cases.py writes every case file from fixed seeds, and CI checks that a fresh run gives the
+committed files.
+
+Testbench
+---------
+
+tb/edelweiss_mfd_tb.sv runs as the ``signoff`` bench in Verilator, in the runs that design.json lists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - One 4,096-pixel tile with P = 4, no backpressure; prints FIGURE tile_cycles and FIGURE latency_cycles,
+       and checks the latency of every pixel
+   * - ``test=random``, seeds 1, 2, 8
+     - Random tiles and configurations, random gaps on the input and random ready on the output
+   * - ``test=errors``
+     - Every tile and packet error with its recovery, pixels with no configuration
+   * - ``test=resets``, and from a random start state
+     - Reset idle, in mid-traffic at a spread of beats of a packet and of a pixel, mid-pass, in the FP32 phase,
+       during results, at the minimum length, with a beat offered in the first cycle after reset
+   * - ``test=bist``
+     - Every bank through both ports, masks, write-through, read latency and hold, requests before
+       ``bist_ack``, ``bist_en`` at a spread of beats of a packet and of a tile and right after reset, pixels
+       dropped after a session
+   * - ``test=special``
+     - Degenerate classes, ties, extreme values, the infinite normalizer, targets on a class mean at P = 0 and
+       P = 4, P = 15, and a P = 0 tile after a P = 4 tile
+
+The bench was seen to fail, on a behavioural stand-in of the block, for a latency one cycle long, BIST read
+data one edge late, a BIST write before ``bist_ack`` taking effect, ``bist_ack`` falling late, a one-flop reset
+synchronizer, a late ``tile_done`` and a result that changed while stalled; and on the RTL for a flipped
+expected word, a dropped expected TLAST and a missing case file. On an early RTL it found real faults: BIST entry
+soon after a tile let copy writes reach an SRAM in BIST mode, which the bank wrapper's guard assertion caught.
+
+The bench does not cover scan and ``test_mode`` (held at 0), a 4,096-pixel tile under backpressure, unknown
+values (Verilator is two-state), the memory enables and guard cycles inside the block except through the RTL's
+own assertions, port A and B conflicts on one address (undefined), and resets at other phases than a quarter
+period after an edge.
+
+Unit benches and proof
+----------------------
+
+tests/unit/run_unit.sh runs the benches of the bank with the kit's SRAM model, the BIST port, the result FIFO
+and the wrappers (9 runs), and tests/unit/run_fp32.py runs the FP32 operators against the model on about 20,000
+vectors each, and the whole FP32 unit on 16 bank images. They caught every planted fault tried, among them a
+missing ``bist_ack`` gate, the bank select one stage early, a one-flop synchronizer, a bubble in the FIFO, a
+round-half-up adder and an exponent off by one. tests/unit/score_tb.sv and divider_tb.sv check the score and
+divider units; they are not yet run by run_unit.sh.
+
+formal/cov_sat_add.sby proves the lane's saturating add equal to the clamped sum, reaches both clamp branches,
+and proves that the specification's bound never saturates. It failed on copies with a wrong clamp value, a
+wrap, an off-by-one near 10^9, and a clamp at 2^29.
+
+Layout checks
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Seen to fail on
+   * - tools/check_constraints.tcl
+     - An SDC that names a port that does not exist, and one without the BIST budgets
+   * - Equivalence (tools/eqcheck)
+     - A netlist with one gate swapped
+   * - scripts/check_floorplan.py
+     - A DEF with s_axis_tvalid moved to the east edge, and a scan chain cut after 70 flops
+   * - Supply check in the placement stage
+     - A database with one flop's VDD pin disconnected
+   * - scripts/stage_slack.py
+     - The placement before the stage moves, with 18 stages outside the 1.5 ns band
+
+Known weaknesses
+----------------
+
+- Mutants: 22 of 30 over all modules are caught, against 26 required (signoff/pending).
+- Six of the ten random tiles have no valid class, because a tile of at most 48 pixels cannot give eight classes
+  of 17 or more pixels; scores of valid classes come from the workload and the special cases.
+- The covariance terms are floored, which biases every word by about -n/2, so compact or small classes come out
+  invalid (doc/interface.rst, Covariance pass).
