@@ -65,11 +65,11 @@ Unit benches and proof
 ----------------------
 
 tests/unit/run_unit.sh runs the benches of the bank with the kit's SRAM model, the BIST port, the result FIFO
-and the wrappers (9 runs), and tests/unit/run_fp32.py runs the FP32 operators against the model on about 20,000
+the wrappers, the score unit and the divider (11 runs), and tests/unit/run_fp32.py runs the FP32 operators against the model on about 20,000
 vectors each, and the whole FP32 unit on 16 bank images. They caught every planted fault tried, among them a
 missing ``bist_ack`` gate, the bank select one stage early, a one-flop synchronizer, a bubble in the FIFO, a
-round-half-up adder and an exponent off by one. tests/unit/score_tb.sv and divider_tb.sv check the score and
-divider units; they are not yet run by run_unit.sh.
+round-half-up adder and an exponent off by one. run_unit.sh also runs the score and divider benches, which
+caught a one-bit error in the saturation mask and a dividend without its +n term.
 
 formal/cov_sat_add.sby proves the lane's saturating add equal to the clamped sum, reaches both clamp branches,
 and proves that the specification's bound never saturates. It failed on copies with a wrong clamp value, a

@@ -73,11 +73,15 @@ build_bench wrappers_tb "$root/rtl/reset_sync.sv" "$root/rtl/clock_gate.sv" "${c
 build_bench bank_tb "$root/rtl/bank.sv" "${sram_models[@]}"
 build_bench bist_port_tb "$root/rtl/bist_port.sv" "$root/rtl/bank.sv" "${sram_models[@]}"
 build_bench axis_out_tb "$root/rtl/axis_out.sv"
+build_bench score_tb "$root/rtl/score.sv"
+build_bench divider_tb "$root/rtl/divider.sv"
 
 run_pass wrappers_tb
 run_pass bank_tb
 run_pass bist_port_tb
 run_pass axis_out_tb
+run_pass score_tb
+run_pass divider_tb
 
 run_fault bank_tb guard_before quiet_mode_change
 run_fault bank_tb guard_after quiet_mode_change
