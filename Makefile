@@ -23,6 +23,7 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/route.mk
 
 # The layout starts from the synthesized netlist; its last netlist and placed DEF feed the checks
 ifdef PNR_DIR

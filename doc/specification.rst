@@ -278,8 +278,11 @@ The core that the measured area gives is wider and taller than the plan's, and t
 go to the strips and channels. A west strip of about 350 um holds ``axis_in``, ``sequencer`` and ``divider``. An
 east strip of about 500 um holds ``argmin``, ``score``, ``fp32`` and ``axis_out``. Data flows west to east: pixels are broadcast along both
 channels, distances and the FP32 bank bus run to the east strip along the channels, and classes return along
-them, so no signal has to cross an SRAM row. Metal5 runs horizontally, so nothing is planned to cross the rows
-north to south except through the column gap and the two strips.
+them. Metal5 runs horizontally, so signals that cross the rows north to south pass through the column gap and
+the two strips. The plan meant no signal to cross a row, but the built design has about 1,550 nets across the
+inner rows (the BIST requests and read words between ``bist_port`` and the banks, the lanes' difference bus and
+bank read words) and about 900 across row 4, and global routing overflows in the column gap (runs/08). Moving
+the BIST selection next to the banks and keeping the difference bus within a channel are the next changes.
 
 Pins: the pixel input is on the west edge, the results and ``tile_done`` on the east edge, ``clk`` and
 ``rst_n`` at the west end of the south edge, and the scan and SRAM BIST ports on the south edge.

@@ -92,6 +92,9 @@ Layout checks
      - A DEF with s_axis_tvalid moved to the east edge, and a scan chain cut after 70 flops
    * - Supply check in the placement stage
      - A database with one flop's VDD pin disconnected
+   * - scripts/clock_tree.tcl (``make clock-tree``)
+     - A skew limit of 0.1 ns, an insertion limit of 2.0 ns, and a database with bank 3's B_CLK taken off its
+       net
    * - scripts/stage_slack.py
      - The placement before the stage moves, with 18 stages outside the 1.5 ns band
 

@@ -13,3 +13,24 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 05_bus_none,04_final with no difference bus between the channels (measurement only),place,0.422,0.000,-,5312,-,1692184,not functional; overflow without the crossing
 05b_platform_abstracts,494a0f2,place,0.505,0.000,-,-,-,1710540,platform abstracts in the layout; early sign-off passes lock sdc constrained exceptions; 45 of 45 stages in band
 06_hold,2cdb43f + both corners and hold repair at placement,place,0.405,0.000,0.098,5685,-,1732895,ideal clock; hold 0.122 slow and 0.098 fast (SRAM inputs the worst at both); 1526 hold cells; 45 of 45 stages in band; placed netlist proved equal to the RTL
+07_tree_builder_05b,placement of 05b + tree builder from the pin,cts,0.221,0.000,0.050,-,-,1752295,insertion 2.190 skew 0.152; hold 0.124 slow and 0.050 fast; SRAM clock pins on the ungated register tree
+07_trunk_300um,placement of 05b + trunk buffered every 300 um with the gates where placed,cts,0.000,0.000,0.052,-,-,1806883,insertion 4.120 skew 2.164; fails the clock tree check; gated trees not balanced against the taps
+07_trunk_gates_moved,placement of 05b + gates at the median of their registers fed from the trunk,cts,0.138,0.000,0.050,-,-,1760202,insertion 2.954 skew 0.976; fails the clock tree check
+07_trunk_balanced,placement of 05b + buffer at the pin and 650 um legs and trees balanced by the stage,cts,0.242,0.000,0.050,-,-,1764773,insertion 2.677 skew 0.139; passes
+07_tree_builder,21f5748 + clock tree stage with CLOCK_TRUNK=0,cts,0.209,0.000,0.051,-,-,1756305,insertion 2.082 skew 0.105; 162 hold buffers
+07_trunk,21f5748 + clock tree stage,cts,0.366,0.000,0.051,-,-,1765268,insertion 2.356 skew 0.143; hold 0.115 slow and 0.051 fast; 159 balance and 221 hold buffers; clock fanout at most 8; trunk at double width and spacing
+08_global_route,21f5748 + clock tree and global route stages,grt,-2.380,-147.104,-0.066,5476,-,-,Metal2 4375 Metal3 407 Metal4 647 Metal5 47; timing on the overflowing routes; detailed routing not run
+08_gap_cut,placement of 05b + Metal2 0.2 and Metal4 0 cut on top in the gap,grt,-,-,-,6333,-,-,region adjustments only add to the layer's cut
+08_gap_relief,placement of 05b + Metal2 0.2 and Metal4 0 with 0.65 and 0.15 again outside the gap,grt,-,-,-,2194,-,-,gap 616 at rows 2 and 3 and 410 at row 4
+08_metal2_035,placement of 05b + Metal2 cut 0.35,grt,-,-,-,3137,-,-,gap 1355 at rows 2 and 3 and 1041 at row 4
+08_vertical_full,placement of 05b + Metal2 cut 0.2 and Metal4 0,grt,-,-,-,1178,-,-,gap 430 at rows 2 and 3 and 322 at row 4
+08_gap_blockage,placement of 05b re-placed with a hard blockage in the gap beside the SRAM rows,grt,-,-,-,5437,-,-,gap 2126 at rows 2 and 3 and 1824 at row 4
+08_gap_blockage_vertical_full,08_gap_blockage + Metal2 cut 0.2 and Metal4 0,grt,-,-,-,1039,-,-,gap 286 at rows 2 and 3 and 396 at row 4
+08_gap_120,placement of 05b re-placed with a 120 um column gap,grt,-,-,-,7519,-,-,row 4 clears; rows 2 and 3 at the gap 4435
+08_gap_120_blockage,08_gap_120 + blockage in the gap,grt,-,-,-,6917,-,-,gap 3804 at rows 2 and 3 and 58 at row 4
+08_gap_120_blockage_vertical_full,08_gap_120_blockage + Metal2 cut 0.2 and Metal4 0,grt,-,-,-,1937,-,-,gap 1675 at rows 2 and 3; the gap fills whatever its width
+08_lane_fence,placement of 05b with each lane's named registers fenced in its channel,place,-,-,-,-,-,-,DPL-0036 in detailed placement; -4.2 ns at global placement
+08_density_035,21f5748 + placement density 0.35,grt,-,-,-,6195,-,-,gap 2893 at rows 2 and 3 and 1656 at row 4; more horizontal overflow in the channels
+08_strip_soft_blockage,21f5748 + soft blockages over both strips beside the inner rows,grt,-,-,-,6231,-,-,gap 2806 at rows 2 and 3 and 1706 at row 4
+08_no_bist_traffic,21f5748 with the banks' BIST inputs tied off and no bank read by bist_port (measurement only),grt,-,-,-,3519,-,-,not functional; row 4 routes; about 3200 left in the gap at rows 2 and 3 where the difference bus is the largest user
+08_global_route_tree_builder,21f5748 + clock tree stage with CLOCK_TRUNK=0 + global route,grt,-2.315,-84.393,-0.276,5477,-,-,same overflow as with the trunk

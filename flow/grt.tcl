@@ -1,0 +1,66 @@
+# Global routing
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/kit.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/corners.tcl
+
+set route_dir $::env(ROUTE_DIR)
+read_db $route_dir/cts.odb
+read_corner_libs
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use $layout_dont_use
+finish_step read
+
+# Route with the capacity cuts of the settings
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set markers $route_dir/grt_congestion.rpt
+file delete -force $markers
+global_route -allow_congestion -verbose -congestion_report_file $markers
+finish_step global_route
+
+# Count the gcell edges over capacity in the marker file; the log has the totals by layer
+set overflowed 0
+if {[file exists $markers]} {
+  set file [open $markers]
+  set overflowed [regexp -all {violation type} [read $file]]
+  close $file
+}
+puts "global route: $overflowed gcell edges over capacity"
+
+# Keep the overflowing routes, their guides and their timing for the diagnosis, then stop
+if {$overflowed} {
+  estimate_parasitics -global_routing
+  report_corner_slack
+  report_tns -digits 3
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $route_dir/grt_overflow_timing.rpt
+  write_guides $route_dir/grt_overflow.guide
+  write_db $route_dir/grt_overflow.odb
+  error "global route overflows, see $markers"
+}
+
+# Repair timing on the global routes, at both corners, and route the changed nets again
+estimate_parasitics -global_routing
+report_corner_slack
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+finish_step repair_timing
+
+estimate_parasitics -global_routing
+report_design_area
+report_corner_slack
+report_tns -digits 3
+
+write_guides $route_dir/grt.guide
+write_db $route_dir/grt.odb
+finish_step grt

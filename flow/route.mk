@@ -1,0 +1,60 @@
+# Clock tree and routing stages
+
+ifndef FLOW_COMMON
+$(error flow/flow.mk must be included before this file)
+endif
+
+ROUTE_DIR ?= build/route
+PLACED_DB ?= $(PNR_DIR)/place.odb
+CLOCK_TRUNK ?= 1
+CLOCK_INSERTION_LIMIT ?=
+CLOCK_SKEW_LIMIT ?=
+export ROUTE_DIR PLACED_DB CLOCK_TRUNK
+
+ROUTE_COMMON := flow/corners.tcl $(FLOW_COMMON) $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
+
+.PHONY: cts clock-tree grt route route-clean
+
+cts: $(ROUTE_DIR)/cts.odb
+grt: $(ROUTE_DIR)/grt.odb
+route: $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR):
+	mkdir -p $@
+
+# Run one stage script into the routing folder and insist on its database
+define run_route_stage
+	@rm -f $@
+	@echo "layout stage $(1)"
+	@start=$$(date +%s); $(PNR) flow/$(1).tcl < /dev/null > $(ROUTE_DIR)/$(1).log 2>&1; status=$$?; \
+	  echo "layout stage $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(ROUTE_DIR)/$(1).log"; \
+	  grep -E '^(step|Error|\[ERROR|clock trunk:|SRAM clock:|global route:)' $(ROUTE_DIR)/$(1).log; \
+	  test $$status -eq 0 -a -s $@
+endef
+
+$(ROUTE_DIR)/cts.sum: $(PLACED_DB) FORCE | $(ROUTE_DIR)
+	$(call content_sum,$(PLACED_DB) flow/cts.tcl flow/clock_trunk.tcl flow/sram_clock.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) trunk=$(CLOCK_TRUNK))
+$(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sum
+	$(call run_route_stage,cts)
+
+# Insertion delay and skew over every register and SRAM clock pin, at the slow corner in functional mode
+clock-tree: $(ROUTE_DIR)/cts.odb
+	@CLOCK_TREE_DB=$< CLOCK_TREE_REPORT=$(ROUTE_DIR)/clock_arrivals.tsv \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(PNR) scripts/clock_tree.tcl < /dev/null > $(ROUTE_DIR)/clock_tree.log 2>&1; status=$$?; \
+	  grep '^clock tree:' $(ROUTE_DIR)/clock_tree.log; \
+	  test $$status -eq 0 && grep -q '^clock tree: PASS' $(ROUTE_DIR)/clock_tree.log
+
+$(ROUTE_DIR)/grt.sum: $(ROUTE_DIR)/cts.odb FORCE
+	$(call content_sum,$< flow/grt.tcl $(ROUTE_COMMON),$(PNR_SETTINGS))
+$(ROUTE_DIR)/grt.odb: $(ROUTE_DIR)/grt.sum
+	$(call run_route_stage,grt)
+
+$(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/grt.odb FORCE
+	$(call content_sum,$< flow/drt.tcl $(ROUTE_COMMON),$(PNR_SETTINGS))
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
+	$(call run_route_stage,drt)
+
+route-clean:
+	rm -f $(ROUTE_DIR)/*.odb $(ROUTE_DIR)/*.sum $(ROUTE_DIR)/*.def $(ROUTE_DIR)/*.v $(ROUTE_DIR)/*.log \
+	  $(ROUTE_DIR)/*.rpt $(ROUTE_DIR)/*.guide $(ROUTE_DIR)/*.tsv

@@ -1,0 +1,116 @@
+# SRAM clock pins on the register tree
+
+# Give each SRAM a leaf buffer of its own beside its clock pins, driven by the parent net of the nearest leaf
+# buffer of the ungated register tree, so that the SRAM is clocked at the same depth as the registers around it
+
+# Trace a buffer up to the clock port; a buffer behind a clock gate or another cell is on a gated branch
+proc on_ungated_tree {inst} {
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[$net getName] eq "clk"} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return 0
+}
+
+# Find the leaf buffers of the ungated tree
+set leaf_buffers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr flops
+    }
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$flops > 0 && $input ne "NULL" && [on_ungated_tree $inst]} {
+    lappend leaf_buffers $inst
+  }
+}
+puts "SRAM clock: [llength $leaf_buffers] leaf buffers on the ungated register tree"
+
+set pins_by_sram [dict create]
+foreach iterm $sram_clock_pins {
+  dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
+}
+
+# Prefer a parent net with room for one more load within 200 um; else join a leaf net with room for the four
+# clock pins; else take the nearest parent net with room at any distance
+set near 200.0
+set count 0
+dict for {name iterms} $pins_by_sram {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set parents {}
+  set leaves {}
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {[llength [[[$leaf findITerm A] getNet] getITerms]] <= 8} {
+      lappend parents [list $distance $leaf]
+    }
+    if {[llength [[[$leaf findITerm X] getNet] getITerms]] <= 9 - [llength $iterms]} {
+      lappend leaves [list $distance $leaf]
+    }
+  }
+  set parents [lsort -real -index 0 $parents]
+  set leaves [lsort -real -index 0 $leaves]
+  if {[llength $parents] && [lindex $parents 0 0] <= $near} {
+    set choice parent
+  } elseif {[llength $leaves]} {
+    set choice leaf
+  } elseif {[llength $parents]} {
+    set choice parent
+  } else {
+    error "no place on the ungated register tree for the clock pins of $name"
+  }
+  if {$choice eq "leaf"} {
+    lassign [lindex $leaves 0] distance leaf
+    set net [[$leaf findITerm X] getNet]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    puts [format "SRAM clock: %s on leaf net %s, %.0f um away" $name [$net getName] $distance]
+    continue
+  }
+  lassign [lindex $parents 0] distance leaf
+  set parent [[$leaf findITerm A] getNet]
+  set master [$leaf getMaster]
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  # Stand the buffer off the pin edge, outside the SRAM and its halo
+  set sram_box [[[lindex $iterms 0] getInst] getBBox]
+  set standoff [expr {round(($macro_halo + 2.0) * $dbu)}]
+  if {abs($pin_y - [$sram_box yMin]) < abs($pin_y - [$sram_box yMax])} {
+    set buffer_y [expr {[$sram_box yMin] - $standoff}]
+  } else {
+    set buffer_y [expr {[$sram_box yMax] + $standoff}]
+  }
+  $buffer setLocation [expr {int($pin_x)}] $buffer_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock: %s on %s, parent net %s of %s, %.0f um away" $name [$master getName] \
+    [$parent getName] [$leaf getName] $distance]
+  incr count
+}

@@ -1,0 +1,118 @@
+# Clock insertion delay and skew
+
+# The limits are the specification's: insertion delay at most 2.7 ns and skew at most 0.6 ns, over every register
+# and SRAM clock pin, at the slow corner in functional mode. Both are read from the late (max) rising arrival at
+# each pin, so the skew is the spread of the arrivals and holds no derate difference.
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/kit.tcl
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set insertion_limit [setting CLOCK_INSERTION_LIMIT 2.7]
+set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
+set design [setting CLOCK_TREE_DB ""]
+set sdc [setting CLOCK_TREE_SDC constraints/func.sdc]
+set report [setting CLOCK_TREE_REPORT ""]
+if {$design eq "" || ![file exists $design]} {
+  puts "clock tree: FAIL, no design '$design'"
+  exit 1
+}
+puts "clock tree: $design, limits $insertion_limit ns insertion and $skew_limit ns skew"
+
+# Time the slow corner with the built tree
+read_db $design
+read_slow_libs
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+estimate_parasitics -placement
+
+# Collect the register clock pins, leaving out clock gates, whose outputs are clocks
+set sinks {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property [get_property $cell liberty_cell] name] eq $sram_cell} {
+    continue
+  }
+  set clocked_outputs [get_pins -of_objects $cell -filter "direction == output && is_clock"]
+  if {[llength $clocked_outputs]} {
+    continue
+  }
+  lappend sinks $pin
+}
+set registers [llength $sinks]
+
+# Add every clock pin of every SRAM
+set srams 0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property [get_property $cell liberty_cell] name] ne $sram_cell} {
+    continue
+  }
+  incr srams
+  foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+    lappend sinks [get_pins [get_full_name $cell]/$name]
+  }
+}
+puts "clock tree: $registers register clock pins, $srams SRAMs with [expr {[llength $sinks] - $registers}] clock pins"
+if {$registers == 0 || $srams != 8} {
+  puts "clock tree: FAIL, expected registers and 8 SRAMs"
+  exit 1
+}
+
+# Read the late rising arrival at each pin; a pin that the clock does not reach fails
+set arrivals {}
+set unclocked {}
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  lappend arrivals [list $arrival [get_full_name $pin]]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+lassign [lindex $arrivals 0] earliest earliest_pin
+lassign [lindex $arrivals end] latest latest_pin
+set skew [expr {$latest - $earliest}]
+set sram_arrivals [lmap item $arrivals {
+  if {![string match *u_sram/* [lindex $item 1]]} continue
+  lindex $item 0
+}]
+
+if {$report ne ""} {
+  set out [open $report w]
+  puts $out "pin\tarrival_ns"
+  foreach item $arrivals {
+    puts $out "[lindex $item 1]\t[format %.4f [lindex $item 0]]"
+  }
+  close $out
+  puts "clock tree: arrivals in $report"
+}
+
+puts [format "clock tree: earliest %.3f ns at %s" $earliest $earliest_pin]
+puts [format "clock tree: latest %.3f ns at %s" $latest $latest_pin]
+puts [format "clock tree: SRAM clock pins from %.3f to %.3f ns" \
+  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+puts [format "clock tree: insertion delay %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" \
+  $latest $insertion_limit $skew $skew_limit]
+
+set failures {}
+if {[llength $unclocked]} {
+  lappend failures "[llength $unclocked] pins without a clock arrival, first [lindex $unclocked 0]"
+}
+if {$latest > $insertion_limit} {
+  lappend failures [format "insertion delay %.3f ns over %.3f ns" $latest $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  lappend failures [format "skew %.3f ns over %.3f ns" $skew $skew_limit]
+}
+if {[llength $failures]} {
+  puts "clock tree: FAIL, [join $failures {; }]"
+  exit 1
+}
+puts "clock tree: PASS"
