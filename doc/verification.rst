@@ -48,7 +48,9 @@ tb/edelweiss_mfd_tb.sv runs as the ``signoff`` bench in Verilator, in the runs t
        dropped after a session
    * - ``test=special``
      - Degenerate classes, ties, extreme values, the infinite normalizer, targets on a class mean at P = 0 and
-       P = 4, P = 15, and a P = 0 tile after a P = 4 tile
+       P = 4, P = 15, a P = 0 tile after a P = 4 tile, and five tiles aimed at mutants: near-ties between every
+       pair of classes, a class empty in one iteration and used in the next, weights of magnitude over 2, a
+       quantization tie and an exact multiply tie
 
 The bench was seen to fail, on a behavioural stand-in of the block, for a latency one cycle long, BIST read
 data one edge late, a BIST write before ``bist_ack`` taking effect, ``bist_ack`` falling late, a one-flop reset
@@ -101,7 +103,15 @@ Layout checks
 Known weaknesses
 ----------------
 
-- Mutants: 22 of 30 over all modules are caught, against 26 required (signoff/pending).
+- Mutants: 27 of 30 over all modules and 16 of 20 in control logic are caught. The three survivors over all
+  modules are argued, not proved, to be invisible at the ports: lane 2's clock-gate enable stuck at 1 only
+  clocks registers that reload before they are read; bank 4's port-B capture register without reset is read
+  only after a read has loaded it; the divide's special-infinity condition differs only for a zero divisor,
+  and every divisor is a pivot root or normalizer already checked positive (36,334 divides counted over all
+  runs, none with a zero or infinite divisor). The control survivors (93 to 111 in the mutants report) have
+  no better test yet.
+- argmin_margins and empty_class_return check classes, not scores, and large_weights and empty_class_return
+  aim at one class's copy of the logic each.
 - Six of the ten random tiles have no valid class, because a tile of at most 48 pixels cannot give eight classes
   of 17 or more pixels; scores of valid classes come from the workload and the special cases.
 - The covariance terms are floored, which biases every word by about -n/2, so compact or small classes come out

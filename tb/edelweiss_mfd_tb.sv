@@ -1463,6 +1463,10 @@ module edelweiss_mfd_tb;
 
   string special_cases [7] = '{"degenerate", "ties", "extremes", "nan_norm", "r3_p0", "r3_p4", "p15"};
 
+  // Tiles that sit on one rounding, comparison or empty-class decision
+  string margin_cases [5] = '{"argmin_margins", "empty_class_return", "large_weights", "quantize_tie",
+                              "product_tie"};
+
   task automatic test_special();
     foreach (special_cases[i]) begin
       set_backpressure(1'b0);
@@ -1482,6 +1486,11 @@ module edelweiss_mfd_tb;
     run_tile("r1_a", 1'b1, 1'b1);
     run_tile("r1_b", 1'b1, 1'b1);
     drain(20);
+    foreach (margin_cases[i]) begin
+      note($sformatf("tile %s without backpressure", margin_cases[i]));
+      run_tile(margin_cases[i], 1'b1, 1'b1);
+      drain(5);
+    end
   endtask
 
   // Main sequence

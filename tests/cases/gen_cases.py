@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test case generator
 
+import copy
 import os
 import random
 import sys
@@ -371,6 +372,250 @@ def long_pass_count():
     tile_case("p15", 15, centroids, target, pixels)
 
 
+# Cases at the edges of single decisions
+
+def argmin_margins():
+    rng = random.Random(1001)
+    centre = [rng.randint(1200, 2800) for _ in range(BANDS)]
+
+    # Hold band 0 at one value in every centroid and pixel. Every class then fails at its first pivot, which
+    # keeps the FP32 phase short, and the results check the classes alone.
+    def draw():
+        centroids = [[clamp(v + rng.randint(-350, 350)) for v in centre] for _ in range(CLASSES)]
+        for centroid in centroids:
+            centroid[0] = centre[0]
+        return centroids
+
+    # keep every third class well away from the point halfway between two others
+    def clear(centroids):
+        for c in range(CLASSES):
+            for k in range(c + 1, CLASSES):
+                middle = [(a + b) / 2 for a, b in zip(centroids[c], centroids[k])]
+                own = model.distance(middle, centroids[c])
+                if any(model.distance(middle, centroids[j]) < own + 40000 for j in range(CLASSES) if j not in (c, k)):
+                    return False
+        return True
+
+    centroids = draw()
+    while not clear(centroids):
+        centroids = draw()
+
+    # Place pixels a little nearer class c than class k, for every c and k, with bit 13 of D(c) clear.
+    # A step within the plane halfway between the two centroids moves D(c) without moving the margin.
+    limits = [64, 8192]
+    pixels = []
+    for c in range(CLASSES):
+        for k in range(CLASSES):
+            if k == c:
+                continue
+            step = [b - a for a, b in zip(centroids[c], centroids[k])]
+            for limit in limits:
+                while True:
+                    side = [rng.randint(-80, 80) for _ in range(BANDS)]
+                    along = sum(s * o for s, o in zip(side, step)) / sum(o * o for o in step)
+                    pixel = [clamp(a + o / 2 + s - along * o + rng.randint(-2, 2))
+                             for a, o, s in zip(centroids[c], step, side)]
+                    pixel[0] = centre[0]
+                    own = model.distance(pixel, centroids[c])
+                    margin = model.distance(pixel, centroids[k]) - own
+                    if own & 8192 == 0 and limit // 4 < margin <= limit and model.classify(pixel, centroids) == c:
+                        break
+                pixels.append(pixel)
+    rng.shuffle(pixels)
+    target = [clamp(v + rng.randint(-200, 200)) for v in centre]
+
+    words, detail = tile_case("argmin_margins", 0, centroids, target, pixels)
+    assert detail.counts == [len(limits) * (CLASSES - 1)] * CLASSES
+    assert all(weights.pivots == [model.fp.POSITIVE_ZERO] for weights in detail.classes)
+    print("%24s%d ordered class pairs, margins up to %s" % ("", CLASSES * (CLASSES - 1), limits))
+
+
+def empty_class_return():
+    rng = random.Random(1101)
+    shape = [rng.randint(-150, 150) for _ in range(BANDS)]
+
+    def point(level):
+        return [level + s for s in shape]
+
+    # The near cluster goes to class 2 in pass 1, and to class 1 once class 2 has moved to the far
+    # cluster, so that class 1 is empty in pass 1 and its kept centroid decides pass 2.
+    near = cluster_pixels(rng, 12, [point(1000)], 20)
+    far = cluster_pixels(rng, 24, [point(1600)], 20)
+    other = cluster_pixels(rng, 12, [point(3000)], 20)
+    pixels = near + far + other
+    rng.shuffle(pixels)
+    centroids = [point(2950), point(800), point(1150)]
+    centroids += [[rng.choice([0, TOP])] * BANDS for _ in range(CLASSES - 3)]
+    target = point(1250)
+
+    words, detail = tile_case("empty_class_return", 3, centroids, target, pixels)
+    _, _, first = model.iterate(centroids, pixels)
+    _, _, second = model.iterate(detail.centroid_history[1], pixels)
+    assert first[1] == 0 and second[1] == len(near)
+    assert detail.centroid_history[1][1] == centroids[1]
+    print("%24sclass 1 has %d pixels in pass 1 and %d in pass 2" % ("", first[1], second[1]))
+
+    # check that a wrong centroid kept by class 1 would change the results
+    for wrong in (0, TOP):
+        current = [list(row) for row in detail.centroid_history[1]]
+        current[1] = [wrong] * BANDS
+        for _ in range(2):
+            current, _, _ = model.iterate(current, pixels)
+        covariance_words, _ = model.covariance(current, pixels)
+        classes = model.all_class_weights(covariance_words, current, target)
+        changed = [model.score_word(pixel, current, classes) for pixel in pixels]
+        assert changed != words
+
+
+def large_weights():
+    rng = random.Random(1201)
+    chosen = 5
+
+    # band 0 follows band 1 three times over, so the weights reach about 3
+    centre = [rng.randint(1200, 2800) for _ in range(BANDS)]
+    pixels = []
+    for _ in range(60):
+        shared = rng.gauss(0, 200)
+        pixel = [centre[b] + rng.gauss(0, 30) for b in range(BANDS)]
+        pixel[0] += 3 * shared
+        pixel[1] += shared
+        pixels.append([clamp(v) for v in pixel])
+    others = random_centres(rng, 3, 300, 3800, 2500)
+    pixels += cluster_pixels(rng, 30, others, 60)
+    rng.shuffle(pixels)
+    centroids = [others[0], uniform_pixels(rng, 1)[0], others[1], others[2], uniform_pixels(rng, 1)[0], centre]
+    centroids += uniform_pixels(rng, 2)
+
+    # aim the target one step from the final centroid in band 0
+    _, detail = model.run_tile(1, centroids, [0] * BANDS, pixels)
+    target = list(detail.final_centroids[chosen])
+    target[0] += 1
+    words, detail = tile_case("large_weights", 1, centroids, target, pixels)
+    weights = detail.classes[chosen]
+    largest = max((w >> 23) & 0xFF for w in weights.weights)
+    assert weights.valid and 128 <= largest <= 159
+    scores = [model.score_of(word) for pixel, word in zip(pixels, words)
+              if model.classify(pixel, detail.final_centroids) == chosen]
+    assert any(scores)
+    print("%24sclass %d: largest |w| %.3f, exponent %d" % (
+        "", chosen, max(abs(model.fp.to_float(w)) for w in weights.weights), weights.exponent))
+
+
+def quantize_variant(weights):
+    """Quantizer that takes an inverted second fraction bit into the sticky bit."""
+    exponent, mantissas = model.quantize(weights)
+    changed = []
+    for w, mantissa in zip(weights, mantissas):
+        kind, sign, significand, power = model.fp.decode(w)
+        shift = exponent - power
+        if kind == model.fp.ZERO or shift < 2 or shift > 32:
+            changed.append(mantissa)
+            continue
+        value = significand >> shift
+        round_bit = significand >> (shift - 1) & 1
+        below = significand & ((1 << (shift - 2)) - 1)
+        second = significand >> (shift - 2) & 1
+        if round_bit and (below != 0 or not second or value & 1):
+            value += 1
+        value = -value if sign else value
+        changed.append(min(max(value, model.MANTISSA_MIN), model.MANTISSA_MAX))
+    return changed
+
+
+def quantize_tie():
+    # search random tiles for a stored weight whose scaled value ends in exactly .5 or .75
+    for seed in range(1300, 1700):
+        rng = random.Random(seed)
+        centres = random_centres(rng, 4, 400, 3700, 1500)
+        pixels = cluster_pixels(rng, 64, centres, 120)
+        centroids = jitter(rng, centres, 200) + uniform_pixels(rng, 4)
+        target = uniform_pixels(rng, 1)[0]
+        words, detail = model.run_tile(1, centroids, target, pixels)
+
+        classes = []
+        hits = []
+        for c, weights in enumerate(detail.classes):
+            if weights.valid:
+                mantissas = quantize_variant(weights.weights)
+                hits += [(c, b) for b in range(BANDS) if mantissas[b] != weights.mantissas[b]]
+                weights = copy.copy(weights)
+                weights.mantissas = mantissas
+            classes.append(weights)
+        if not hits:
+            continue
+        changed = [model.score_word(pixel, detail.final_centroids, classes) for pixel in pixels]
+        if changed == words:
+            continue
+
+        tile_case("quantize_tie", 1, centroids, target, pixels)
+        print("%24sseed %d, rounding ties at class and band %s, %d scores depend on them" % (
+            "", seed, hits, sum(1 for a, b in zip(words, changed) if a != b)))
+        return
+    raise SystemExit("quantize_tie: no tile with a rounding tie in the seeds searched")
+
+
+PRODUCT = model.fp.f_mul
+
+
+def product_variant(a, b):
+    """Multiply that rounds a product tie up when the significand product is below 2."""
+    kind_a, sign_a, significand_a, exponent_a = model.fp.decode(a)
+    kind_b, sign_b, significand_b, exponent_b = model.fp.decode(b)
+    if kind_a == model.fp.FINITE and kind_b == model.fp.FINITE:
+        product = significand_a * significand_b
+        if product >> 47 == 0 and product & ((1 << 24) - 1) == 1 << 22:
+            return model.fp.round_pack(sign_a ^ sign_b, product, exponent_a + exponent_b, True)
+    return PRODUCT(a, b)
+
+
+def product_tie():
+    chosen = 3
+
+    # Bands 0 and 1 of class 3 move together, in steps of 8 so that no term is floored. The words
+    # A(0,0) = 4,096 and A(0,1) = 20,484 give L(0,0) = 64 and L(1,0) = 5,121 / 16, whose square
+    # needs 25 bits and ends in a tie.
+    for seed in range(1100, 1200):
+        rng = random.Random(seed)
+        centre = [rng.randint(1500, 2500) for _ in range(BANDS)]
+        steps = [a * rng.choice([-1, 1]) for a in [16] * 15 + [12, 8, 4, 4, 4]]
+        residual = [rng.randint(-1, 1) for _ in steps]
+        missing = 4 - sum(a * r for a, r in zip(steps, residual))
+        for k in sorted(range(len(steps)), key=lambda k: -abs(steps[k])):
+            residual[k] += int(missing / steps[k])
+            missing -= int(missing / steps[k]) * steps[k]
+        assert missing == 0
+        offsets = []
+        for a, r in zip(steps, residual):
+            offsets.append([8 * a, 8 * (5 * a + r)])
+        offsets += [[0, 0] for _ in range(20)]
+        pixels = [[c + v for c, v in zip(centre, offset + [8 * rng.randint(-2, 2) for _ in range(BANDS - 2)])]
+                  for offset in offsets]
+
+        others = random_centres(rng, 2, 300, 3800, 2500)
+        pixels += cluster_pixels(rng, 30, others, 60)
+        rng.shuffle(pixels)
+        centroids = [others[0], uniform_pixels(rng, 1)[0], others[1], centre] + uniform_pixels(rng, 4)
+        target = uniform_pixels(rng, 1)[0]
+        words, detail = model.run_tile(0, centroids, target, pixels)
+        weights = detail.classes[chosen]
+        assert detail.covariance_words[chosen][:2] == [4096, 20484] and weights.valid
+        assert PRODUCT(weights.factor[1][0], weights.factor[1][0]) != product_variant(weights.factor[1][0],
+                                                                                      weights.factor[1][0])
+
+        # keep the first tile whose results tell the two roundings apart
+        model.fp.f_mul = product_variant
+        try:
+            changed, _ = model.run_tile(0, centroids, target, pixels)
+        finally:
+            model.fp.f_mul = PRODUCT
+        if changed != words:
+            tile_case("product_tie", 0, centroids, target, pixels)
+            print("%24sseed %d, %d scores depend on the tie" % (
+                "", seed, sum(1 for a, b in zip(words, changed) if a != b)))
+            return
+    raise SystemExit("product_tie: no tile shows the rounding of the tie")
+
+
 # Stream cases
 
 def good_tile(seed, count=20, pass_count=1):
@@ -528,6 +773,11 @@ def main():
     extremes()
     infinite_normalizer()
     long_pass_count()
+    argmin_margins()
+    empty_class_return()
+    large_weights()
+    quantize_tie()
+    product_tie()
 
     print("writing stream cases")
     err_config_in_tile()
