@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan of Edelweiss-MFD was reviewed against its requirements before any design work, by working concrete
+The implementation specification of Edelweiss-MFD was reviewed against its requirements before any design
+work, by working concrete
 cases through it. Each finding below gives the failing case, its severity, the fix or the reason for none, and
 the test or run that covers it. Testbench runs are named by their plusargs (``test=resets`` is the run with
 ``+test=resets``), and cases by their file in tests/cases/.

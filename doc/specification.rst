@@ -142,7 +142,7 @@ Size
 ----
 
 The first synthesis of the full design at ``LANES = 8`` counted 55,232 cells, 7,319 of them flip-flops, and
-807,983 um2 of standard cells (runs/00_first_synthesis.rst). The plan's estimate of about 32,000 cells is
+807,983 um2 of standard cells (runs/00_first_synthesis.rst). The first estimate of about 32,000 cells, made before any RTL, is
 corrected by that count: the lanes came out at about 3,800 cells each against 2,500, and the FP32 unit at
 about 7,900 against 6,000. The design is neither padded nor cut to the estimate. ``LANES`` stays 8, because it
 is the only value from 6 to 8 that keeps the tile time, as shown under Units.
@@ -246,7 +246,7 @@ Utilization is the standard-cell and macro area over the core area. The eight SR
 770,133 um2 in all. The floorplan script derives the core from the synthesized cell area: 783,565 um2 of cells
 in the current netlist, plus 100,169 um2 for the scan flip-flops, 15% for the clock tree and repair, and
 26,127 um2 for about 1,600 hold delay cells, is 1.04 mm2. With the SRAMs, 54% and 1.6:1 give a core of
-2,312.64 x 1,451.52 um. The plan's estimate, 0.59 mm2 of cells and a core of about 2,010 x 1,255 um, came
+2,312.64 x 1,451.52 um. The first estimate, 0.59 mm2 of cells and a core of about 2,010 x 1,255 um, came
 before the first synthesis and is superseded. The outline is fixed at RTL freeze.
 
 The SRAMs, with all pins on their bottom edge, stand in two columns of four rows, with a vertical routing gap of
@@ -274,12 +274,12 @@ along the pin edge of its own bank, and the two inner rows stand back to back.
    * - South strip, about 60 um
      - ``bist_port``, pin escape
 
-The core that the measured area gives is wider and taller than the plan's, and the extra width and height
+The core that the measured area gives is wider and taller than the first estimate's, and the extra width and height
 go to the strips and channels. A west strip of about 350 um holds ``axis_in``, ``sequencer`` and ``divider``. An
 east strip of about 500 um holds ``argmin``, ``score``, ``fp32`` and ``axis_out``. Data flows west to east: pixels are broadcast along both
 channels, distances and the FP32 bank bus run to the east strip along the channels, and classes return along
 them. Metal5 runs horizontally, so signals that cross the rows north to south pass through the column gap and
-the two strips. The plan meant no signal to cross a row, but the built design has about 1,550 nets across the
+the two strips. The floorplan was meant to let no signal cross a row, but the built design has about 1,550 nets across the
 inner rows (the BIST requests and read words between ``bist_port`` and the banks, the lanes' difference bus and
 bank read words) and about 900 across row 4, and global routing overflows in the column gap (runs/08). Moving
 the BIST selection next to the banks and keeping the difference bus within a channel are the next changes.

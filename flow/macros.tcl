@@ -49,7 +49,7 @@ proc snap_y_down {y} {
 }
 
 # Split the width into the west strip, two SRAM columns with a routing gap and the east strip;
-# the strips share the spare width in the plan's proportion
+# the strips share the spare width in the specification's proportion
 set spare [expr {$core_x1 - $core_x0 - 2 * $sram_width - $column_gap}]
 if {$spare < $west_strip + $east_strip} {
   error [format "strips of %.1f um in all are narrower than planned" $spare]

@@ -9,7 +9,7 @@ state that elaborated, a little before commit ee18166.
    :header-rows: 1
 
    * - Figure
-     - Plan's estimate
+     - First estimate
      - Run 00
    * - Cells
      - 32,400
@@ -27,7 +27,7 @@ state that elaborated, a little before commit ee18166.
      -
      - -0.975, in the divider
 
-The lanes came out at about 3,800 cells each against 2,500 in the plan, and the FP32 unit at about 7,900
+The lanes came out at about 3,800 cells each against 2,500 in the first estimate, and the FP32 unit at about 7,900
 against 6,000, so the specification's size estimate is corrected from this count. The size ceiling of the
 specification, 64,000 cells with 1.5 times that allowed, is far away.
 
