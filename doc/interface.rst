@@ -351,8 +351,9 @@ DMA recovers by sending a configuration packet and then the tile again from its 
 Backpressure
 ------------
 
-Either side may stall at any time. While ``m_axis_tready`` is low the block keeps ``m_axis_tvalid``,
-``m_axis_tdata`` and ``m_axis_tlast`` stable. The output FIFO holds four words, and the block stops
+Either side may stall at any time. Once ``m_axis_tvalid`` is high, the block keeps it, ``m_axis_tdata`` and
+``m_axis_tlast`` stable until the word is taken. While ``m_axis_tvalid`` is low, ``m_axis_tdata`` and
+``m_axis_tlast`` carry no meaning. The output FIFO holds four words, and the block stops
 accepting pixel beats of the scoring pass before a result could overflow it. A stall on either side changes
 only timing, never a result.
 

@@ -108,8 +108,14 @@ Known weaknesses
   clocks registers that reload before they are read; bank 4's port-B capture register without reset is read
   only after a read has loaded it; the divide's special-infinity condition differs only for a zero divisor,
   and every divisor is a pivot root or normalizer already checked positive (36,334 divides counted over all
-  runs, none with a zero or infinite divisor). The control survivors (93 to 111 in the mutants report) have
-  no better test yet.
+  runs, none with a zero or infinite divisor). The four control survivors are also invisible at the ports:
+  the output FIFO's slot 3 written at every push changes ``m_axis_tdata`` only while ``m_axis_tvalid`` is low;
+  ``tile_start`` never meets the last band of a pixel, where alone it matters; the FP32 unit's class base
+  forced low while idle reaches no SRAM pin, because no request goes with it and start reloads it; and lane 6
+  counting a configuration beat as a pixel beat happens only when that beat ends the tile or the
+  configuration, and the lane's counters are cleared before the next pixel. The first two were shown by
+  bounded proofs with the rest of the design cut to free inputs, outside the repository, the last two by
+  reading and by 32 bench runs on each mutant; none of this is committed as a check.
 - argmin_margins and empty_class_return check classes, not scores, and large_weights and empty_class_return
   aim at one class's copy of the logic each.
 - Six of the ten random tiles have no valid class, because a tile of at most 48 pixels cannot give eight classes
