@@ -3,10 +3,12 @@
 # Thread counts are pinned, so that a run repeats exactly
 SYNTH_THREADS ?= 4
 PNR_THREADS ?= 4
+ROUTE_THREADS ?= 8
 EQCHECK_THREADS ?= 4
 
 SYNTH := gatesyn
 PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR_ROUTE := laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 SIM := poppy
 EQCHECK := eqcheck
 
