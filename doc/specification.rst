@@ -222,11 +222,14 @@ Clock tree budget
 -----------------
 
 The clock enters at the southwest corner of the core. The farthest sinks, at the northeast corner, lie about
-2,313 + 1,452 = 3,765 um away in Manhattan distance. A buffered trunk on Metal4 and Metal5 from the corner to
-the middle of the core, then branches along the two lane channels and into the two strips, keep the longest
-path near 3.0 mm. At about 0.6 ns per mm of buffered wire at the slow corner this is about 1.8 ns, and the
-clock gate and two to three leaf levels add about 0.6 ns, so the insertion delay should stay near 2.4 ns,
-under the limit of 2.7 ns. This is an estimate until the tree is built.
+2,313 + 1,452 = 3,765 um away in Manhattan distance. A buffered trunk runs east along the southern channel to
+the centre line of the centre strip and north along it to the middle of the core. From there a node on the
+centre line at the level of each band's channels feeds four taps: one in the middle of each of the band's two
+lane channels and one in each half of the centre strip. The tree builder builds below the taps and below the
+clock gates, which stand at the centre of their registers and hang on the nearest band node. The longest path
+is about 1,150 + 730 + 470 + 750 = 3.1 mm. At about 0.6 ns per mm of buffered wire at the slow corner this is
+about 1.9 ns, and the clock gate and two to three leaf levels add about 0.6 ns, so the insertion delay should
+stay near 2.5 ns, under the limit of 2.7 ns. This is an estimate until the tree is built.
 
 The SRAM clock pins hang on the register tree with no planned offset. Hold into the SRAM inputs is met by delay
 cells, whose area the outline allows for: placement's hold repair at both corners added 1,526 cells (runs/06),
@@ -249,43 +252,50 @@ in the current netlist, plus 100,169 um2 for the scan flip-flops, 15% for the cl
 2,312.64 x 1,451.52 um. The first estimate, 0.59 mm2 of cells and a core of about 2,010 x 1,255 um, came
 before the first synthesis and is superseded. The outline is fixed at RTL freeze.
 
-The SRAMs, with all pins on their bottom edge, stand in two columns of four rows, with a vertical routing gap of
-about 60 um between the columns. Rows face each other in pairs across a lane channel, so that each lane sits
-along the pin edge of its own bank, and the two inner rows stand back to back.
+The SRAMs, with all pins on their bottom edge, stand in two columns, one near each side edge of the core, so
+that no row of SRAMs lies across the core. Metal2 and Metal4, the vertical signal layers, are closed over an
+SRAM, and a row of SRAMs across the core would be a wall that every wire from north to south must pass through
+a gap. The core height is cut into four equal bands. In each band a bank sits at the top with its pins down
+(R0), and its lane fills the channel below it. Lanes 0 to 3 are in the west column and lanes 4 to 7 in the
+east column, north to south. The central units fill the strip between the columns.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - Band, north to south
+   * - Region, west to east
      - Content
-   * - Row 1, R0, pins down, at the north core edge
-     - Banks 0 and 1
-   * - Channel 1, about 400 um
-     - Lanes 0 to 3
-   * - Row 2, MX, pins up
-     - Banks 2 and 3
-   * - Row 3, R0, pins down, back to back with row 2
-     - Banks 4 and 5
-   * - Channel 2, about 400 um
-     - Lanes 4 to 7
-   * - Row 4, MX, pins up
-     - Banks 6 and 7
-   * - South strip, about 60 um
-     - ``bist_port``, pin escape
+   * - Outer passage, 60 um
+     - Routing only, for the wires between the lanes of the west column
+   * - West column, 703 um
+     - Banks 0 to 3, each above a lane channel of about 206 um inside the halos
+   * - Inner passage, 30 um
+     - Routing only, where the column's wires pass the banks and meet the channels' wires
+   * - Centre strip, about 766 um
+     - ``axis_in``, ``sequencer``, ``divider``, ``argmin``, ``score``, ``fp32``, ``axis_out``, ``bist_port``,
+       ``reset_sync``, and lane logic that overflows the channels
+   * - Inner passage, 30 um, east column, 703 um, outer passage, 60 um
+     - Banks and lanes 4 to 7, mirrored
 
-The core that the measured area gives is wider and taller than the first estimate's, and the extra width and height
-go to the strips and channels. A west strip of about 350 um holds ``axis_in``, ``sequencer`` and ``divider``. An
-east strip of about 500 um holds ``argmin``, ``score``, ``fp32`` and ``axis_out``. Data flows west to east: pixels are broadcast along both
-channels, distances and the FP32 bank bus run to the east strip along the channels, and classes return along
-them. Metal5 runs horizontally, so signals that cross the rows north to south pass through the column gap and
-the two strips. The floorplan was meant to let no signal cross a row, but the built design has about 1,550 nets across the
-inner rows (the BIST requests and read words between ``bist_port`` and the banks, the lanes' difference bus and
-bank read words) and about 900 across row 4, and global routing overflows in the column gap (runs/08). Moving
-the BIST selection next to the banks and keeping the difference bus within a channel are the next changes.
+The channel of a lane holds about 145,000 um2 of rows, against about 90,000 um2 of cells a lane needs at the
+end of the flow, so a lane fits in its channel at about 60% density and the placer puts the rest next to the
+column. Each lane talks to its own bank inside the channel. The traffic that leaves a channel runs east or
+west, on Metal3 in the channel and on Metal5 over the banks, to the centre strip. The wires between the lanes
+of one column (the difference bus, the BIST broadcast, the central write bus) pass the banks in the two
+passages, which carry no cells. The reset synchronizer is fixed in the middle of the core, so that its release
+reaches the farthest register within a cycle.
 
-Pins: the pixel input is on the west edge, the results and ``tile_done`` on the east edge, ``clk`` and
-``rst_n`` at the west end of the south edge, and the scan and SRAM BIST ports on the south edge.
+The TopMetal1 straps are placed so that none falls in an inner passage or at the channel ends beside it,
+because each strap has a via stack down to every Metal1 rail below it, which takes tracks on Metal2 to Metal5.
+
+The floorplan replaces an earlier one in which the SRAMs stood in two columns of four rows across the middle of
+the core, with a 60 um gap between the columns. There, about 1,550 nets crossed the inner rows and 900 the
+southern row, and global routing overflowed by 5,476 tracks in the gap (runs/08). With the banks at the side
+edges global routing overflows by 10 tracks on 10 gcell edges (runs/09).
+
+Pins: the pixel input is on the west edge and the results and ``tile_done`` on the east edge, each beside the
+lane channel nearest the middle of the edge, ``clk`` and ``rst_n`` at the west end of the south edge, and the
+scan and SRAM BIST ports on the south edge.
 
 Power grid
 ----------

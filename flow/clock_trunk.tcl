@@ -1,8 +1,8 @@
 # Clock trunk
 
-# The trunk runs from the clk pin east along the south strip and north through the column gap to the middle of
-# the core, and from there to a node in each channel. A channel node feeds the taps of the channel's two halves
-# and, through a relay on each side, those of the strips level with it.
+# The trunk runs from the clk pin east along the south channel to the centre strip and north up the strip to the
+# middle of the core. From there a node on the strip's centre line at each band's channel level feeds the taps
+# of that band: one in each lane channel and one in each half of the strip.
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_16
 
@@ -10,8 +10,9 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-# Find the SRAM columns, the rows and the gap between the columns from the placed banks
+# Find the two SRAM columns and the lane channels below the banks
 set sram_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_cell} {
@@ -21,30 +22,30 @@ foreach inst [$block getInsts] {
     }]
   }
 }
-set west_edge [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]]
-set east_edge [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
-set gap_x0 [tcl::mathfunc::min {*}[lmap box $sram_boxes {
-  if {[lindex $box 0] == $west_edge} {lindex $box 2} else continue
-}]]
-set gap_x1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {
-  if {[lindex $box 0] != $west_edge} {lindex $box 0} else continue
-}]]
-set gap_x [expr {($gap_x0 + $gap_x1) / 2}]
-set row_bottoms [lsort -unique -real [lmap box $sram_boxes {lindex $box 1}]]
-set row_tops [lsort -unique -real [lmap box $sram_boxes {lindex $box 3}]]
-if {[llength $row_bottoms] != 4} {
-  error "clock trunk: expected four SRAM rows, found [llength $row_bottoms]"
+set west_outer [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]]
+set east_outer [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
+set west_inner [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 2}]]
+set east_inner [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 0}]]
+if {$west_inner >= $east_inner} {
+  error "clock trunk: expected two SRAM columns"
 }
-set south_y [expr {($core_y0 + [lindex $row_bottoms 0]) / 2}]
-set channel_2_y [expr {([lindex $row_tops 0] + [lindex $row_bottoms 1]) / 2}]
-set middle_y [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
-set channel_1_y [expr {([lindex $row_tops 2] + [lindex $row_bottoms 3]) / 2}]
-set west_x [expr {($core_x0 + $west_edge) / 2}]
-set east_x [expr {($east_edge + $core_x1) / 2}]
-set column_west_x [expr {($west_edge + $gap_x0) / 2}]
-set column_east_x [expr {($gap_x1 + $east_edge) / 2}]
-puts [format "clock trunk: gap at x %.1f, channels at y %.1f and %.1f, middle at y %.1f" \
-  $gap_x $channel_2_y $channel_1_y $middle_y]
+set bank_bottoms [lsort -decreasing -unique -real [lmap box $sram_boxes {lindex $box 1}]]
+set bank_tops [lsort -decreasing -unique -real [lmap box $sram_boxes {lindex $box 3}]]
+if {[llength $bank_bottoms] != $bands_per_column} {
+  error "clock trunk: expected $bands_per_column bank levels, found [llength $bank_bottoms]"
+}
+set channel_ys {}
+foreach bottom $bank_bottoms top [concat [lrange $bank_tops 1 end] $core_y0] {
+  lappend channel_ys [expr {($bottom + $top) / 2}]
+}
+set centre_x [expr {($west_inner + $east_inner) / 2}]
+set middle_y [expr {($core_y0 + $core_y1) / 2}]
+set west_x [expr {($west_outer + $west_inner) / 2}]
+set east_x [expr {($east_outer + $east_inner) / 2}]
+set strip_west_x [expr {($west_inner + $centre_x) / 2}]
+set strip_east_x [expr {($centre_x + $east_inner) / 2}]
+puts [format "clock trunk: centre line at x %.1f, middle at y %.1f, channels at y %s" $centre_x $middle_y \
+  [join [lmap y $channel_ys {format %.1f $y}] ", "]]
 
 # Place a buffer of the trunk at a point, driven by a net, and return its output net
 proc add_trunk_buffer {name cell input x y} {
@@ -70,15 +71,17 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 
-# Stand the first buffer at the pin, so that the port's weak driver does not carry the first leg
+# Stand the first buffer just east of the outer passage, level with the pin, so that the port's weak driver
+# does not carry the first leg
 set pin_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
-set pin_x [expr {[$pin_box xMin] / double($dbu)}]
 set pin_y [expr {[$pin_box yMax] / double($dbu)}]
-set net [add_trunk_buffer clock_trunk_pin $trunk_cell $clock_net $pin_x [expr {$pin_y + 5.0}]]
+set start_x [expr {$west_outer + 5.0}]
+set south_y [lindex $channel_ys end]
+set net [add_trunk_buffer clock_trunk_pin $trunk_cell $clock_net $start_x [expr {$pin_y + 15.0}]]
 
-# Run along the south strip and up the column gap with a buffer about every 650 um, because on the upper layers
-# a few long legs are faster than many short ones (0.95 ns to the middle with a buffer every 300 um)
-set legs [list [list $pin_x $south_y $gap_x $south_y] [list $gap_x $south_y $gap_x $middle_y]]
+# Run along the south channel and up the centre line with a buffer about every 650 um, because on the upper
+# layers a few long legs are faster than many short ones
+set legs [list [list $start_x $south_y $centre_x $south_y] [list $centre_x $south_y $centre_x $middle_y]]
 set count 0
 set spacing 650.0
 foreach leg $legs {
@@ -94,17 +97,15 @@ foreach leg $legs {
 }
 set middle_net $net
 
-# Branch from the middle to a node in each channel, which feeds the channel halves' taps and a relay on each
-# side for the strips
+# Branch from the middle to a node on the centre line at each band's channel level
 set nodes {}
-foreach {channel y} [list channel_1 $channel_1_y channel_2 $channel_2_y] {
-  set node [add_trunk_buffer clock_${channel}_node $trunk_cell $middle_net $gap_x $y]
-  dict set channel_nodes $channel $node
-  lappend nodes [list $node $gap_x $y 0.0]
-  foreach {side x} [list west $column_west_x east $column_east_x] {
-    dict set relays $channel $side [add_trunk_buffer clock_${channel}_${side}_relay $trunk_cell $node $x $y]
-    lappend nodes [list [dict get $relays $channel $side] $x $y 300.0]
-  }
+set band_nodes {}
+set band 0
+foreach y $channel_ys {
+  set node [add_trunk_buffer clock_band_${band}_node $trunk_cell $middle_net $centre_x $y]
+  lappend band_nodes $node
+  lappend nodes [list $node $centre_x $y 0.0]
+  incr band
 }
 
 # Route the trunk at double width and spacing, up to the taps, whose nets the tree builder takes over
@@ -113,7 +114,7 @@ foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 
-# Sort the sinks by region: the strip beside them, else the channel half, north or south of the middle.
+# Sort the sinks by band and by part: the west or east lane channel, or a half of the centre strip.
 # Clock gates are left for the trunk nodes.
 set regions [dict create]
 set gates {}
@@ -125,31 +126,31 @@ foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
-  set channel [expr {$y >= $middle_y ? "channel_1" : "channel_2"}]
-  if {$x < $west_edge} {
-    set part west_strip
-  } elseif {$x > $east_edge} {
-    set part east_strip
-  } elseif {$x < $gap_x} {
-    set part west
-  } else {
-    set part east
+  set band 0
+  for {set index 1} {$index < [llength $channel_ys]} {incr index} {
+    if {abs($y - [lindex $channel_ys $index]) < abs($y - [lindex $channel_ys $band])} {
+      set band $index
+    }
   }
-  dict lappend regions [list $channel $part] $iterm
+  if {$x < $west_inner} {
+    set part west
+  } elseif {$x > $east_inner} {
+    set part east
+  } elseif {$x < $centre_x} {
+    set part strip_west
+  } else {
+    set part strip_east
+  }
+  dict lappend regions [list $band $part] $iterm
 }
 
-# Give each region with sinks a tap on the channel's line, fed from the channel node or, in a strip, the relay
+# Give each region with sinks a tap on its channel's line, fed from its band's node
 set taps {}
 dict for {region iterms} $regions {
-  lassign $region channel part
-  set y [expr {$channel eq "channel_1" ? $channel_1_y : $channel_2_y}]
-  set x [dict get [list west $column_west_x east $column_east_x west_strip $west_x east_strip $east_x] $part]
-  if {$part in {west east}} {
-    set feed [dict get $channel_nodes $channel]
-  } else {
-    set feed [dict get $relays $channel [string map {_strip {}} $part]]
-  }
-  set tap [add_trunk_buffer clock_${channel}_${part} $tap_cell $feed $x $y]
+  lassign $region band part
+  set y [lindex $channel_ys $band]
+  set x [dict get [list west $west_x east $east_x strip_west $strip_west_x strip_east $strip_east_x] $part]
+  set tap [add_trunk_buffer clock_band_${band}_${part} $tap_cell [lindex $band_nodes $band] $x $y]
   foreach iterm $iterms {
     $iterm connect $tap
   }
@@ -158,8 +159,7 @@ dict for {region iterms} $regions {
 }
 
 # Move each clock gate to the centre of its registers' bounding box, which keeps its farthest register
-# nearest, and feed it from the nearest trunk node with room under Liberty's fanout limit of 8, counting a
-# node behind the channel node as 300 um farther
+# nearest, and feed it from the nearest band node with room under Liberty's fanout limit of 8
 set max_fanout 8
 foreach gate $gates {
   set xs {}
@@ -173,11 +173,11 @@ foreach gate $gates {
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
-  # Move a gate that would land on an SRAM or its halo into the column gap
+  # Move a gate that would land on an SRAM or its halo to the channel below the bank
   foreach box $sram_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 - $macro_halo && $x < $x1 + $macro_halo && $y > $y0 - $macro_halo && $y < $y1 + $macro_halo} {
-      set x $gap_x
+      set y [expr {$y0 - $macro_halo - 5.0}]
     }
   }
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

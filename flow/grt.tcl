@@ -22,20 +22,29 @@ dict for {layer adjustment} $route_adjustments {
 }
 set markers $route_dir/grt_congestion.rpt
 file delete -force $markers
-global_route -allow_congestion -verbose -congestion_report_file $markers
+global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $markers
 finish_step global_route
 
-# Count the gcell edges over capacity in the marker file; the log has the totals by layer
+# Count the gcell edges and tracks over capacity in the marker file; the log has the totals by layer
 set overflowed 0
+set overflow 0
 if {[file exists $markers]} {
   set file [open $markers]
-  set overflowed [regexp -all {violation type} [read $file]]
+  set text [read $file]
   close $file
+  set overflowed [regexp -all {violation type} $text]
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] {
+    incr overflow $tracks
+  }
+  if {$overflowed != [regexp -all {congestion:\d+} $text]} {
+    error "global route: unparsed congestion markers in $markers"
+  }
 }
-puts "global route: $overflowed gcell edges over capacity"
+puts "global route: $overflowed gcell edges over capacity by $overflow tracks in all"
 
-# Keep the overflowing routes, their guides and their timing for the diagnosis, then stop
-if {$overflowed} {
+# Keep the overflowing routes, their guides and their timing for the diagnosis, then stop. A few single
+# tracks over capacity are left to the detailed router, which has the tracks that the cuts hold back.
+if {$overflow > $route_overflow_limit} {
   estimate_parasitics -global_routing
   report_corner_slack
   report_tns -digits 3
@@ -43,7 +52,7 @@ if {$overflowed} {
     > $route_dir/grt_overflow_timing.rpt
   write_guides $route_dir/grt_overflow.guide
   write_db $route_dir/grt_overflow.odb
-  error "global route overflows, see $markers"
+  error "global route overflows by $overflow tracks, over the limit of $route_overflow_limit, see $markers"
 }
 
 # Repair timing on the global routes, at both corners, and route the changed nets again

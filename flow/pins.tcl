@@ -31,10 +31,29 @@ proc ports {patterns} {
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list $reset_pin_x 0] -force_to_die_boundary
 
-# Constrain the interfaces to their edges
+# Centre the stream pins on the lane channel nearest the middle of the side edges, between two banks
+set bank_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend bank_edges [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+  }
+}
+set bank_edges [lsort -unique -real $bank_edges]
 set middle [expr {$die_height / 2}]
-set west [format "left:%.2f-%.2f" [expr {$middle - $west_pin_span / 2}] [expr {$middle + $west_pin_span / 2}]]
-set east [format "right:%.2f-%.2f" [expr {$middle - $east_pin_span / 2}] [expr {$middle + $east_pin_span / 2}]]
+set best {}
+foreach {bottom top} [lrange $bank_edges 1 end-1] {
+  set centre [expr {($bottom + $top) / 2}]
+  if {$best eq {} || abs($centre - $middle) < abs($best - $middle)} {
+    set best $centre
+  }
+}
+if {$best eq {}} {
+  error "no lane channel between banks on the side edges"
+}
+set west [format "left:%.2f-%.2f" [expr {$best - $west_pin_span / 2}] [expr {$best + $west_pin_span / 2}]]
+set east [format "right:%.2f-%.2f" [expr {$best - $east_pin_span / 2}] [expr {$best + $east_pin_span / 2}]]
+puts "pins: stream pins centred at y $best"
 set_io_pin_constraint -pin_names [ports {s_axis_*}] -region $west
 set_io_pin_constraint -pin_names [ports {m_axis_* tile_done}] -region $east
 set_io_pin_constraint -pin_names [ports {scan_en test_mode scan_in* scan_out*}] \

@@ -13,6 +13,25 @@ set_wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $layout_dont_use
 
+# Fix the reset synchronizer in the middle of the core, so that its release reaches the farthest register within
+# the cycle. At the southwest corner next to rst_n the release net spans the whole core.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set x [expr {([$core xMin] + [$core xMax]) / 2}]
+set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+set y [expr {([$core yMin] + [$core yMax]) / 2}]
+set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync.* [$inst getName]]} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $site_width}]
+  }
+}
+
 # Place the cells for timing
 global_placement -timing_driven -density $place_density
 finish_step global_placement

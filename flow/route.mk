@@ -26,7 +26,7 @@ $(ROUTE_DIR):
 define run_route_stage
 	@rm -f $@
 	@echo "layout stage $(1)"
-	@start=$$(date +%s); $(PNR) flow/$(1).tcl < /dev/null > $(ROUTE_DIR)/$(1).log 2>&1; status=$$?; \
+	@start=$$(date +%s); $(or $(2),$(PNR)) flow/$(1).tcl < /dev/null > $(ROUTE_DIR)/$(1).log 2>&1; status=$$?; \
 	  echo "layout stage $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(ROUTE_DIR)/$(1).log"; \
 	  grep -E '^(step|Error|\[ERROR|clock trunk:|SRAM clock:|global route:)' $(ROUTE_DIR)/$(1).log; \
 	  test $$status -eq 0 -a -s $@
@@ -51,9 +51,9 @@ $(ROUTE_DIR)/grt.odb: $(ROUTE_DIR)/grt.sum
 	$(call run_route_stage,grt)
 
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/grt.odb FORCE
-	$(call content_sum,$< flow/drt.tcl $(ROUTE_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< flow/drt.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
-	$(call run_route_stage,drt)
+	$(call run_route_stage,drt,$(PNR_ROUTE))
 
 route-clean:
 	rm -f $(ROUTE_DIR)/*.odb $(ROUTE_DIR)/*.sum $(ROUTE_DIR)/*.def $(ROUTE_DIR)/*.v $(ROUTE_DIR)/*.log \

@@ -18,12 +18,11 @@ set hold_pad_cells 1600
 set hold_pad_cell sg13g2_dlygate4sd3_1
 
 # Macros
-set west_strip 220.0
-set east_strip 320.0
-set column_gap 60.0
-set south_strip 50.0
-# Keep two rows between the back-to-back SRAM rows instead of abutting their outlines.
-set back_gap 7.56
+set bands_per_column 4
+set outer_passage 60.0
+set inner_passage 30.0
+set lane_channel 180.0
+set centre_strip 700.0
 set macro_halo 10.0
 
 # Pins
@@ -31,8 +30,8 @@ set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set clock_pin_x 20.0
 set reset_pin_x 30.0
-set west_pin_span 320.0
-set east_pin_span 420.0
+set west_pin_span 180.0
+set east_pin_span 180.0
 set scan_pin_range {60 260}
 set bist_pin_range {300 1700}
 
@@ -40,7 +39,9 @@ set bist_pin_range {300 1700}
 set rail_width 0.44
 set strap_width_tm1 2.20
 set strap_pitch_tm1 75.6
-set strap_offset_tm1 13.6
+# Keep the TopMetal1 straps, and the via stacks down to every rail below them, off the inner passages and the
+# channel ends beside them, where the wires of the columns turn and pass
+set strap_offset_tm1 50.4
 set sram_strap_width 2.00
 set sram_strap_pitch 27.0
 set sram_strap_offset 6.0
@@ -55,4 +56,6 @@ set scan_buffer sg13g2_buf_4
 set place_hold_margin 0.10
 
 # Global routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# Tracks over capacity, summed over the gcell edges, that the detailed router is left to resolve
+set route_overflow_limit 20

@@ -51,8 +51,8 @@ foreach iterm $sram_clock_pins {
   dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
 }
 
-# Prefer a parent net with room for one more load within 200 um; else join a leaf net with room for the four
-# clock pins; else take the nearest parent net with room at any distance
+# Prefer a parent net with room for one more load within 200 um, then a leaf net within 200 um with room for
+# the four clock pins, then the nearest parent net and last the nearest leaf net at any distance
 set near 200.0
 set count 0
 dict for {name iterms} $pins_by_sram {
@@ -73,10 +73,12 @@ dict for {name iterms} $pins_by_sram {
   set leaves [lsort -real -index 0 $leaves]
   if {[llength $parents] && [lindex $parents 0 0] <= $near} {
     set choice parent
-  } elseif {[llength $leaves]} {
+  } elseif {[llength $leaves] && [lindex $leaves 0 0] <= $near} {
     set choice leaf
   } elseif {[llength $parents]} {
     set choice parent
+  } elseif {[llength $leaves]} {
+    set choice leaf
   } else {
     error "no place on the ungated register tree for the clock pins of $name"
   }

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -14,9 +15,9 @@ SRAM_CELL = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SIGNAL_PIN_LAYERS = {"Metal2", "Metal3"}
 TOP_SIGNAL_LAYER = "Metal5"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-ROW_ORIENT = ["N", "FS", "N", "FS"]
+LANES = 8
+BANK_ORIENT = "N"
 CHAIN_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate)\w*")
-WEST_END_UM = 100.0
 MANUFACTURING_GRID = 5
 
 failures = []
@@ -63,10 +64,17 @@ class Def:
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = [int(v) for v in die.groups()]
-        self.rows = []
-        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-            x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
-            self.rows.append((x, y, x + count_x * step_x, y + max(count_y, 1) * max(step_y, 0)))
+        rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+            rows.append(tuple(int(v) for v in match.groups()))
+        for line in re.findall(r"^ROW .*", text, re.M):
+            if not re.match(r"ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY 1 STEP \d+ 0 ;", line):
+                raise SystemExit(f"unparsed row: {line[:120]}")
+        # Take the row height from the row pitch, since a DEF row has no height of its own
+        heights = sorted({r[1] for r in rows})
+        self.row_height = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+        self.site_width = min((r[3] for r in rows), default=0)
+        self.rows = [(x, y, x + count * step, y + self.row_height) for x, y, count, step in rows]
         self.components = {}
         for body in self.section(text, "COMPONENTS"):
             match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", body)
@@ -86,10 +94,14 @@ class Def:
                      for layer, x0, y0, x1, y1 in layers]
             self.pins.setdefault(name, []).extend(boxes)
         self.blockages = []
-        for body in self.section(text, "BLOCKAGES"):
-            match = re.match(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
-            if match:
-                self.blockages.append(tuple(int(v) for v in match.groups()[1:]))
+        for body in self.section(text, "BLOCKAGES", required=False):
+            if not body.startswith("- PLACEMENT"):
+                continue
+            rects = re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+            if not rects or "POLYGON" in body:
+                raise SystemExit(f"unparsed placement blockage: {body[:120]}")
+            hard = not re.search(r"\+ (SOFT|PARTIAL)", body)
+            self.blockages.extend((hard, *(int(v) for v in rect)) for rect in rects)
         self.special_layers = set()
         for body in self.section(text, "SPECIALNETS"):
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", body))
@@ -101,8 +113,10 @@ class Def:
             self.net_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", body))
 
     @staticmethod
-    def section(text, name):
+    def section(text, name, required=True):
         match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not match and not required:
+            return []
         if not match:
             raise SystemExit(f"DEF has no {name} section")
         return [item.strip() for item in re.split(r"\n\s*(?=- )", "\n" + match.group(1)) if item.strip()]
@@ -154,10 +168,15 @@ def check_floorplan(design, derivation, settings, sizes):
     return core
 
 
+def snap_down(value, origin, step):
+    return origin + int(math.floor((value - origin) / step + 1e-6)) * step
+
+
 def check_macros(design, core, settings, sizes):
     dbu = design.dbu
     width, height = (int(round(v * dbu)) for v in sizes[SRAM_CELL])
     halo = float(settings["macro_halo"]) * dbu
+    bands = int(settings["bands_per_column"])
     banks = {}
     for name, (cell, status, x, y, orient) in design.components.items():
         if cell == SRAM_CELL:
@@ -167,62 +186,79 @@ def check_macros(design, core, settings, sizes):
                 continue
             banks[int(match.group(1))] = (name, status, x, y, orient)
     print("SRAMs")
-    check(sorted(banks) == list(range(8)), f"SRAMs of lanes {sorted(banks)}")
-    if sorted(banks) != list(range(8)):
+    check(sorted(banks) == list(range(LANES)) and 2 * bands == LANES,
+          f"SRAMs of lanes {sorted(banks)} in two columns of {bands} bands")
+    if sorted(banks) != list(range(LANES)) or 2 * bands != LANES:
         return []
-    boxes = []
+    if not design.site_width or not design.row_height:
+        check(False, "bank placement unchecked, the DEF has no grid of rows")
+        return []
+
+    # Plan each bank at the top of its band, west column first
+    outer = float(settings["outer_passage"]) * dbu
+    column_x = [snap_down(core[0] + outer, core[0], design.site_width),
+                snap_down(core[2] - outer - width, core[0], design.site_width)]
+    band = (core[3] - core[1]) / bands
+    boxes = {}
     for lane, (name, status, x, y, orient) in sorted(banks.items()):
-        band = lane // 2
+        column, index = divmod(lane, bands)
+        planned = (column_x[column], snap_down(core[3] - index * band - height, core[1], design.row_height))
         box = (x, y, x + width, y + height)
         on_grid = x % MANUFACTURING_GRID == 0 and y % MANUFACTURING_GRID == 0
         inside = core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3]
-        check(orient == ROW_ORIENT[band] and status == "FIXED" and on_grid and inside,
-              f"bank {lane} in row {band + 1}: {status} {orient} at ({x / dbu:.3f}, {y / dbu:.3f}), "
-              f"planned FIXED {ROW_ORIENT[band]} on the grid in the core")
-        boxes.append(box)
-    for band in range(4):
-        west, east = banks[2 * band], banks[2 * band + 1]
-        check(west[3] == east[3] and west[2] < east[2], f"row {band + 1}: bank {2 * band} west of bank {2 * band + 1}")
-    rows_y = [banks[2 * band][3] for band in range(4)]
-    check(rows_y == sorted(rows_y, reverse=True), "rows 1 to 4 run north to south")
-    north_gap = (core[3] - rows_y[0] - height) / dbu
-    channel_1 = (rows_y[0] - rows_y[1] - height) / dbu
-    back_gap = (rows_y[1] - rows_y[2] - height) / dbu
-    channel_2 = (rows_y[2] - rows_y[3] - height) / dbu
-    south = (rows_y[3] - core[1]) / dbu
-    column_gap = (banks[1][2] - banks[0][2] - width) / dbu
-    west_strip = (banks[0][2] - core[0]) / dbu
-    east_strip = (core[2] - banks[1][2] - width) / dbu
-    check(west_strip >= float(settings["west_strip"]) - 1 and east_strip >= float(settings["east_strip"]) - 1,
-          f"west strip {west_strip:.2f} um, east strip {east_strip:.2f} um")
-    check(north_gap < 4, f"row 1 is {north_gap:.2f} um from the north core edge")
-    check(abs(channel_1 - channel_2) < 4 and min(channel_1, channel_2) >= 250,
-          f"lane channels {channel_1:.2f} and {channel_2:.2f} um, equal and at least 250 um")
-    check(back_gap <= 2 * float(settings["back_gap"]), f"rows 2 and 3 back to back, {back_gap:.2f} um apart")
-    check(south >= float(settings["south_strip"]), f"south strip {south:.2f} um")
-    check(50 <= column_gap <= 70, f"column gap {column_gap:.2f} um")
+        check(orient == BANK_ORIENT and status == "FIXED" and on_grid and inside and (x, y) == planned,
+              f"bank {lane} in the {('west', 'east')[column]} column, band {index + 1}: {status} {orient} at "
+              f"({x / dbu:.3f}, {y / dbu:.3f}), planned FIXED {BANK_ORIENT} at "
+              f"({planned[0] / dbu:.3f}, {planned[1] / dbu:.3f})")
+        boxes[lane] = box
+
+    # Measure the passages, the centre strip and the channels
+    columns = [[boxes[lane] for lane in range(column * bands, (column + 1) * bands)] for column in range(2)]
+    west_x, east_x = columns[0][0][0], columns[1][0][0]
+    aligned = all(box[0] == column[0][0] for column in columns for box in column)
+    passages = [(west_x - core[0]) / dbu, (core[2] - east_x - width) / dbu]
+    check(aligned and all(abs(p - float(settings["outer_passage"])) < design.site_width / dbu for p in passages),
+          f"outer passages {passages[0]:.2f} um west and {passages[1]:.2f} um east, planned "
+          f"{settings['outer_passage']} um")
+    centre = (east_x - west_x - width - 2 * halo) / dbu
+    check(centre >= float(settings["centre_strip"]),
+          f"centre strip {centre:.2f} um inside the halos, at least {settings['centre_strip']} um")
+    for side, column in zip(("west", "east"), columns):
+        floors = [box[3] for box in column[1:]] + [core[1]]
+        channels = [(box[1] - floor - 2 * halo) / dbu for box, floor in zip(column, floors)]
+        ordered = all(a[1] > b[1] for a, b in zip(column, column[1:]))
+        check(ordered and min(channels) >= float(settings["lane_channel"]),
+              f"{side} column north to south, channels below the banks "
+              f"{', '.join(f'{c:.2f}' for c in channels)} um inside the halos, at least {settings['lane_channel']} um")
+        north = (core[3] - column[0][3]) / dbu
+        check(0 <= north < design.row_height / dbu, f"{side} column top bank {north:.2f} um from the north core edge")
 
     print("Keep-outs")
     crowded = []
-    for lane, box in enumerate(boxes):
+    for lane, box in boxes.items():
         keep_out = (box[0] - halo + 1, box[1] - halo + 1, box[2] + halo - 1, box[3] + halo - 1)
         if any(overlap(row, keep_out) for row in design.rows):
             crowded.append(lane)
     check(not crowded, f"no row within {halo / dbu:.1f} um of a bank (too close: {crowded or 'none'})")
-    gap_x0 = boxes[0][2]
-    gap_x1 = boxes[1][0]
-    for band in (0, 2, 3):
-        y0, y1 = boxes[2 * band][1], boxes[2 * band][3]
-        covered = any(b[0] <= gap_x0 and b[2] >= gap_x1 and b[1] <= y0 and b[3] >= y1 for b in design.blockages)
-        check(covered, f"placement blockage over the column gap beside row {band + 1}")
-    intruders = []
+    passage_boxes = {"west": (core[0], core[1], west_x, core[3]), "east": (east_x + width, core[1], core[2], core[3])}
+    for side, passage in passage_boxes.items():
+        covered = any(hard and b[0] <= passage[0] and b[2] >= passage[2] and b[1] <= passage[1] and b[3] >= passage[3]
+                      for hard, *b in design.blockages)
+        check(covered, f"hard placement blockage over the {side} passage, {(passage[2] - passage[0]) / dbu:.2f} x "
+                       f"{(passage[3] - passage[1]) / dbu:.2f} um")
+    on_bank = []
+    in_passage = []
     for name, (cell, status, x, y, orient) in design.components.items():
         if cell != SRAM_CELL and cell in sizes:
             cell_box = (x, y, x + int(sizes[cell][0] * dbu), y + int(sizes[cell][1] * dbu))
-            if any(overlap(cell_box, box) for box in boxes):
-                intruders.append(name)
-    check(not intruders, f"no cell on an SRAM ({len(intruders)} found{': ' + intruders[0] if intruders else ''})")
-    return boxes
+            if any(overlap(cell_box, box) for box in boxes.values()):
+                on_bank.append(name)
+            if any(overlap(cell_box, passage) for passage in passage_boxes.values()):
+                in_passage.append(name)
+    check(not on_bank, f"no cell on an SRAM ({len(on_bank)} found{': ' + on_bank[0] if on_bank else ''})")
+    check(not in_passage,
+          f"no cell in an outer passage ({len(in_passage)} found{': ' + in_passage[0] if in_passage else ''})")
+    return columns
 
 
 def edge_of(box, die, dbu):
@@ -232,8 +268,9 @@ def edge_of(box, die, dbu):
     return edge if distances[edge] <= dbu else "inside"
 
 
-def check_pins(design):
+def check_pins(design, settings):
     dbu = design.dbu
+    corner_x = {"clk": float(settings["clock_pin_x"]) * dbu, "rst_n": float(settings["reset_pin_x"]) * dbu}
     print("Pins")
     rules = [
         (r"s_axis_", "west"), (r"m_axis_", "east"), (r"tile_done$", "east"),
@@ -248,13 +285,36 @@ def check_pins(design):
         edges = {edge_of(box, design.die, dbu) for box in boxes}
         layers = {box[0] for box in boxes}
         ok = wanted is not None and edges == {wanted} and layers <= SIGNAL_PIN_LAYERS
-        if name in ("clk", "rst_n"):
-            ok = ok and boxes[0][1] - design.die[0] <= WEST_END_UM * dbu
+        if name in corner_x:
+            ok = ok and abs((boxes[0][1] + boxes[0][3]) / 2 - corner_x[name]) < design.site_width
         if not ok:
-            check(False, f"pin {name} on {sorted(edges)} {sorted(layers)}, planned {wanted}")
+            centre = ((boxes[0][1] + boxes[0][3]) / 2 / dbu, (boxes[0][2] + boxes[0][4]) / 2 / dbu)
+            check(False, f"pin {name} on {sorted(edges)} {sorted(layers)} at ({centre[0]:.2f}, {centre[1]:.2f}), "
+                         f"planned {wanted}")
         counts[wanted] += 1
     check(not any(f.startswith("pin ") for f in failures),
           "pins on their edges: " + ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items())))
+
+
+def check_stream_pins(design, columns, settings):
+    dbu = design.dbu
+    if not columns:
+        check(False, "stream pins unchecked, the banks are not in place")
+        return
+    middle = (design.die[1] + design.die[3]) / 2
+    for side, pattern, column in (("west", r"s_axis_", columns[0]), ("east", r"(m_axis_|tile_done$)", columns[1])):
+        boxes = [box for name, pins in design.pins.items() if re.match(pattern, name) for box in pins]
+        if not boxes:
+            check(False, f"no {side} stream pins")
+            continue
+        low, high = min(box[2] for box in boxes), max(box[4] for box in boxes)
+        centres = [(box[2] + box[4]) / 2 for box in boxes]
+        channels = [(below[3], above[1]) for above, below in zip(column, column[1:])]
+        nearest = min(channels, key=lambda channel: abs((channel[0] + channel[1]) / 2 - middle))
+        span = float(settings[f"{side}_pin_span"])
+        check(nearest[0] <= low and high <= nearest[1] and (max(centres) - min(centres)) / dbu <= span,
+              f"{side} stream pins from y {low / dbu:.2f} to {high / dbu:.2f} um, inside the channel from "
+              f"{nearest[0] / dbu:.2f} to {nearest[1] / dbu:.2f} um nearest the die middle, within {span:.0f} um")
 
 
 def check_chains(design, chain_count):
@@ -347,8 +407,9 @@ def main():
     design = Def(args.def_path)
 
     core = check_floorplan(design, derivation, settings, sizes)
-    check_macros(design, core, settings, sizes)
-    check_pins(design)
+    columns = check_macros(design, core, settings, sizes)
+    check_pins(design, settings)
+    check_stream_pins(design, columns, settings)
     chain_count = int(settings["scan_chains"])
     check(chain_count == 8, f"{chain_count} scan chains set")
     check_chains(design, chain_count)
