@@ -22,8 +22,10 @@ define content_sum
 endef
 
 include tools/tools.mk
+include tools/gatesim.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/signoff.mk
 
 # The layout starts from the synthesized netlist; its last netlist and placed DEF feed the checks
 ifdef PNR_DIR
@@ -31,10 +33,12 @@ $(PNR_DIR)/floorplan.sum: $(SYNTH_NETLIST)
 $(PNR_DIR)/place.def $(PNR_DIR)/place.v: $(PNR_DIR)/place.odb
 	@test -s $@
 EQCHECK_NETLIST := $(PNR_DIR)/place.v
+CHECKED_NETLIST := $(PNR_DIR)/place.v
 CHECKED_DESIGN := $(PNR_DIR)/place.def
 CI_LAYOUT := place check-floorplan
 else
 CHECKED_DESIGN := $(SYNTH_NETLIST)
+CHECKED_NETLIST := $(SYNTH_NETLIST)
 endif
 
 synth: $(SYNTH_NETLIST)
@@ -80,8 +84,13 @@ $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sum
 	@touch $@
 
 # Continuous integration chain
-ci: bench synth $(CI_LAYOUT) check-constraints eqcheck early
+ci: bench synth $(CI_LAYOUT) check-constraints eqcheck early ci-gatesim
 	@echo "ci: PASS"
+
+# Scan shift and reset simulations of the placed netlist, and their runs on faulty copies
+.PHONY: ci-gatesim
+ci-gatesim: $(CHECKED_NETLIST)
+	$(MAKE) --no-print-directory gatesim-faults reset-x GATE_NETLIST=$(CHECKED_NETLIST)
 
 # Proof of the lane's saturating add
 .PHONY: formal

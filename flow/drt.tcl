@@ -46,7 +46,5 @@ report_design_area
 estimate_parasitics -global_routing
 report_corner_slack
 
-write_def $route_dir/route.def
-write_verilog $route_dir/route.v
 write_db $route_dir/route.odb
 finish_step route

@@ -29,8 +29,18 @@ read_slow_libs
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set_wire_values
-estimate_parasitics -placement
+set spef [setting CLOCK_TREE_SPEF ""]
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    puts "clock tree: FAIL, no parasitics '$spef'"
+    exit 1
+  }
+  read_spef $spef
+  puts "clock tree: extracted parasitics $spef"
+} else {
+  set_wire_values
+  estimate_parasitics -placement
+}
 
 # Collect the register clock pins, leaving out clock gates, whose outputs are clocks
 set sinks {}

@@ -1,0 +1,145 @@
+# GDS, hand-off views and sign-off
+
+ifndef ROUTE_DIR
+$(error flow/route.mk must be included before this file)
+endif
+
+VIEWS_DIR ?= build/views
+SIGNOFF_JOBS ?= 4
+PYTHON_EXE ?= python3
+VIEWS_EXTRACT_OPTIONS ?=
+export VIEWS_DIR VIEWS_EXTRACT_OPTIONS
+
+TOP_CELL := edelweiss_mfd
+ROUTED_DEF := $(ROUTE_DIR)/route.def
+ROUTED_NETLIST := $(ROUTE_DIR)/route.v
+GDS := $(ROUTE_DIR)/$(TOP_CELL).gds
+VIEWS_LAYOUT := $(VIEWS_DIR)/$(TOP_CELL).lef $(VIEWS_DIR)/$(TOP_CELL).v $(VIEWS_DIR)/$(TOP_CELL).spef
+
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
+GDS_LEFS := $(filter %.lef,$(FLOW_KIT))
+GDS_CELLS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT_DIR)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+GDS_MAP := $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map
+KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>&1)
+
+.PHONY: gds views signoff own-checks routed-timing routed-clock-tree
+
+gds: $(GDS)
+views: $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP_CELL)_func.sdc $(VIEWS_DIR)/$(TOP_CELL)_shift.sdc \
+  $(VIEWS_DIR)/$(TOP_CELL)_slow_1p08V_125C.lib $(VIEWS_DIR)/$(TOP_CELL)_fast_1p32V_m40C.lib
+
+# Routed DEF and netlist, read back from the routed database
+$(ROUTE_DIR)/def.sum: $(ROUTE_DIR)/route.odb FORCE
+	$(call content_sum,$< flow/def.tcl,$(PNR_SETTINGS))
+$(ROUTED_DEF) $(ROUTED_NETLIST) &: $(ROUTE_DIR)/def.sum
+	@rm -f $(ROUTED_DEF) $(ROUTED_NETLIST)
+	@$(PNR) flow/def.tcl < /dev/null > $(ROUTE_DIR)/def.log 2>&1; status=$$?; \
+	  grep -E '^(wrote|Error|\[ERROR)' $(ROUTE_DIR)/def.log; \
+	  test $$status -eq 0 -a -s $(ROUTED_DEF) -a -s $(ROUTED_NETLIST)
+
+# GDS of the routed DEF with the kit's cell and SRAM layouts
+$(ROUTE_DIR)/gds.sum: $(ROUTED_DEF) FORCE
+	$(call content_sum,$(ROUTED_DEF) flow/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_MAP),klayout $(KLAYOUT_VERSION))
+$(GDS): $(ROUTE_DIR)/gds.sum
+	@rm -f $@
+	@start=$$(date +%s); \
+	  $(PYTHON_EXE) flow/gds.py --def $(ROUTED_DEF) $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --map $(GDS_MAP) --out $@ < /dev/null > $(ROUTE_DIR)/gds.log 2>&1; status=$$?; \
+	  grep -E '^(gds|Error|ERROR|Traceback)' $(ROUTE_DIR)/gds.log; \
+	  echo "gds: exit $$status after $$(( $$(date +%s) - start )) s, log $(ROUTE_DIR)/gds.log"; \
+	  test $$status -eq 0 -a -s $@
+
+# Run one step of flow/views.tcl and insist on its files: $(call run_view,STEP,FILES)
+define run_view
+	@rm -f $(2)
+	@start=$$(date +%s); VIEWS_STEP=$(1) $(PNR) flow/views.tcl < /dev/null > $(VIEWS_DIR)/$(1).log 2>&1; status=$$?; \
+	  echo "views $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(VIEWS_DIR)/$(1).log"; \
+	  grep -E '^(step|views:|Found|Error|\[ERROR)' $(VIEWS_DIR)/$(1).log; \
+	  test $$status -eq 0 $(foreach file,$(2),-a -s $(file))
+endef
+
+$(VIEWS_DIR):
+	mkdir -p $@
+
+# Abstract, netlist and parasitics
+VIEWS_RC_RULES := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+  $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
+
+$(VIEWS_DIR)/abstract.sum: $(ROUTE_DIR)/route.odb FORCE | $(VIEWS_DIR)
+	$(call content_sum,$< flow/views.tcl $(FLOW_COMMON) $(VIEWS_RC_RULES),$(PNR_SETTINGS) $(VIEWS_EXTRACT_OPTIONS))
+$(VIEWS_LAYOUT) &: $(VIEWS_DIR)/abstract.sum
+	$(call run_view,abstract,$(VIEWS_LAYOUT))
+
+# Constraints of each mode and the timing model of each corner, from the extracted parasitics
+VIEWS_TIMING_INPUTS = $(ROUTE_DIR)/route.odb $(VIEWS_DIR)/$(TOP_CELL).spef flow/views.tcl $(FLOW_COMMON) \
+  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
+
+$(VIEWS_DIR)/timing.sum: $(VIEWS_LAYOUT) FORCE
+	$(call content_sum,$(VIEWS_TIMING_INPUTS),$(PNR_SETTINGS))
+$(VIEWS_DIR)/$(TOP_CELL)_func.sdc: $(VIEWS_DIR)/timing.sum
+	$(call run_view,func,$@)
+$(VIEWS_DIR)/$(TOP_CELL)_shift.sdc: $(VIEWS_DIR)/timing.sum
+	$(call run_view,shift,$@)
+$(VIEWS_DIR)/$(TOP_CELL)_slow_1p08V_125C.lib: $(VIEWS_DIR)/timing.sum
+	$(call run_view,slow,$@)
+$(VIEWS_DIR)/$(TOP_CELL)_fast_1p32V_m40C.lib: $(VIEWS_DIR)/timing.sum
+	$(call run_view,fast,$@)
+
+# Sign-off of the routed layout, in both modes at every corner. signoff empties its own report folder
+# build/signoff/edelweiss_mfd at the start of each run, so its stamps stand beside that folder.
+SIGNOFF_STAMP := build/signoff/$(TOP_CELL)
+SIGNOFF_INPUTS = $(ROUTED_DEF) $(GDS) $(SYNTH_NETLIST) $(VIEWS_LAYOUT) $(CONFIG) signoff/$(TOP_CELL).limits.toml \
+  $(wildcard signoff/pending runs/signoff.csv) $(BENCH_INPUTS) $(MODE_SDCS) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
+
+# The project's own checks of the routed design run first and each reports its own verdict. make signoff fails
+# if one of them fails, after the sign-off has run too.
+signoff: $(SIGNOFF_STAMP).verdict
+	@cat $(SIGNOFF_STAMP).own
+	@cat $(SIGNOFF_STAMP).verdict
+	@! grep -q FAIL $(SIGNOFF_STAMP).own
+
+$(SIGNOFF_STAMP).sum: $(ROUTED_DEF) $(GDS) $(SYNTH_NETLIST) $(VIEWS_LAYOUT) FORCE
+	@mkdir -p $(@D)
+	$(call content_sum,$(sort $(SIGNOFF_INPUTS)),$(shell $(SIGNOFF) --version 2>&1) jobs=$(SIGNOFF_JOBS) route=$(ROUTE_DIR))
+
+# Only a verdict line counts, and signoff's exit code decides: PASS, or OPEN with every failure pending
+$(SIGNOFF_STAMP).verdict: $(SIGNOFF_STAMP).sum
+	@rm -f $@ $(SIGNOFF_STAMP).status $(SIGNOFF_STAMP).own
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check GATE_NETLIST=$(ROUTED_NETLIST); then result=PASS; else result=FAIL; fi; \
+	  echo "own check $$check: $$result" >> $(SIGNOFF_STAMP).own; \
+	done
+	@echo "signoff of $(ROUTED_DEF) and $(GDS), log $(SIGNOFF_STAMP).log"
+	@start=$$(date +%s); \
+	  { $(SIGNOFF) run $(CONFIG) -D route=$(ROUTE_DIR) -j $(SIGNOFF_JOBS) < /dev/null; \
+	    echo $$? > $(SIGNOFF_STAMP).status; } 2>&1 | tee $(SIGNOFF_STAMP).log; \
+	  status=$$(cat $(SIGNOFF_STAMP).status); \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STAMP).log | tail -1 | cut -d' ' -f1,2); \
+	  echo "signoff: exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}"; \
+	  test "$$status" = 0 -a -s $(SIGNOFF_STAMP)/report.json && \
+	    echo "$$verdict" | grep -qxE 'SIGNOFF (PASS|OPEN)' && echo "$$verdict" > $@
+
+# Own checks of the routed design: timing and stage slack on the extracted parasitics, the clock tree, and the
+# scan shift and reset simulations of the routed netlist
+OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
+
+$(ROUTE_DIR)/routed_timing.sum: $(ROUTE_DIR)/route.odb $(VIEWS_DIR)/$(TOP_CELL).spef FORCE
+	$(call content_sum,$(filter-out FORCE,$^) flow/routed_timing.tcl flow/endpoint_slack.tcl scripts/stage_slack.py $(FLOW_COMMON) \
+	  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl),$(PNR_SETTINGS))
+$(ROUTE_DIR)/routed_endpoints.tsv: $(ROUTE_DIR)/routed_timing.sum
+	@rm -f $@
+	@ROUTED_SPEF=$(VIEWS_DIR)/$(TOP_CELL).spef $(PNR) flow/routed_timing.tcl < /dev/null \
+	  > $(ROUTE_DIR)/routed_timing.log 2>&1; status=$$?; \
+	  grep -E '^(step|Error|\[ERROR)' $(ROUTE_DIR)/routed_timing.log; \
+	  test $$status -eq 0 -a -s $@
+
+routed-timing: $(ROUTE_DIR)/routed_endpoints.tsv
+	$(PYTHON) scripts/stage_slack.py $<
+
+routed-clock-tree: $(ROUTE_DIR)/route.odb $(VIEWS_DIR)/$(TOP_CELL).spef
+	@CLOCK_TREE_DB=$< CLOCK_TREE_SPEF=$(VIEWS_DIR)/$(TOP_CELL).spef \
+	  CLOCK_TREE_REPORT=$(ROUTE_DIR)/routed_clock_arrivals.tsv \
+	  $(PNR) scripts/clock_tree.tcl < /dev/null > $(ROUTE_DIR)/routed_clock_tree.log 2>&1; status=$$?; \
+	  grep '^clock tree:' $(ROUTE_DIR)/routed_clock_tree.log; \
+	  test $$status -eq 0 && grep -q '^clock tree: PASS' $(ROUTE_DIR)/routed_clock_tree.log
