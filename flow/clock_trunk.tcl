@@ -84,6 +84,7 @@ set net [add_trunk_buffer clock_trunk_pin $trunk_cell $clock_net $start_x [expr 
 set legs [list [list $start_x $south_y $centre_x $south_y] [list $centre_x $south_y $centre_x $middle_y]]
 set count 0
 set spacing 650.0
+set leg_ends {}
 foreach leg $legs {
   lassign $leg x0 y0 x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -94,15 +95,19 @@ foreach leg $legs {
       [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     incr count
   }
+  lappend leg_ends $net
 }
+set corner_net [lindex $leg_ends 0]
 set middle_net $net
 
-# Branch from the middle to a node on the centre line at each band's channel level
+# Branch from the middle to a node on the centre line at each band's channel level. The southern band's node
+# stands where the trunk turns north, and is fed there rather than from the middle and back.
 set nodes {}
 set band_nodes {}
 set band 0
 foreach y $channel_ys {
-  set node [add_trunk_buffer clock_band_${band}_node $trunk_cell $middle_net $centre_x $y]
+  set feed [expr {$y == $south_y ? $corner_net : $middle_net}]
+  set node [add_trunk_buffer clock_band_${band}_node $trunk_cell $feed $centre_x $y]
   lappend band_nodes $node
   lappend nodes [list $node $centre_x $y 0.0]
   incr band
@@ -226,6 +231,27 @@ proc tree_sinks {net} {
   return $pins
 }
 
+# Put a buffer in front of the clock input of a tree's root (a tap or a clock gate), next to it, so that the root
+# keeps its own loads and no buffer takes over a fanout beyond Liberty's limit
+set balance_count 0
+proc delay_tree_root {net cell} {
+  set block [ord::get_db_block]
+  set root [[$net getFirstOutput] getInst]
+  set input [$root findITerm [expr {[string match sg13g2_slgcp_* [[$root getMaster] getName]] ? "CLK" : "A"}]]
+  set feed [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_balance_$::balance_count]
+  set delayed [odb::dbNet_create $block clock_balance_$::balance_count]
+  $delayed setSigType CLOCK
+  incr ::balance_count
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $delayed
+  $input disconnect
+  $input connect $delayed
+  lassign [$root getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Delay the early trees to the latest one, a buffer at the root of each at a time, since the tree builder
 # balances each tree on its own
 proc balance_trees {tree_nets cell rounds} {
@@ -252,7 +278,7 @@ proc balance_trees {tree_nets cell rounds} {
       return
     }
     dict for {name arrival} $early {
-      insert_buffer -net $name -buffer_cell $cell -buffer_name clock_balance -net_name clock_balance
+      delay_tree_root [$block findNet $name] $cell
     }
   }
 }

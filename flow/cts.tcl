@@ -44,6 +44,8 @@ if {$trunk} {
   source $flow_dir/clock_trunk.tcl
   finish_step trunk
 }
+# Hold every net of the tree to the kit's fanout limit of 8, which applies to clock nets too
+set_max_fanout 8 [current_design]
 clock_tree_synthesis {*}$tree_options
 finish_step clock_tree_synthesis
 

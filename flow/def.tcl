@@ -1,7 +1,7 @@
 # Routed DEF and netlist
 
 set route_dir $::env(ROUTE_DIR)
-read_db $route_dir/route.odb
+read_db $route_dir/final.odb
 write_def $route_dir/route.def
 
 # Leave the filler cells out of the netlist, because they have neither pins nor function

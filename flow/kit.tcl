@@ -8,6 +8,7 @@ set platform_lef_dir /opt/orfs/flow/platforms/ihp-sg13g2/lef
 if {[info exists ::env(FLOW_HOME)]} {
   set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 }
+set rc_rules [file dirname $platform_lef_dir]/rcx_patterns.rules
 set tech_lef $platform_lef_dir/sg13g2_tech.lef
 set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist

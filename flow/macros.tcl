@@ -59,7 +59,7 @@ set channel [expr {$band - $sram_height - 2 * $macro_halo}]
 if {$channel < $lane_channel} {
   error [format "lane channels of %.1f um are under %.1f um" $channel $lane_channel]
 }
-set centre [expr {[lindex $column_x 1] - [lindex $column_x 0] - $sram_width - 2 * $macro_halo}]
+set centre [expr {[lindex $column_x 1] - [lindex $column_x 0] - $sram_width - 2 * $inner_passage}]
 if {$centre < $centre_strip} {
   error [format "centre strip of %.1f um is under %.1f um" $centre $centre_strip]
 }

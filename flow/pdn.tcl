@@ -15,11 +15,55 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Place the TopMetal1 strap pairs as far as the pitch allows from the inner passages and the channel ends beside
+# them, because a strap has a via stack down to every Metal1 rail below it, which takes tracks on Metal2 to Metal5
+# where the wires of the columns turn and pass. The inner passages are the placement blockages off the core edges.
+proc strap_offset {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set zones {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]} {
+      lappend zones [list [expr {double([$box xMin] - [$core xMin]) / $dbu - $::strap_clearance}] \
+        [expr {double([$box xMax] - [$core xMin]) / $dbu + $::strap_clearance}]]
+    }
+  }
+  if {![llength $zones]} {
+    error "power grid: no inner passage found"
+  }
+  set pair [expr {2 * $::strap_width_tm1 + $::strap_spacing_tm1}]
+  set core_width [expr {double([$core dx]) / $dbu}]
+  set best_offset 0.0
+  set best_clearance -1e9
+  for {set offset 0.0} {$offset < $::strap_pitch_tm1} {set offset [expr {$offset + 0.48}]} {
+    set clearance 1e9
+    for {set x $offset} {$x < $core_width} {set x [expr {$x + $::strap_pitch_tm1}]} {
+      foreach zone $zones {
+        lassign $zone x0 x1
+        set gap [expr {max($x0 - ($x + $pair), $x - $x1)}]
+        set clearance [expr {min($clearance, $gap)}]
+      }
+    }
+    if {$clearance > $best_clearance} {
+      set best_clearance $clearance
+      set best_offset $offset
+    }
+  }
+  if {$best_clearance < 0} {
+    error "power grid: every strap offset puts a strap in an inner passage"
+  }
+  puts [format "power grid: TopMetal1 pairs at offset %.2f um, %.2f um clear of the inner passages" \
+    $best_offset $best_clearance]
+  return $best_offset
+}
+
 # Core grid: Metal1 rails under TopMetal1 straps, which are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_tm1 -pitch $strap_pitch_tm1 \
-  -offset $strap_offset_tm1
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_tm1 -spacing $strap_spacing_tm1 \
+  -pitch $strap_pitch_tm1 -offset [strap_offset]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid: Metal5 straps across the Metal4 supply pins, up to the TopMetal1 straps.

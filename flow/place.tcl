@@ -39,6 +39,10 @@ finish_step global_placement
 source $flow_dir/scan_stitch.tcl
 finish_step scan_stitch
 
+# Put a buffer at every input and output port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+finish_step buffer_ports
+
 # Repair slew, load and fanout, the scan enable included
 estimate_parasitics -placement
 repair_design -case_ports

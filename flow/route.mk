@@ -13,11 +13,12 @@ export ROUTE_DIR PLACED_DB CLOCK_TRUNK
 
 ROUTE_COMMON := flow/corners.tcl $(FLOW_COMMON) $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
 
-.PHONY: cts clock-tree grt route route-clean
+.PHONY: cts clock-tree grt route eco route-clean
 
 cts: $(ROUTE_DIR)/cts.odb
 grt: $(ROUTE_DIR)/grt.odb
 route: $(ROUTE_DIR)/route.odb
+eco: $(ROUTE_DIR)/final.odb
 
 $(ROUTE_DIR):
 	mkdir -p $@
@@ -54,6 +55,12 @@ $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/grt.odb FORCE
 	$(call content_sum,$< flow/drt.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 	$(call run_route_stage,drt,$(PNR_ROUTE))
+
+# Timing ECO on the routed database; its result is the final layout
+$(ROUTE_DIR)/final.sum: $(ROUTE_DIR)/route.odb FORCE
+	$(call content_sum,$< flow/eco.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sum
+	$(call run_route_stage,eco,$(PNR_ROUTE))
 
 route-clean:
 	rm -f $(ROUTE_DIR)/*.odb $(ROUTE_DIR)/*.sum $(ROUTE_DIR)/*.def $(ROUTE_DIR)/*.v $(ROUTE_DIR)/*.log \

@@ -6,7 +6,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
 
 set route_dir $::env(ROUTE_DIR)
-read_db $route_dir/route.odb
+read_db $route_dir/final.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)

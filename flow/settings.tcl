@@ -22,7 +22,7 @@ set bands_per_column 4
 set outer_passage 60.0
 set inner_passage 30.0
 set lane_channel 180.0
-set centre_strip 700.0
+set centre_strip 720.0
 set macro_halo 10.0
 
 # Pins
@@ -39,9 +39,9 @@ set bist_pin_range {300 1700}
 set rail_width 0.44
 set strap_width_tm1 2.20
 set strap_pitch_tm1 75.6
-# Keep the TopMetal1 straps, and the via stacks down to every rail below them, off the inner passages and the
-# channel ends beside them, where the wires of the columns turn and pass
-set strap_offset_tm1 50.4
+# TopMetal1 straps stand in VDD and VSS pairs, whose offset the grid script derives from the passages
+set strap_spacing_tm1 3.0
+set strap_clearance 8.0
 set sram_strap_width 2.00
 set sram_strap_pitch 27.0
 set sram_strap_offset 6.0
@@ -59,3 +59,7 @@ set place_hold_margin 0.10
 set route_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 # Tracks over capacity, summed over the gcell edges, that the detailed router is left to resolve
 set route_overflow_limit 20
+
+# Timing ECO
+# Setup margin on typical extracted RC, for the slow corner's RC of about 11% above it
+set eco_setup_margin 0.10

@@ -30,7 +30,7 @@ views: $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP_CELL)_func.sdc $(VIEWS_DIR)/$(TOP_CELL
   $(VIEWS_DIR)/$(TOP_CELL)_slow_1p08V_125C.lib $(VIEWS_DIR)/$(TOP_CELL)_fast_1p32V_m40C.lib
 
 # Routed DEF and netlist, read back from the routed database
-$(ROUTE_DIR)/def.sum: $(ROUTE_DIR)/route.odb FORCE
+$(ROUTE_DIR)/def.sum: $(ROUTE_DIR)/final.odb FORCE
 	$(call content_sum,$< flow/def.tcl,$(PNR_SETTINGS))
 $(ROUTED_DEF) $(ROUTED_NETLIST) &: $(ROUTE_DIR)/def.sum
 	@rm -f $(ROUTED_DEF) $(ROUTED_NETLIST)
@@ -66,13 +66,13 @@ $(VIEWS_DIR):
 VIEWS_RC_RULES := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
   $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
 
-$(VIEWS_DIR)/abstract.sum: $(ROUTE_DIR)/route.odb FORCE | $(VIEWS_DIR)
+$(VIEWS_DIR)/abstract.sum: $(ROUTE_DIR)/final.odb FORCE | $(VIEWS_DIR)
 	$(call content_sum,$< flow/views.tcl $(FLOW_COMMON) $(VIEWS_RC_RULES),$(PNR_SETTINGS) $(VIEWS_EXTRACT_OPTIONS))
 $(VIEWS_LAYOUT) &: $(VIEWS_DIR)/abstract.sum
 	$(call run_view,abstract,$(VIEWS_LAYOUT))
 
 # Constraints of each mode and the timing model of each corner, from the extracted parasitics
-VIEWS_TIMING_INPUTS = $(ROUTE_DIR)/route.odb $(VIEWS_DIR)/$(TOP_CELL).spef flow/views.tcl $(FLOW_COMMON) \
+VIEWS_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_DIR)/$(TOP_CELL).spef flow/views.tcl $(FLOW_COMMON) \
   $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
 
 $(VIEWS_DIR)/timing.sum: $(VIEWS_LAYOUT) FORCE
@@ -124,7 +124,7 @@ $(SIGNOFF_STAMP).verdict: $(SIGNOFF_STAMP).sum
 # scan shift and reset simulations of the routed netlist
 OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
 
-$(ROUTE_DIR)/routed_timing.sum: $(ROUTE_DIR)/route.odb $(VIEWS_DIR)/$(TOP_CELL).spef FORCE
+$(ROUTE_DIR)/routed_timing.sum: $(ROUTE_DIR)/final.odb $(VIEWS_DIR)/$(TOP_CELL).spef FORCE
 	$(call content_sum,$(filter-out FORCE,$^) flow/routed_timing.tcl flow/endpoint_slack.tcl scripts/stage_slack.py $(FLOW_COMMON) \
 	  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl),$(PNR_SETTINGS))
 $(ROUTE_DIR)/routed_endpoints.tsv: $(ROUTE_DIR)/routed_timing.sum
@@ -137,7 +137,7 @@ $(ROUTE_DIR)/routed_endpoints.tsv: $(ROUTE_DIR)/routed_timing.sum
 routed-timing: $(ROUTE_DIR)/routed_endpoints.tsv
 	$(PYTHON) scripts/stage_slack.py $<
 
-routed-clock-tree: $(ROUTE_DIR)/route.odb $(VIEWS_DIR)/$(TOP_CELL).spef
+routed-clock-tree: $(ROUTE_DIR)/final.odb $(VIEWS_DIR)/$(TOP_CELL).spef
 	@CLOCK_TREE_DB=$< CLOCK_TREE_SPEF=$(VIEWS_DIR)/$(TOP_CELL).spef \
 	  CLOCK_TREE_REPORT=$(ROUTE_DIR)/routed_clock_arrivals.tsv \
 	  $(PNR) scripts/clock_tree.tcl < /dev/null > $(ROUTE_DIR)/routed_clock_tree.log 2>&1; status=$$?; \

@@ -39,7 +39,12 @@ foreach net [$block getNets] {
       incr flops
     }
   }
+  # Leave out the trunk's own buffers: a tap that drives its few registers itself has a trunk node above it,
+  # whose net is far earlier than the leaves
   set input [[$inst findITerm A] getNet]
+  if {[info exists ::trunk_nets] && [$net getName] in $::trunk_nets} {
+    continue
+  }
   if {$flops > 0 && $input ne "NULL" && [on_ungated_tree $inst]} {
     lappend leaf_buffers $inst
   }

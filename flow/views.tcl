@@ -9,7 +9,7 @@ set step $::env(VIEWS_STEP)
 set constraints_dir [file join [file dirname $flow_dir] constraints]
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 file mkdir $views_dir
-read_db $route_dir/route.odb
+read_db $route_dir/final.odb
 
 if {$step eq "abstract"} {
   # Write the abstract and the netlist without filler cells

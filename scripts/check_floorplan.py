@@ -220,9 +220,9 @@ def check_macros(design, core, settings, sizes):
     check(aligned and all(abs(p - float(settings["outer_passage"])) < design.site_width / dbu for p in passages),
           f"outer passages {passages[0]:.2f} um west and {passages[1]:.2f} um east, planned "
           f"{settings['outer_passage']} um")
-    centre = (east_x - west_x - width - 2 * halo) / dbu
+    centre = (east_x - west_x - width) / dbu - 2 * float(settings["inner_passage"])
     check(centre >= float(settings["centre_strip"]),
-          f"centre strip {centre:.2f} um inside the halos, at least {settings['centre_strip']} um")
+          f"centre strip {centre:.2f} um between the inner passages, at least {settings['centre_strip']} um")
     for side, column in zip(("west", "east"), columns):
         floors = [box[3] for box in column[1:]] + [core[1]]
         channels = [(box[1] - floor - 2 * halo) / dbu for box, floor in zip(column, floors)]
@@ -240,7 +240,11 @@ def check_macros(design, core, settings, sizes):
         if any(overlap(row, keep_out) for row in design.rows):
             crowded.append(lane)
     check(not crowded, f"no row within {halo / dbu:.1f} um of a bank (too close: {crowded or 'none'})")
-    passage_boxes = {"west": (core[0], core[1], west_x, core[3]), "east": (east_x + width, core[1], core[2], core[3])}
+    inner = int(round(float(settings["inner_passage"]) * dbu))
+    passage_boxes = {"west outer": (core[0], core[1], west_x, core[3]),
+                     "west inner": (west_x + width, core[1], west_x + width + inner, core[3]),
+                     "east inner": (east_x - inner, core[1], east_x, core[3]),
+                     "east outer": (east_x + width, core[1], core[2], core[3])}
     for side, passage in passage_boxes.items():
         covered = any(hard and b[0] <= passage[0] and b[2] >= passage[2] and b[1] <= passage[1] and b[3] >= passage[3]
                       for hard, *b in design.blockages)
@@ -257,7 +261,7 @@ def check_macros(design, core, settings, sizes):
                 in_passage.append(name)
     check(not on_bank, f"no cell on an SRAM ({len(on_bank)} found{': ' + on_bank[0] if on_bank else ''})")
     check(not in_passage,
-          f"no cell in an outer passage ({len(in_passage)} found{': ' + in_passage[0] if in_passage else ''})")
+          f"no cell in a passage ({len(in_passage)} found{': ' + in_passage[0] if in_passage else ''})")
     return columns
 
 

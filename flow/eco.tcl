@@ -1,0 +1,57 @@
+# Timing ECO on the routed design
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/kit.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/corners.tcl
+
+set route_dir $::env(ROUTE_DIR)
+read_db $route_dir/route.odb
+read_corner_libs
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+set_dont_use $layout_dont_use
+finish_step read
+
+# Time on the extracted wires. The rules hold typical RC, and the sign-off's slow corner has RC about 11%
+# above it, so setup is repaired with a margin. Hold is left as the clock-tree stage repaired it, because
+# hold repair here padded hundreds of paths that the report above shows with positive slack.
+if {![file exists $rc_rules]} {
+  error "no extraction rules at $rc_rules"
+}
+# Extract once and read the result back, so that both corners of the session take the same parasitics
+proc extract_wires {path} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $path
+  read_spef $path
+}
+extract_wires $route_dir/eco_routed.spef
+report_corner_slack
+finish_step extract
+
+# Make room for new cells, repair, and place them
+remove_fillers
+repair_timing -setup -setup_margin $eco_setup_margin
+detailed_placement
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose -report_file_name $route_dir/eco_check.rpt
+finish_step repair
+
+# Route the changed nets again
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $route_dir/eco_violations.rpt -verbose 1
+check_antennas -report_file $route_dir/eco_antenna.rpt
+drt::check_drc -output_file $route_dir/eco_drc.rpt
+finish_step route
+
+extract_wires $route_dir/eco_final.spef
+report_design_area
+report_corner_slack
+report_tns -digits 3
+
+write_db $route_dir/final.odb
+finish_step final
