@@ -146,3 +146,71 @@ Second review
      - The normalizer must be finite and positive, every pivot finite and positive, and every weight finite,
        else the class is invalid.
      - ``test=special`` with nan_norm
+
+Floorplan review
+----------------
+
+The floorplan was changed after global routing overflowed (runs/08): the SRAMs moved from two columns of four
+rows across the middle of the core to a column at each side edge. The changed plan was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A lane channel holds about 145,000 um2 of rows, which at the placement density of 0.45 takes about
+       65,000 um2 of cells against the 90,000 um2 of a lane, and nothing ties a lane to its channel. In the
+       placement only 7% to 55% of a lane's named registers lie in its own channel, and the central units are
+       spread over the east column.
+     - Serious
+     - The specification now describes the placement as built: each lane spreads along its column and into
+       the strip next to it. A fence per lane was tried before and could not be legalized (runs/08). Timing,
+       routing and the clock tree are judged on this placement.
+     - Routed timing and per-stage report, clock tree check (runs/09)
+   * - F2
+     - The insertion delay estimate of 2.5 ns rests on the trunk, while the gated lane trees take 0.9 to
+       1.3 ns below their gates because the lanes are spread (F1). The latest arrival was 2.555 ns against
+       the limit of 2.7 ns, and the southern band's node was fed from the middle of the core and back.
+     - Serious
+     - The southern band's node is fed where the trunk turns north. Insertion delay and skew are measured on
+       the routed design with extracted parasitics, and the check fails above the limits.
+     - ``make signoff`` (own clock tree check), runs/09
+   * - F3
+     - Tree balancing adds one buffer a round for 12 rounds and can leave trees early, and a balance buffer
+       took over all loads of a tree root (38 and 14 loads against the fanout limit of 8).
+     - Moderate
+     - A balance buffer now goes in front of the root's clock input, so that the root keeps its loads, and the
+       tree builder works under a fanout limit of 8. Skew is held by the clock tree check.
+     - Sign-off electrical check, own clock tree check
+   * - F4
+     - The second net's TopMetal1 straps stood half a pitch after the first, at 778.2 and 1,534.2 um, inside the
+       inner passages, with a via stack at every rail. All ten overflowing gcell edges lay beside them.
+     - Moderate
+     - The straps stand in VDD and VSS pairs, and the grid script derives their offset from the passages, so
+       that every pair is at least 8 um clear of an inner passage.
+     - Power grid log (offset and clearance), global route (runs/09)
+   * - F5
+     - The plan said every port is registered next to its pin, but the stream pins are about 0.8 to 1.4 mm from
+       ``axis_in`` and ``axis_out`` in the centre strip, input pins feed gates before the registers, and ports
+       met logic with no buffer.
+     - Moderate
+     - Every port now has a buffer at its pin. The port budgets are stated over the real distances, and the
+       sign-off times them at every corner.
+     - Sign-off slack and electrical checks
+   * - F6
+     - The region table added up to 2,352 um against the core width of 2,312.64 um, because the centre strip
+       was given with the inner passages in it.
+     - Minor
+     - The table gives the placeable strip of 726.6 um, and the floorplan script and check hold the strip
+       width net of the passages.
+     - Floorplan check
+   * - F7
+     - The specification cited a run record that did not exist yet.
+     - Minor
+     - runs/09 records the run.
+     - runs/09

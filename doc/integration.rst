@@ -55,8 +55,8 @@ enters. The macro's clock tree has an insertion delay of at most 2.7 ns from the
 Timing budgets
 --------------
 
-Every port is registered next to its pin inside the macro. The chip must deliver the inputs and take the outputs
-within these budgets, counted from the mean clock arrival at the macro's registers:
+Every port has a buffer at its pin and is registered inside the macro. The chip must deliver the inputs and take
+the outputs within these budgets, counted from the mean clock arrival at the macro's registers:
 
 .. list-table::
    :header-rows: 1

@@ -136,7 +136,7 @@ every lane and FP32 stage at placement, and runs/ records it. The band
 index, the pass state and the lane enables fan out to every lane, so each lane registers its own copy of them
 in its ``lb_`` stage, and synthesis keeps these copies.
 
-Every port is registered next to its pin with no logic in between.
+Every port has a buffer at its pin and is registered inside the block, in the unit that uses it.
 
 Size
 ----
@@ -238,9 +238,13 @@ against the 1,600 that the outline counts.
 Port budgets
 ------------
 
-Every port is registered next to its pin. An input has 7.14 - 3.2 - 0.21 = 3.73 ns, less 5% derate, from the
-pin to its register, and an output 7.14 - 3.6 - 0.21 = 3.33 ns from the clock at its register to the pin. Both
-count from the mean clock arrival at the registers, so the port registers must lie close to that mean.
+An input has 7.14 - 3.2 - 0.21 = 3.73 ns, less 5% derate, from the pin to its register, and an output
+7.14 - 3.6 - 0.21 = 3.33 ns from the clock at its register to the pin. Both count from the mean clock arrival
+at the registers, so the port registers must see a clock close to that mean. Every port has a buffer at its
+pin. The stream registers in ``axis_in`` and ``axis_out`` stand in the centre strip, about 0.8 to 1.4 mm from
+the pins on the side edges, and at about 0.6 ns per mm of buffered wire at the slow corner the wire takes
+0.5 to 0.9 ns of the budget. The input paths also pass a gate or two of the skid logic before their
+registers.
 
 Floorplan
 ---------
@@ -271,22 +275,25 @@ east column, north to south. The central units fill the strip between the column
      - Banks 0 to 3, each above a lane channel of about 206 um inside the halos
    * - Inner passage, 30 um
      - Routing only, where the column's wires pass the banks and meet the channels' wires
-   * - Centre strip, about 766 um
+   * - Centre strip, 726.6 um
      - ``axis_in``, ``sequencer``, ``divider``, ``argmin``, ``score``, ``fp32``, ``axis_out``, ``bist_port``,
        ``reset_sync``, and lane logic that overflows the channels
    * - Inner passage, 30 um, east column, 703 um, outer passage, 60 um
      - Banks and lanes 4 to 7, mirrored
 
-The channel of a lane holds about 145,000 um2 of rows, against about 90,000 um2 of cells a lane needs at the
-end of the flow, so a lane fits in its channel at about 60% density and the placer puts the rest next to the
-column. Each lane talks to its own bank inside the channel. The traffic that leaves a channel runs east or
-west, on Metal3 in the channel and on Metal5 over the banks, to the centre strip. The wires between the lanes
-of one column (the difference bus, the BIST broadcast, the central write bus) pass the banks in the two
-passages, which carry no cells. The reset synchronizer is fixed in the middle of the core, so that its release
-reaches the farthest register within a cycle.
+The channel of a lane holds about 145,000 um2 of rows. At the placement density of 0.45 that takes about
+65,000 um2 of cells, against about 90,000 um2 that a lane needs at the end of the flow, and no region ties a lane
+to its channel. The placer therefore spreads each lane along its column, over the channels above and below and
+into the strip next to the column, and the central units over the strip and the channels' inner ends. Only part
+of each lane lies in its own channel. The traffic between the columns and the strip runs east and west, on
+Metal3 in the channels and on Metal5 over the banks. The wires between the lanes of one column (the difference
+bus, the BIST broadcast, the central write bus) pass the banks in the two passages, which carry no cells. The
+reset synchronizer is fixed in the middle of the core, so that its release reaches the farthest register within
+a cycle.
 
-The TopMetal1 straps are placed so that none falls in an inner passage or at the channel ends beside it,
-because each strap has a via stack down to every Metal1 rail below it, which takes tracks on Metal2 to Metal5.
+The TopMetal1 straps stand in VDD and VSS pairs, and the grid script places the pairs at least 8 um clear of
+the inner passages, because each strap has a via stack down to every Metal1 rail below it, which takes tracks
+on Metal2 to Metal5.
 
 The floorplan replaces an earlier one in which the SRAMs stood in two columns of four rows across the middle of
 the core, with a 60 um gap between the columns. There, about 1,550 nets crossed the inner rows and 900 the
