@@ -42,7 +42,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 
 # Equivalence of the flow's last netlist with the RTL
 EQCHECK_DIR := $(BUILD)/eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_PASS := $(EQCHECK_DIR)/pass
+EQCHECK_NETLIST = $(or $(EQUIVALENCE_NETLIST),$(SYNTH_NETLIST))
 EQCHECK_INPUTS = $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages/hints.lec $(RTL_FILES) $(SLOW_LIBS) \
   tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/strip_ports.py
 
