@@ -11,7 +11,7 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error design.json names no RTL files)
 endif
 
-.PHONY: synth eqcheck early bench ci check-constraints FORCE
+.PHONY: synth equivalence early bench ci check-constraints FORCE
 .DELETE_ON_ERROR:
 
 # Rewrite a stage's content sum only when its inputs' content or settings change: $(call content_sum,FILES,SETTINGS)
@@ -32,7 +32,7 @@ ifdef PNR_DIR
 $(PNR_DIR)/floorplan.sum: $(SYNTH_NETLIST)
 $(PNR_DIR)/place.def $(PNR_DIR)/place.v: $(PNR_DIR)/place.odb
 	@test -s $@
-EQCHECK_NETLIST := $(PNR_DIR)/place.v
+EQUIVALENCE_NETLIST := $(PNR_DIR)/place.v
 CHECKED_NETLIST := $(PNR_DIR)/place.v
 CHECKED_DESIGN := $(PNR_DIR)/place.def
 CI_LAYOUT := place check-floorplan
@@ -43,7 +43,7 @@ endif
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(EQCHECK_DIR)/pass
+equivalence: $(EQUIVALENCE_PASS)
 
 # Constraints of every mode read clean on the placed design
 check-constraints: $(CHECKED_DESIGN)
@@ -84,7 +84,7 @@ $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sum
 	@touch $@
 
 # Continuous integration chain
-ci: bench synth $(CI_LAYOUT) check-constraints eqcheck early ci-gatesim
+ci: bench synth $(CI_LAYOUT) check-constraints equivalence early ci-gatesim
 	@echo "ci: PASS"
 
 # Scan shift and reset simulations of the placed netlist, and their runs on faulty copies

@@ -88,7 +88,7 @@ Layout checks
      - Seen to fail on
    * - tools/check_constraints.tcl
      - An SDC that names a port that does not exist, and one without the BIST budgets
-   * - Equivalence (tools/eqcheck)
+   * - Equivalence (tools/, make equivalence)
      - A netlist with one gate swapped
    * - scripts/check_floorplan.py
      - A DEF with s_axis_tvalid moved to the east edge, and a scan chain cut after 70 flops
