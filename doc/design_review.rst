@@ -177,8 +177,10 @@ rows across the middle of the core to a column at each side edge. The changed pl
        1.3 ns below their gates because the lanes are spread (F1). The latest arrival was 2.555 ns against
        the limit of 2.7 ns, and the southern band's node was fed from the middle of the core and back.
      - Serious
-     - The southern band's node is fed where the trunk turns north. Insertion delay and skew are measured on
-       the routed design with extracted parasitics, and the check fails above the limits.
+     - Insertion delay and skew are measured on the routed design with extracted parasitics, and the own
+       check fails above the limits. Feeding the southern band's node where the trunk turns north was tried,
+       and raised the skew from 0.34 to 0.55 ns with no gain in insertion delay, so it was dropped. The
+       routed insertion delay is 2.65 ns, 0.05 ns under the limit.
      - ``make signoff`` (own clock tree check), runs/09
    * - F3
      - Tree balancing adds one buffer a round for 12 rounds and can leave trees early, and a balance buffer

@@ -84,7 +84,6 @@ set net [add_trunk_buffer clock_trunk_pin $trunk_cell $clock_net $start_x [expr 
 set legs [list [list $start_x $south_y $centre_x $south_y] [list $centre_x $south_y $centre_x $middle_y]]
 set count 0
 set spacing 650.0
-set leg_ends {}
 foreach leg $legs {
   lassign $leg x0 y0 x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -95,19 +94,17 @@ foreach leg $legs {
       [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     incr count
   }
-  lappend leg_ends $net
 }
-set corner_net [lindex $leg_ends 0]
 set middle_net $net
 
-# Branch from the middle to a node on the centre line at each band's channel level. The southern band's node
-# stands where the trunk turns north, and is fed there rather than from the middle and back.
+# Branch from the middle to a node on the centre line at each band's channel level. The southern band's node is
+# fed from the middle too, although the trunk passes it, because the earlier arrival there took more balancing
+# than the tree stage adds and raised the skew from 0.26 to 0.55 ns.
 set nodes {}
 set band_nodes {}
 set band 0
 foreach y $channel_ys {
-  set feed [expr {$y == $south_y ? $corner_net : $middle_net}]
-  set node [add_trunk_buffer clock_band_${band}_node $trunk_cell $feed $centre_x $y]
+  set node [add_trunk_buffer clock_band_${band}_node $trunk_cell $middle_net $centre_x $y]
   lappend band_nodes $node
   lappend nodes [list $node $centre_x $y 0.0]
   incr band
