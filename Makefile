@@ -98,7 +98,13 @@ formal:
 	@mkdir -p $(BUILD)/formal
 	cd formal && sby -j 2 -f cov_sat_add.sby --prefix $(abspath $(BUILD))/formal/cov_sat_add
 
-# The README's picture, reduced from the placed layout's
+# The README's picture, reduced from the routed layout's
 .PHONY: layout-picture
-layout-picture: $(PNR_DIR)/place.png
+layout-picture: $(ROUTE_DIR)/route.png
 	convert $< -resize 640x -colors 64 PNG8:doc/layout.png
+
+$(ROUTE_DIR)/route.png: $(ROUTED_DEF) flow/route_picture.tcl
+	mkdir -p $(ROUTE_DIR)/xdg && chmod 700 $(ROUTE_DIR)/xdg
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ROUTE_DIR))/xdg \
+	  $(OPENROAD) -exit -no_splash flow/route_picture.tcl < /dev/null > $(ROUTE_DIR)/route_picture.log 2>&1
+	test -s $@

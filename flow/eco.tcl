@@ -53,5 +53,5 @@ report_design_area
 report_corner_slack
 report_tns -digits 3
 
-write_db $route_dir/final.odb
-finish_step final
+write_db $route_dir/eco.odb
+finish_step eco

@@ -56,11 +56,17 @@ $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/grt.odb FORCE
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 	$(call run_route_stage,drt,$(PNR_ROUTE))
 
-# Timing ECO on the routed database; its result is the final layout
-$(ROUTE_DIR)/final.sum: $(ROUTE_DIR)/route.odb FORCE
+# Timing ECO on the routed database, then hold in scan shift; the result is the final layout
+SHIFT_SDC ?= constraints/shift.sdc
+export SHIFT_SDC
+$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb FORCE
 	$(call content_sum,$< flow/eco.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
-$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sum
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 	$(call run_route_stage,eco,$(PNR_ROUTE))
+$(ROUTE_DIR)/final.sum: $(ROUTE_DIR)/eco.odb FORCE
+	$(call content_sum,$< flow/shift_hold.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE) $(SHIFT_SDC))
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sum
+	$(call run_route_stage,shift_hold,$(PNR_ROUTE))
 
 route-clean:
 	rm -f $(ROUTE_DIR)/*.odb $(ROUTE_DIR)/*.sum $(ROUTE_DIR)/*.def $(ROUTE_DIR)/*.v $(ROUTE_DIR)/*.log \
