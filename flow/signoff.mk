@@ -6,6 +6,8 @@ endif
 
 VIEWS_DIR ?= build/views
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv, which is then committed
+SIGNOFF_OPTIONS ?=
 PYTHON_EXE ?= python3
 VIEWS_EXTRACT_OPTIONS ?=
 export VIEWS_DIR VIEWS_EXTRACT_OPTIONS
@@ -112,7 +114,7 @@ $(SIGNOFF_STAMP).verdict: $(SIGNOFF_STAMP).sum
 	done
 	@echo "signoff of $(ROUTED_DEF) and $(GDS), log $(SIGNOFF_STAMP).log"
 	@start=$$(date +%s); \
-	  { $(SIGNOFF) run $(CONFIG) -D route=$(ROUTE_DIR) -j $(SIGNOFF_JOBS) < /dev/null; \
+	  { $(SIGNOFF) run $(CONFIG) -D route=$(ROUTE_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) < /dev/null; \
 	    echo $$? > $(SIGNOFF_STAMP).status; } 2>&1 | tee $(SIGNOFF_STAMP).log; \
 	  status=$$(cat $(SIGNOFF_STAMP).status); \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STAMP).log | tail -1 | cut -d' ' -f1,2); \
