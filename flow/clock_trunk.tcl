@@ -237,7 +237,7 @@ proc delay_tree_root {net cell} {
   set input [$root findITerm [expr {[string match sg13g2_slgcp_* [[$root getMaster] getName]] ? "CLK" : "A"}]]
   set feed [$input getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_balance_$::balance_count]
-  set delayed [odb::dbNet_create $block clock_balance_$::balance_count]
+  set delayed [odb::dbNet_create $block clock_balance_${::balance_count}_net]
   $delayed setSigType CLOCK
   incr ::balance_count
   [$buffer findITerm A] connect $feed
