@@ -39,11 +39,21 @@ Targets
    * - Tile time
      - at most 600,000 cycles for 4,096 pixels and P = 4
    * - Outline
-     - rectangle of about 1.6:1 at 54% utilization, fixed at RTL freeze
+     - rectangle of about 1.6:1 at 54% utilization, fixed at RTL freeze: die 2,331.84 x 1,466.64 um
+       (3,419,970 um2), core 2,312.64 x 1,451.52 um
    * - Layers
      - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip
    * - IR drop
      - at most 3% per rail
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 25b1039, the last change to rtl/. After freeze an RTL change needs a reason from
+a report, a review or a failing test, and is recorded in runs/ with that reason. The outline is frozen with it.
+It was derived at 54% from the synthesized area with allowances for scan, the clock tree, repair and hold
+cells, and the routed design fills it to 53.2% (1,014,253 um2 of cells and 770,133 um2 of SRAM, runs/10).
+54% of the measured area at 1.6:1 would give a core of about 2,299 x 1,437 um, 0.6% less in each direction.
 
 Units
 -----

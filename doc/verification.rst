@@ -99,12 +99,42 @@ Layout checks
        net
    * - scripts/stage_slack.py
      - The placement before the stage moves, with 18 stages outside the 1.5 ns band
+   * - Inner passages in scripts/check_floorplan.py
+     - A DEF without the west inner passage's blockage, and copies with a bank moved, a bank flipped, the
+       stream pins moved beside a bank, a row in a halo and ``clk`` moved
+   * - scripts/scan_chains.py and the scan shift simulation (``make scan-shift``)
+     - Netlist copies with one scan input cut, two swapped between chains, and two swapped within a chain
+       into a loop (``make gatesim-faults``, in CI)
+   * - Reset from an unknown state (``make reset-x``)
+     - A netlist copy with one sequencer state flop's reset tied off (``make gatesim-faults``, in CI), and a
+       testbench copy that never asserts reset
+   * - Global-route overflow limit in flow/grt.tcl
+     - The final layout's 19 tracks of overflow against a limit lowered to 5 in a copy of the settings
+
+Own checks of the routed design
+-------------------------------
+
+``make signoff`` runs these before the sign-off and fails if one fails: the routed timing and per-stage report
+on parasitics extracted with typical RC (``routed-timing``), the clock tree's insertion delay and skew on the
+same parasitics at the slow corner (``routed-clock-tree``), the scan shift through every chain of the routed
+netlist and the reset from an unknown state (``scan-shift``, ``reset-x``). The simulations run the kit's cell
+and SRAM models without timing, so they show connectivity and reset values, not races. The constraints set no
+slew limit on clock paths, so no own clock-slew check is needed; the sign-off holds clock-pin slew to 150 ps.
 
 Known weaknesses
 ----------------
 
-- Mutants: 27 of 30 over all modules and 16 of 20 in control logic are caught. The three survivors over all
-  modules are argued, not proved, to be invisible at the ports: lane 2's clock-gate enable stuck at 1 only
+- The own timing checks read typical RC, while the sign-off's slow corner has RC about 11% above it and its fast
+  corner about 11% below. The ECO stage repairs setup with a margin of 0.10 ns for that reason; the own hold
+  figures carry no such margin.
+- The gate-level simulations are zero-delay, shift only (capture is not simulated) and start from one reset.
+- The scan-chain fault targets name chain positions and one flop; after a change of the stitching they fail
+  loudly rather than pass.
+- Mutants: in the signed-off run (runs/11) 26 of 30 over all modules and 16 of 20 in control logic are caught;
+  the same draw in run 10 caught 27 of 30. The survivor that differs, the FP32 sequencer's ``write_previous``
+  without reset, was caught in run 10 and not in run 11. Why the same mutant is caught in one run and not the
+  other was not traced, and no test aims at it yet. The other three survivors over all modules are argued, not
+  proved, to be invisible at the ports: lane 2's clock-gate enable stuck at 1 only
   clocks registers that reload before they are read; bank 4's port-B capture register without reset is read
   only after a read has loaded it; the divide's special-infinity condition differs only for a zero divisor,
   and every divisor is a pivot root or normalizer already checked positive (36,334 divides counted over all

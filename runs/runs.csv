@@ -34,3 +34,13 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 08_strip_soft_blockage,21f5748 + soft blockages over both strips beside the inner rows,grt,-,-,-,6231,-,-,gap 2806 at rows 2 and 3 and 1706 at row 4
 08_no_bist_traffic,21f5748 with the banks' BIST inputs tied off and no bank read by bist_port (measurement only),grt,-,-,-,3519,-,-,not functional; row 4 routes; about 3200 left in the gap at rows 2 and 3 where the difference bus is the largest user
 08_global_route_tree_builder,21f5748 + clock tree stage with CLOCK_TRUNK=0 + global route,grt,-2.315,-84.393,-0.276,5477,-,-,same overflow as with the trunk
+09_columns_at_edges,36aa451 (placement and global route steps before commit),grt,-,-,-,3729,-,-,SRAM columns at the core edges; 2000 tracks vertical in the die margin beside the columns
+09_outer_passages_30,36aa451 (step before commit),grt,-,-,-,3549,-,-,30 um routing passages outside the columns; passages over capacity
+09_outer_passages_60,36aa451 (step before commit),grt,-,-,-,531,-,-,60 um passages; channel ends at the west column's inner side
+09_trunk,36aa451 (step before commit),grt,-,-,-,360,-,-,trunk of the new floorplan
+09_layer_cuts,36aa451 (step before commit),grt,-,-,-,150,-,-,Metal2 0.5 and Metal3 0.4
+09_inner_passages,36aa451 (step before commit),grt,-,-,-,134,-,-,30 um passages inside the columns; overflow beside TopMetal1 straps
+09_side_columns,36aa451,route,0.066,0.000,-0.010,10,0,1784386,first routed layout; typical RC extraction; DRC 0 and antenna 0 after detailed routing; insertion 2.569 skew 0.264
+10_first_signoff,6c945dc,signoff,-0.002,-0.002,0.022,10,0,1784386,SIGNOFF FAIL: equiv rtl structure crossings slack electrical record; DRC LVS IR gatesim coverage mutants pass
+10_southern_node,4768165,route,0.152,0.000,0.036,19,0,-,southern band node fed at the trunk corner; skew 0.552 insertion 2.649; dropped
+11_signoff,28e20b9 (configuration 457bb27),signoff,0.068,0.000,0.084,19,0,1800743,SIGNOFF PASS; insertion 2.651 skew 0.339 (own check); 45 of 45 stages in band; 1276 shift hold cells
