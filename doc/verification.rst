@@ -131,9 +131,10 @@ Known weaknesses
 - The scan-chain fault targets name chain positions and one flop; after a change of the stitching they fail
   loudly rather than pass.
 - Mutants: in the signed-off run (runs/11) 26 of 30 over all modules and 16 of 20 in control logic are caught;
-  the same draw in run 10 caught 27 of 30. The survivor that differs, the FP32 sequencer's ``write_previous``
-  without reset, was caught in run 10 and not in run 11. Why the same mutant is caught in one run and not the
-  other was not traced, and no test aims at it yet. The other three survivors over all modules are argued, not
+  run 10 caught 27 of 30. The new survivor is the FP32 sequencer's ``write_previous`` without reset. It was
+  not among run 10's survivors, and run 10 proved two mutants equivalent where run 11 proved one; in run 11 its
+  equivalence proof ended at the sign-off's CPU-time limit with an empty log, so it counted as a survivor.
+  The other three survivors over all modules are argued, not
   proved, to be invisible at the ports: lane 2's clock-gate enable stuck at 1 only
   clocks registers that reload before they are read; bank 4's port-B capture register without reset is read
   only after a read has loaded it; the divide's special-infinity condition differs only for a zero divisor,

@@ -59,5 +59,6 @@ The hold repair in scan shift added 1,276 delay cells for 29 paths under the mar
 
 Not checked here: the kit's extra DRC rules (left out as at a release of over 10,000 cells), the density rules
 (no metal fill is drawn), and IR drop with a package or pad model (the check is static with ideal supplies at
-the TopMetal1 pins). The mutant draw is run 10's, but one mutant that run 10 caught, a register of the FP32
-sequencer without reset (survivor 5), survived here; the cause was not traced (doc/verification.rst).
+the TopMetal1 pins). One mutant that was not among run 10's survivors, a register of the FP32 sequencer without
+reset (survivor 5), counted as a survivor here, because its equivalence proof ended at the CPU-time limit with
+an empty log (mutants/proofs/proof5.log of the report folder); run 10 proved two mutants equivalent, this run one.
