@@ -9,9 +9,14 @@ Views
 -----
 
 The hand-off set is the GDS, the LEF abstract, Liberty timing views at the slow and fast corners, the
-gate-level netlist, the SPEF of the routed macro, the SDC of each mode and the per-stage slack report. The
-layout currently reaches detailed placement, so none of these views is built yet; see the README for the state
-of the flow.
+gate-level netlist, the SPEF of the routed macro, the SDC of each mode and the per-stage slack report.
+``make gds views`` builds them into build/route and build/views from a checkout. The Liberty views come from
+OpenROAD's timing model of the routed macro with the parasitics of the SPEF, which are extracted with typical
+RC. They leave out the exceptions that use -to or -through (the bound on ``rst_n``), so time that input with
+the SDC of the ``func`` mode.
+
+The outline is frozen: the die is 2,331.84 x 1,466.64 um and the core 2,312.64 x 1,451.52 um. The macro has no
+metal fill. The chip's fill must reach the density rules of the kit, which the macro was not checked against.
 
 Supplies
 --------
@@ -40,9 +45,9 @@ Pins and clock
 
    * - Edge
      - Pins
-   * - West
+   * - West, beside the lane channel nearest the middle of the edge
      - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
-   * - East
+   * - East, beside the lane channel nearest the middle of the edge
      - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``, ``tile_done``
    * - South, west end
      - ``clk``, ``rst_n``
@@ -50,7 +55,8 @@ Pins and clock
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, and every ``bist_*`` pin
 
 Signal pins are on Metal2 and Metal3. The clock generator must sit off the southwest corner, where ``clk``
-enters. The macro's clock tree has an insertion delay of at most 2.7 ns from the ``clk`` pin.
+enters. The macro's clock tree has an insertion delay of at most 2.7 ns from the ``clk`` pin (2.65 ns as
+routed at the slow corner).
 
 Timing budgets
 --------------
