@@ -52,8 +52,9 @@ RTL freeze
 The RTL is frozen as of commit 25b1039, the last change to rtl/. After freeze an RTL change needs a reason from
 a report, a review or a failing test, and is recorded in runs/ with that reason. The outline is frozen with it.
 It was derived at 54% from the synthesized area with allowances for scan, the clock tree, repair and hold
-cells, and the routed design fills it to 53.2% (1,014,253 um2 of cells and 770,133 um2 of SRAM, runs/10).
-54% of the measured area at 1.6:1 would give a core of about 2,299 x 1,437 um, 0.6% less in each direction.
+cells, and the signed-off layout fills it to 53.6% (1,030,610 um2 of cells and 770,133 um2 of SRAM, runs/11).
+54% of that measured area at 1.6:1 would give a core of 2,309.9 x 1,443.7 um, within 0.6% of the frozen core
+in each direction.
 
 Units
 -----
