@@ -309,7 +309,8 @@ on Metal2 to Metal5.
 The floorplan replaces an earlier one in which the SRAMs stood in two columns of four rows across the middle of
 the core, with a 60 um gap between the columns. There, about 1,550 nets crossed the inner rows and 900 the
 southern row, and global routing overflowed by 5,476 tracks in the gap (runs/08). With the banks at the side
-edges global routing overflows by 10 tracks on 10 gcell edges (runs/09).
+edges global routing leaves 10 to 20 single tracks over capacity (runs/09 and 11), which the detailed router
+resolves with no violation.
 
 Pins: the pixel input is on the west edge and the results and ``tile_done`` on the east edge, each beside the
 lane channel nearest the middle of the edge, ``clk`` and ``rst_n`` at the west end of the south edge, and the
