@@ -62,3 +62,8 @@ Not checked here: the kit's extra DRC rules (left out as at a release of over 10
 the TopMetal1 pins). One mutant that was not among run 10's survivors, a register of the FP32 sequencer without
 reset (survivor 5), counted as a survivor here, because its equivalence proof ended at the CPU-time limit with
 an empty log (mutants/proofs/proof5.log of the report folder); run 10 proved two mutants equivalent, this run one.
+
+The same ``make signoff`` in a fresh clone of commit a8268e6 (whose layout scripts equal those of 28e20b9),
+with an empty HOME, rebuilt synthesis, placement, routing, GDS and views from the committed files alone. Its
+routed DEF and GDS were byte for byte those of this run, and its sign-off ended ``SIGNOFF PASS`` with 30 checks
+passed, the record check among them (all 17 figures within 2% of runs/signoff.csv), in 27 minutes.

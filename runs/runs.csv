@@ -43,5 +43,5 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 09_side_columns,36aa451,route,0.066,0.000,-0.010,10,0,1784386,first routed layout; typical RC extraction; DRC 0 and antenna 0 after detailed routing; insertion 2.569 skew 0.264
 10_first_signoff,6c945dc,signoff,-0.002,-0.002,0.022,10,0,1784386,SIGNOFF FAIL: equiv rtl structure crossings slack electrical record; DRC LVS IR gatesim coverage mutants pass
 10_southern_node,4768165,route,0.152,0.000,0.036,19,0,-,southern band node fed at the trunk corner; skew 0.552 insertion 2.649; dropped
-11_signoff,28e20b9 (configuration 457bb27),signoff,0.068,0.000,0.084,19,0,1800743,SIGNOFF PASS; insertion 2.651 skew 0.339 (own check); 45 of 45 stages in band; 1276 shift hold cells
+11_signoff,28e20b9 (configuration 457bb27),signoff,0.068,0.000,0.084,19,0,1800743,SIGNOFF PASS (again from a fresh clone of a8268e6 with identical DEF and GDS); insertion 2.651 skew 0.339 (own check); 45 of 45 stages in band; 1276 shift hold cells
 12_gate_beside_column,0e0fb4f + lane clock gates that fall on a bank moved past the inner passage,grt,-,-,-,23,-,-,lane 2 gated tree latest 2.723 ns estimated against 2.658; overflow over the limit; dropped
