@@ -25,6 +25,7 @@ include tools/tools.mk
 include tools/gatesim.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/views.mk
 -include flow/signoff.mk
 
 # The layout starts from the synthesized netlist; its last netlist and placed DEF feed the checks

@@ -1,22 +1,17 @@
-# GDS, hand-off views and sign-off
+# GDS and sign-off
 
 ifndef ROUTE_DIR
 $(error flow/route.mk must be included before this file)
 endif
 
-VIEWS_DIR ?= build/views
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_OPTIONS ?=
 PYTHON_EXE ?= python3
-VIEWS_EXTRACT_OPTIONS ?=
-export VIEWS_DIR VIEWS_EXTRACT_OPTIONS
 
-TOP_CELL := edelweiss_mfd
 ROUTED_DEF := $(ROUTE_DIR)/route.def
 ROUTED_NETLIST := $(ROUTE_DIR)/route.v
 GDS := $(ROUTE_DIR)/$(TOP_CELL).gds
-VIEWS_LAYOUT := $(VIEWS_DIR)/$(TOP_CELL).lef $(VIEWS_DIR)/$(TOP_CELL).v $(VIEWS_DIR)/$(TOP_CELL).spef
 
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
 GDS_LEFS := $(filter %.lef,$(FLOW_KIT))
@@ -25,11 +20,9 @@ GDS_CELLS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 GDS_MAP := $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map
 KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>&1)
 
-.PHONY: gds views signoff own-checks routed-timing routed-clock-tree
+.PHONY: gds signoff own-checks routed-timing routed-clock-tree
 
 gds: $(GDS)
-views: $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP_CELL)_func.sdc $(VIEWS_DIR)/$(TOP_CELL)_shift.sdc \
-  $(VIEWS_DIR)/$(TOP_CELL)_slow_1p08V_125C.lib $(VIEWS_DIR)/$(TOP_CELL)_fast_1p32V_m40C.lib
 
 # Routed DEF and netlist, read back from the routed database
 $(ROUTE_DIR)/def.sum: $(ROUTE_DIR)/final.odb FORCE
@@ -51,42 +44,6 @@ $(GDS): $(ROUTE_DIR)/gds.sum
 	  grep -E '^(gds|Error|ERROR|Traceback)' $(ROUTE_DIR)/gds.log; \
 	  echo "gds: exit $$status after $$(( $$(date +%s) - start )) s, log $(ROUTE_DIR)/gds.log"; \
 	  test $$status -eq 0 -a -s $@
-
-# Run one step of flow/views.tcl and insist on its files: $(call run_view,STEP,FILES)
-define run_view
-	@rm -f $(2)
-	@start=$$(date +%s); VIEWS_STEP=$(1) $(PNR) flow/views.tcl < /dev/null > $(VIEWS_DIR)/$(1).log 2>&1; status=$$?; \
-	  echo "views $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(VIEWS_DIR)/$(1).log"; \
-	  grep -E '^(step|views:|Found|Error|\[ERROR)' $(VIEWS_DIR)/$(1).log; \
-	  test $$status -eq 0 $(foreach file,$(2),-a -s $(file))
-endef
-
-$(VIEWS_DIR):
-	mkdir -p $@
-
-# Abstract, netlist and parasitics
-VIEWS_RC_RULES := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-  $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
-
-$(VIEWS_DIR)/abstract.sum: $(ROUTE_DIR)/final.odb FORCE | $(VIEWS_DIR)
-	$(call content_sum,$< flow/views.tcl $(FLOW_COMMON) $(VIEWS_RC_RULES),$(PNR_SETTINGS) $(VIEWS_EXTRACT_OPTIONS))
-$(VIEWS_LAYOUT) &: $(VIEWS_DIR)/abstract.sum
-	$(call run_view,abstract,$(VIEWS_LAYOUT))
-
-# Constraints of each mode and the timing model of each corner, from the extracted parasitics
-VIEWS_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_DIR)/$(TOP_CELL).spef flow/views.tcl $(FLOW_COMMON) \
-  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
-
-$(VIEWS_DIR)/timing.sum: $(VIEWS_LAYOUT) FORCE
-	$(call content_sum,$(VIEWS_TIMING_INPUTS),$(PNR_SETTINGS))
-$(VIEWS_DIR)/$(TOP_CELL)_func.sdc: $(VIEWS_DIR)/timing.sum
-	$(call run_view,func,$@)
-$(VIEWS_DIR)/$(TOP_CELL)_shift.sdc: $(VIEWS_DIR)/timing.sum
-	$(call run_view,shift,$@)
-$(VIEWS_DIR)/$(TOP_CELL)_slow_1p08V_125C.lib: $(VIEWS_DIR)/timing.sum
-	$(call run_view,slow,$@)
-$(VIEWS_DIR)/$(TOP_CELL)_fast_1p32V_m40C.lib: $(VIEWS_DIR)/timing.sum
-	$(call run_view,fast,$@)
 
 # Sign-off of the routed layout, in both modes at every corner. signoff empties its own report folder
 # build/signoff/edelweiss_mfd at the start of each run, so its stamps stand beside that folder.
