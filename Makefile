@@ -26,7 +26,9 @@ include tools/gatesim.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/views.mk
+-include flow/extract.mk
 -include flow/signoff.mk
+-include formal/formal.mk
 
 # The layout starts from the synthesized netlist; its last netlist and placed DEF feed the checks
 ifdef PNR_DIR

@@ -10,6 +10,9 @@ export VIEWS_DIR VIEWS_EXTRACT_OPTIONS
 
 TOP_CELL := edelweiss_mfd
 VIEWS_LAYOUT := $(VIEWS_DIR)/$(TOP_CELL).lef $(VIEWS_DIR)/$(TOP_CELL).v $(VIEWS_DIR)/$(TOP_CELL).spef
+# Parasitics of each RC corner and the per-stage slack report, whose rules stand in flow/extract.mk
+VIEWS_SPEFS := $(addprefix $(VIEWS_DIR)/$(TOP_CELL)_,max.spef min.spef typ.spef)
+VIEWS_STAGES := $(VIEWS_DIR)/$(TOP_CELL)_stages.rpt
 
 .PHONY: views
 views: $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP_CELL)_func.sdc $(VIEWS_DIR)/$(TOP_CELL)_shift.sdc \
