@@ -51,22 +51,26 @@ if {$srams != 8} {
   error "expected 8 SRAMs in the netlist, found $srams"
 }
 
-# Derive the core from the area at the end of the flow
-set tree_repair [expr {$tree_repair_growth * ($cell_area + $scan_growth)}]
-set hold_pad [expr {$hold_pad_cells * [master_area $hold_pad_cell]}]
-set final_cells [expr {$cell_area + $scan_growth + $tree_repair + $hold_pad}]
-set core_area [expr {($final_cells + $sram_area) / ($utilization_pct / 100.0)}]
+# Check the frozen core against the rows and sites
 set site [[[$db findMaster sg13g2_inv_1] getLib] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+  error "frozen core $core_width x $core_height um is not a whole number of rows and sites"
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
-puts "Floorplan derivation"
+# Estimate the area at sign-off from the netlist
+set tree_repair [expr {$tree_repair_growth * ($cell_area + $scan_growth)}]
+set hold_pad [expr {$hold_pad_cells * [master_area $hold_pad_cell]}]
+set final_cells [expr {$cell_area + $scan_growth + $tree_repair + $hold_pad}]
+set core_area [expr {$core_width * $core_height}]
+set planned_pct [expr {100.0 * ($final_cells + $sram_area) / $core_area}]
+
+puts "Floorplan"
 set line "  %-46s %12.1f um2"
 puts [format $line "standard cells after synthesis ($cells cells)" $cell_area]
 puts [format $line "scan twins of $flops flops" $scan_growth]
@@ -74,10 +78,11 @@ puts [format $line "clock tree and repair ([expr {round(100 * $tree_repair_growt
 puts [format $line "hold padding ($hold_pad_cells x $hold_pad_cell)" $hold_pad]
 puts [format $line "standard cells at sign-off" $final_cells]
 puts [format $line "SRAMs ($srams)" $sram_area]
-puts [format $line "core at $utilization_pct % utilization" $core_area]
+puts [format $line "frozen core" $core_area]
 puts [format "  core %d rows x %d sites = %.2f x %.2f um, aspect %.3f" \
   $rows $sites $core_width $core_height [expr {$core_width / $core_height}]]
-puts [format "  die %.2f x %.2f um" $die_width $die_height]
+puts [format "  die %.2f x %.2f um = %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "  utilization at sign-off %.1f %% (target %.1f %%)" $planned_pct $utilization_pct]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -102,6 +107,7 @@ puts $record "  \"hold_pad_um2\": $hold_pad,"
 puts $record "  \"sram_area_um2\": $sram_area,"
 puts $record "  \"core_width_um\": $core_width,"
 puts $record "  \"core_height_um\": $core_height,"
+puts $record "  \"planned_utilization_pct\": $planned_pct,"
 puts $record "  \"utilization_pct\": $utilization_pct,"
 puts $record "  \"aspect_ratio\": $aspect_ratio"
 puts $record "}"

@@ -1,10 +1,14 @@
 # Layout settings
 
 # Floorplan
-set utilization_pct 54.0
-set aspect_ratio 1.6
+# The outline was frozen at RTL freeze. The floorplan reports the utilization that the netlist gives inside it,
+# against the target of 54 % at an aspect of about 1.6.
+set core_width 2312.64
+set core_height 1451.52
 set core_margin_x 9.60
 set core_margin_y 7.56
+set utilization_pct 54.0
+set aspect_ratio 1.6
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

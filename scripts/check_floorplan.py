@@ -128,8 +128,8 @@ def overlap(a, b):
 
 def check_floorplan(design, derivation, settings, sizes):
     dbu = design.dbu
-    core_width = derivation["core_width_um"]
-    core_height = derivation["core_height_um"]
+    core_width = float(settings["core_width"])
+    core_height = float(settings["core_height"])
     margin_x = float(settings["core_margin_x"])
     margin_y = float(settings["core_margin_y"])
     core = [int(round(v * dbu)) for v in (margin_x, margin_y, margin_x + core_width, margin_y + core_height)]
@@ -141,8 +141,10 @@ def check_floorplan(design, derivation, settings, sizes):
     die_ok = design.die == [0, 0, core[2] + core[0], core[3] + core[1]]
     rows_ok = all(core[0] <= r[0] and r[2] <= core[2] and core[1] <= r[1] and r[3] <= core[3] for r in design.rows)
     check(die_ok and rows_ok and design.rows,
-          f"core {core_width:.2f} x {core_height:.2f} um holds the rows, die {design.die[2] / dbu:.2f} x "
+          f"frozen core {core_width:.2f} x {core_height:.2f} um holds the rows, die {design.die[2] / dbu:.2f} x "
           f"{design.die[3] / dbu:.2f} um")
+    check(abs(derivation["core_width_um"] - core_width) < 1e-6 and abs(derivation["core_height_um"] - core_height) < 1e-6,
+          f"floorplan stage used the frozen core ({derivation['core_width_um']:.2f} x {derivation['core_height_um']:.2f} um)")
     aspect = core_width / core_height
     check(abs(aspect - TARGET_ASPECT) < 0.03, f"core aspect {aspect:.3f}")
 
@@ -150,7 +152,8 @@ def check_floorplan(design, derivation, settings, sizes):
     planned = sum(derivation[key] for key in
                   ("cell_area_um2", "scan_growth_um2", "tree_repair_um2", "hold_pad_um2", "sram_area_um2"))
     check(abs(100 * planned / core_area - TARGET_UTILIZATION) < 1.0,
-          f"planned utilization at sign-off {100 * planned / core_area:.1f} %")
+          f"utilization that the netlist gives at sign-off inside the frozen core {100 * planned / core_area:.1f} % "
+          f"(target {TARGET_UTILIZATION} %, aspect {core_width / core_height:.3f})")
     cells = macros = 0.0
     for cell, *_ in design.components.values():
         if cell not in sizes:

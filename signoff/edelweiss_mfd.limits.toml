@@ -53,3 +53,8 @@ max = 600000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# outline frozen at RTL freeze: die 2,331.84 x 1,466.64 um, core 2,312.64 x 1,451.52 um (about 1.6:1, 54%)
+[[goal]]
+figure = "die_area_um2"
+max = 3420000

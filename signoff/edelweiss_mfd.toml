@@ -47,8 +47,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched by location after global placement, so the synthesized netlist has plain flip-flops and scan_in and scan_out unconnected"
-
-# outline frozen at RTL freeze (specification, Targets and RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 3419970
