@@ -11,7 +11,7 @@ read_corner_libs
 set ::clock_tree_built 0
 read_sdc $::env(DESIGN_SDC)
 set_wire_values
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

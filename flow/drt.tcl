@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 set_wire_values
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 finish_step read
 
 # Route globally again with the settings of the global-route stage, for the guides and the antenna repair

@@ -11,21 +11,18 @@ read_corner_libs
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_dont_use $layout_dont_use
 finish_step read
 
-# Time on the extracted wires. The rules hold typical RC, and the sign-off's slow corner has RC about 11%
-# above it, so setup is repaired with a margin. Hold is left as the clock-tree stage repaired it, because
-# hold repair here padded hundreds of paths that the report above shows with positive slack.
+# Time on the extracted wires, each corner with its RC
 if {![file exists $rc_rules]} {
   error "no extraction rules at $rc_rules"
 }
-# Extract once and read the result back, so that both corners of the session take the same parasitics
 proc extract_wires {path} {
   extract_parasitics -ext_model_file $::rc_rules
   write_spef $path
-  read_spef $path
+  read_corner_parasitics $path
 }
 extract_wires $route_dir/eco_routed.spef
 report_corner_slack
@@ -34,6 +31,7 @@ finish_step extract
 # Make room for new cells, repair, and place them
 remove_fillers
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

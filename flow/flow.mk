@@ -76,7 +76,7 @@ $(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.sum
 	$(call run_stage,pdn)
 
 $(PNR_DIR)/place.sum: $(PNR_DIR)/pdn.odb FORCE
-	$(call content_sum,$< $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) flow/place.tcl flow/scan_stitch.tcl flow/endpoint_slack.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/endpoint_slack.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/place.odb: $(PNR_DIR)/place.sum
 	$(call run_stage,place)
 

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 set_wire_values
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_dont_use $layout_dont_use
 finish_step read
 
@@ -22,28 +22,35 @@ dict for {layer adjustment} $route_adjustments {
 }
 set markers $route_dir/grt_congestion.rpt
 file delete -force $markers
-global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $markers
+tee -variable route_output [list global_route -allow_congestion -congestion_iterations 100 -verbose \
+  -congestion_report_file $markers]
 finish_step global_route
 
-# Count the gcell edges and tracks over capacity in the marker file; the log has the totals by layer
+# Take the overflow from the router's final congestion table. The marker file is written only when some gcell
+# edge overflows, so its tracks must then add up to the table's total.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_output -> overflow]} {
+  error "global route: no final congestion table in the router's output"
+}
 set overflowed 0
-set overflow 0
-if {[file exists $markers]} {
+set marked 0
+if {$overflow > 0} {
+  if {![file exists $markers]} {
+    error "global route: $overflow tracks over capacity but no congestion markers in $markers"
+  }
   set file [open $markers]
   set text [read $file]
   close $file
   set overflowed [regexp -all {violation type} $text]
   foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] {
-    incr overflow $tracks
+    incr marked $tracks
   }
-  if {$overflowed != [regexp -all {congestion:\d+} $text]} {
-    error "global route: unparsed congestion markers in $markers"
+  if {$overflowed != [regexp -all {congestion:\d+} $text] || $marked != $overflow} {
+    error "global route: markers in $markers add up to $marked tracks, the router's table to $overflow"
   }
 }
 puts "global route: $overflowed gcell edges over capacity by $overflow tracks in all"
 
-# Keep the overflowing routes, their guides and their timing for the diagnosis, then stop. A few single
-# tracks over capacity are left to the detailed router, which has the tracks that the cuts hold back.
+# Keep the overflowing routes, their guides and their timing for the diagnosis, then stop
 if {$overflow > $route_overflow_limit} {
   estimate_parasitics -global_routing
   report_corner_slack

@@ -35,10 +35,11 @@ proc set_wire_values {} {
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
   set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  # Cut resistances of the technology LEF, in kilohm
   foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance 2.0E-3
+    set_layer_rc -via $via -resistance 2.0E-2
   }
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_layer_rc -via TopVia1 -resistance 4.0E-3
   set_wire_rc -signal -layers {Metal2 Metal3}
   set_wire_rc -clock -layers {Metal4 Metal5}
 }

@@ -54,6 +54,17 @@ proc snap_y_down {y} {
 # column's lanes on the outer side.
 set column_x [list [snap_x_down [expr {$core_x0 + $outer_passage}]] \
   [snap_x_down [expr {$core_x1 - $outer_passage - $sram_width}]]]
+# Move each column outward by whole sites until its inner edge covers at most a share of the gcell that it
+# cuts, so that the gcells along the inner passages keep their capacity
+set west_x [lindex $column_x 0]
+while {fmod($west_x + $sram_width, $route_gcell) > $bank_edge_gcell_share * $route_gcell + 1e-6} {
+  set west_x [expr {$west_x - $site_width}]
+}
+set east_x [lindex $column_x 1]
+while {fmod($route_gcell - fmod($east_x, $route_gcell), $route_gcell) > $bank_edge_gcell_share * $route_gcell + 1e-6} {
+  set east_x [expr {$east_x + $site_width}]
+}
+set column_x [list $west_x $east_x]
 set band [expr {($core_y1 - $core_y0) / $bands_per_column}]
 set channel [expr {$band - $sram_height - 2 * $macro_halo}]
 if {$channel < $lane_channel} {
@@ -74,6 +85,11 @@ dict for {lane inst} $banks {
   set x [lindex $column_x [expr {$lane / $bands_per_column}]]
   set band_index [expr {$lane % $bands_per_column}]
   set y [snap_y_down [expr {$core_y1 - $band_index * $band - $sram_height}]]
+  # Lower the bank by whole rows until its pin edge lies just under a line of the global-routing grid, so
+  # that the gcells that hold its pins lie almost wholly below it and keep their capacity for the pins' wires
+  while {fmod($y, $route_gcell) < $route_gcell - $bank_edge_gcell_share * $route_gcell - 1e-6} {
+    set y [expr {$y - $row_height}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]

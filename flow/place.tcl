@@ -32,9 +32,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $flow_dir/lane_regions.tcl
+finish_step lane_regions
+
 # Place the cells for timing
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 finish_step global_placement
+
+# Drop the lane regions once the lanes are placed, so that repair and clock buffers may stand anywhere and the
+# legalizer moves no cell out of a region
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 source $flow_dir/scan_stitch.tcl
 finish_step scan_stitch

@@ -23,11 +23,15 @@ set hold_pad_cell sg13g2_dlygate4sd3_1
 
 # Macros
 set bands_per_column 4
-set outer_passage 60.0
-set inner_passage 30.0
+set outer_passage 45.0
+set inner_passage 45.0
 set lane_channel 180.0
 set centre_strip 720.0
 set macro_halo 10.0
+# Global-routing grid, 15 Metal2 tracks from the die origin, and the share of a gcell at most that a bank may
+# cover under its pin edge
+set route_gcell 7.2
+set bank_edge_gcell_share 0.3
 
 # Pins
 set pin_layer_vertical Metal2
@@ -37,12 +41,12 @@ set reset_pin_x 30.0
 set west_pin_span 180.0
 set east_pin_span 180.0
 set scan_pin_range {60 260}
-set bist_pin_range {300 1700}
+set bist_pin_range {830 1500}
 
 # Power grid
 set rail_width 0.44
 set strap_width_tm1 2.20
-set strap_pitch_tm1 75.6
+set strap_pitch_tm1 151.2
 # TopMetal1 straps stand in VDD and VSS pairs, whose offset the grid script derives from the passages
 set strap_spacing_tm1 3.0
 set strap_clearance 8.0
@@ -52,6 +56,8 @@ set sram_strap_offset 6.0
 
 # Placement
 set signal_layers Metal2-Metal5
+# The clock trunk, the nets of the tree that reach no register or SRAM, keeps to the two upper layers
+set clock_trunk_layers Metal4-Metal5
 set place_density 0.45
 set scan_chains 8
 set scan_buffer sg13g2_buf_4
@@ -60,10 +66,11 @@ set scan_buffer sg13g2_buf_4
 set place_hold_margin 0.10
 
 # Global routing
-set route_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# Metal4 and Metal5 carry no pin access, so their cut only leaves the detailed router room to jog
+set route_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 # Tracks over capacity, summed over the gcell edges, that the detailed router is left to resolve
-set route_overflow_limit 20
+set route_overflow_limit 0
 
 # Timing ECO
-# Setup margin on typical extracted RC, for the slow corner's RC of about 11% above it
-set eco_setup_margin 0.10
+# Setup margin on the slow corner's RC
+set eco_setup_margin 0.03

@@ -12,18 +12,57 @@ read_corner_libs
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_dont_use $layout_dont_use
-read_spef $route_dir/eco_final.spef
+
+# Count the delay cells and buffers of the data paths, with their area
+proc report_hold_cells {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create delay 0 buffer 0]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match sg13g2_dlygate* $name]} {
+      set kind delay
+    } elseif {[string match sg13g2_buf_* $name]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+        continue
+      }
+      set kind buffer
+    } else {
+      continue
+    }
+    dict incr counts $kind
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  puts [format "shift hold: %s, %d delay cells and %d data buffers, %.1f um2" $label \
+    [dict get $counts delay] [dict get $counts buffer] $area]
+}
+
+proc report_misses {} {
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_margin -group_path_count 10000]
+    puts [format "shift hold: corner %s, worst %.3f ns, %d ends below the margin of %.2f ns" $corner \
+      [worst_slack -min -corner $corner] [llength $paths] $::hold_margin]
+  }
+}
+
+read_corner_parasitics $route_dir/eco_final.spef
 report_corner_slack
+report_misses
+report_hold_cells "before repair"
 finish_step read
 
-# Repair hold along the chains only where shift misses it, and route what changed
-set misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000]]
-puts "shift hold: $misses paths below the margin of $hold_margin ns"
+# Pad only the ends that miss the margin. Without -hold_missed_only the repair also pads the ends that meet it
+# narrowly, which took 1,276 cells for 29 misses here.
+set misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000]]
+puts "shift hold: $misses ends below the margin of $hold_margin ns"
 if {$misses} {
   remove_fillers
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -32,10 +71,24 @@ if {$misses} {
   global_route -end_incremental
   detailed_route -output_drc $route_dir/shift_hold_violations.rpt -verbose 1
   drt::check_drc -output_file $route_dir/shift_hold_drc.rpt
+
+  # Time the new extraction, which reaches the timer only through a written SPEF
   extract_parasitics -ext_model_file $rc_rules
+  write_spef $route_dir/shift_hold.spef
+  read_corner_parasitics $route_dir/shift_hold.spef
   report_corner_slack
+  report_misses
 }
+report_hold_cells "after repair"
 finish_step repair
+
+# Stop on a hold miss that the repair left at either corner
+foreach corner {slow fast} {
+  if {[worst_slack -min -corner $corner] < 0.0} {
+    error [format "shift hold: corner %s still misses hold, worst slack %.3f ns" $corner \
+      [worst_slack -min -corner $corner]]
+  }
+}
 
 write_db $route_dir/final.odb
 finish_step final

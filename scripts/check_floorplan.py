@@ -201,11 +201,20 @@ def check_macros(design, core, settings, sizes):
     outer = float(settings["outer_passage"]) * dbu
     column_x = [snap_down(core[0] + outer, core[0], design.site_width),
                 snap_down(core[2] - outer - width, core[0], design.site_width)]
+    gcell = int(round(float(settings["route_gcell"]) * dbu))
+    edge_share = float(settings["bank_edge_gcell_share"])
+    while (column_x[0] + width) % gcell > edge_share * gcell:
+        column_x[0] -= design.site_width
+    while -column_x[1] % gcell > edge_share * gcell:
+        column_x[1] += design.site_width
     band = (core[3] - core[1]) / bands
     boxes = {}
     for lane, (name, status, x, y, orient) in sorted(banks.items()):
         column, index = divmod(lane, bands)
-        planned = (column_x[column], snap_down(core[3] - index * band - height, core[1], design.row_height))
+        planned_y = snap_down(core[3] - index * band - height, core[1], design.row_height)
+        while planned_y % gcell < gcell - edge_share * gcell:
+            planned_y -= design.row_height
+        planned = (column_x[column], planned_y)
         box = (x, y, x + width, y + height)
         on_grid = x % MANUFACTURING_GRID == 0 and y % MANUFACTURING_GRID == 0
         inside = core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3]
@@ -234,7 +243,9 @@ def check_macros(design, core, settings, sizes):
               f"{side} column north to south, channels below the banks "
               f"{', '.join(f'{c:.2f}' for c in channels)} um inside the halos, at least {settings['lane_channel']} um")
         north = (core[3] - column[0][3]) / dbu
-        check(0 <= north < design.row_height / dbu, f"{side} column top bank {north:.2f} um from the north core edge")
+        # The bank may stand one row and its alignment to the routing grid below the edge
+        reach = (design.row_height + 2 * gcell) / dbu
+        check(0 <= north < reach, f"{side} column top bank {north:.2f} um from the north core edge, under {reach:.2f} um")
 
     print("Keep-outs")
     crowded = []
