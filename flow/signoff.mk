@@ -79,26 +79,50 @@ $(SIGNOFF_STAMP).verdict: $(SIGNOFF_STAMP).sum
 	  test "$$status" = 0 -a -s $(SIGNOFF_STAMP)/report.json && \
 	    echo "$$verdict" | grep -qxE 'SIGNOFF (PASS|OPEN)' && echo "$$verdict" > $@
 
-# Own checks of the routed design: timing and stage slack on the extracted parasitics, the clock tree, and the
-# scan shift and reset simulations of the routed netlist
+# Own checks of the routed design: timing and stage slack on the parasitics of each RC corner, the clock tree, and
+# the scan shift and reset simulations of the routed netlist
 OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
 
-$(ROUTE_DIR)/routed_timing.sum: $(ROUTE_DIR)/final.odb $(VIEWS_DIR)/$(TOP_CELL).spef FORCE
-	$(call content_sum,$(filter-out FORCE,$^) flow/routed_timing.tcl flow/endpoint_slack.tcl scripts/stage_slack.py $(FLOW_COMMON) \
-	  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl),$(PNR_SETTINGS))
-$(ROUTE_DIR)/routed_endpoints.tsv: $(ROUTE_DIR)/routed_timing.sum
-	@rm -f $@
-	@ROUTED_SPEF=$(VIEWS_DIR)/$(TOP_CELL).spef $(PNR) flow/routed_timing.tcl < /dev/null \
-	  > $(ROUTE_DIR)/routed_timing.log 2>&1; status=$$?; \
-	  grep -E '^(step|Error|\[ERROR)' $(ROUTE_DIR)/routed_timing.log; \
-	  test $$status -eq 0 -a -s $@
+# Time each corner in a session of its own, the slow one on max RC and the fast one on min RC. Setup and hold
+# slack below 0 fail the session.
+ROUTED_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) flow/routed_timing.tcl flow/endpoint_slack.tcl \
+  flow/control_nets.tcl $(ROUTED_CHECK_COMMON)
 
-routed-timing: $(ROUTE_DIR)/routed_endpoints.tsv
-	$(PYTHON) scripts/stage_slack.py $<
+$(ROUTED_CHECK_DIR)/timing.sum: $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) FORCE | $(ROUTED_CHECK_DIR)
+	$(call content_sum,$(ROUTED_TIMING_INPUTS),$(PNR_SETTINGS))
 
-routed-clock-tree: $(ROUTE_DIR)/final.odb $(VIEWS_DIR)/$(TOP_CELL).spef
-	@CLOCK_TREE_DB=$< CLOCK_TREE_SPEF=$(VIEWS_DIR)/$(TOP_CELL).spef \
-	  CLOCK_TREE_REPORT=$(ROUTE_DIR)/routed_clock_arrivals.tsv \
-	  $(PNR) scripts/clock_tree.tcl < /dev/null > $(ROUTE_DIR)/routed_clock_tree.log 2>&1; status=$$?; \
-	  grep '^clock tree:' $(ROUTE_DIR)/routed_clock_tree.log; \
-	  test $$status -eq 0 && grep -q '^clock tree: PASS' $(ROUTE_DIR)/routed_clock_tree.log
+# Run the routed timing of one corner and insist on its files: $(call routed_timing,CORNER,RC,FILES)
+define routed_timing
+	@rm -f $(3)
+	@ROUTED_CORNER=$(1) ROUTED_SPEF=$(VIEWS_DIR)/$(TOP_CELL)_$(2).spef ROUTED_CHECK_DIR=$(ROUTED_CHECK_DIR) \
+	  $(PNR) flow/routed_timing.tcl < /dev/null > $(ROUTED_CHECK_DIR)/timing_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(routed timing:|rc corners:|Error|\[ERROR)' $(ROUTED_CHECK_DIR)/timing_$(1).log; \
+	  test $$status -eq 0 $(foreach file,$(3),-a -s $(file))
+endef
+
+$(ROUTED_ENDPOINTS) $(ROUTED_CONTROL) $(ROUTED_WORST_PATHS) $(ROUTED_CHECK_DIR)/timing_slow.rpt &: \
+  $(ROUTED_CHECK_DIR)/timing.sum
+	$(call routed_timing,slow,max,$(ROUTED_ENDPOINTS) $(ROUTED_CONTROL) $(ROUTED_WORST_PATHS) $(ROUTED_CHECK_DIR)/timing_slow.rpt)
+$(ROUTED_CHECK_DIR)/timing_fast.rpt: $(ROUTED_CHECK_DIR)/timing.sum
+	$(call routed_timing,fast,min,$@)
+
+routed-timing: $(VIEWS_STAGES) $(ROUTED_CHECK_DIR)/timing_slow.rpt $(ROUTED_CHECK_DIR)/timing_fast.rpt
+	@grep -E '^(Worst setup slack of each stage|tightest|FAIL|stage report:)|FLAG$$' $(VIEWS_STAGES)
+	@tail -1 $(VIEWS_STAGES) | grep -qx 'stage report: PASS'
+
+# Insertion delay and skew at the slow corner on max RC against the specification's limits, and at the fast
+# corner on min RC without a limit. Both corners run before the verdict: $(call routed_clock_tree,CORNER,RC)
+define routed_clock_tree
+{ CLOCK_TREE_DB=$(ROUTE_DIR)/final.odb CLOCK_TREE_CORNER=$(1) CLOCK_TREE_SPEF=$(VIEWS_DIR)/$(TOP_CELL)_$(2).spef \
+    CLOCK_TREE_REPORT=$(ROUTED_CHECK_DIR)/clock_arrivals_$(1).tsv \
+    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+    $(PNR) scripts/clock_tree.tcl < /dev/null > $(ROUTED_CHECK_DIR)/clock_tree_$(1).log 2>&1; result=$$?; \
+    grep '^clock tree:' $(ROUTED_CHECK_DIR)/clock_tree_$(1).log; \
+    test $$result -eq 0 && grep -q '^clock tree: PASS' $(ROUTED_CHECK_DIR)/clock_tree_$(1).log; }
+endef
+
+routed-clock-tree: $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) | $(ROUTED_CHECK_DIR)
+	@status=0; \
+	  $(call routed_clock_tree,slow,max) || status=1; \
+	  $(call routed_clock_tree,fast,min) || status=1; \
+	  exit $$status

@@ -2,9 +2,11 @@
 
 # The limits are the specification's: insertion delay at most 2.7 ns and skew at most 0.6 ns, over every register
 # and SRAM clock pin, at the slow corner in functional mode. Both are read from the late (max) rising arrival at
-# each pin, so the skew is the spread of the arrivals and holds no derate difference.
+# each pin, so the skew is the spread of the arrivals and holds no derate difference. The fast corner is reported
+# without a limit.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/kit.tcl
+source $flow_dir/rc_corners.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -17,30 +19,46 @@ set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set design [setting CLOCK_TREE_DB ""]
 set sdc [setting CLOCK_TREE_SDC constraints/func.sdc]
 set report [setting CLOCK_TREE_REPORT ""]
+set corner [setting CLOCK_TREE_CORNER slow]
+set spef [setting CLOCK_TREE_SPEF ""]
 if {$design eq "" || ![file exists $design]} {
   puts "clock tree: FAIL, no design '$design'"
   exit 1
 }
-puts "clock tree: $design, limits $insertion_limit ns insertion and $skew_limit ns skew"
+if {$corner ni {slow fast}} {
+  puts "clock tree: FAIL, unknown corner '$corner'"
+  exit 1
+}
+set limited [expr {$corner eq "slow"}]
+if {$limited} {
+  puts "clock tree: $design, limits $insertion_limit ns insertion and $skew_limit ns skew"
+} else {
+  puts "clock tree: $design, no limit at the $corner corner"
+}
 
-# Time the slow corner with the built tree
+# Time the corner with the built tree, on the parasitics of its RC corner once the design is routed, with the
+# cell views of sign-off
 read_db $design
-read_slow_libs
 set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-set spef [setting CLOCK_TREE_SPEF ""]
 if {$spef ne ""} {
-  if {![file exists $spef]} {
-    puts "clock tree: FAIL, no parasitics '$spef'"
+  use_signoff_cell_views
+  read_corner $corner
+  if {[catch {read_corner_parasitics $corner $spef} message]} {
+    puts "clock tree: FAIL, $message"
     exit 1
   }
-  read_spef $spef
-  puts "clock tree: extracted parasitics $spef"
+  read_sdc $sdc
+  read_corner_parasitics $corner $spef
+  set label [corner_label $corner]
 } else {
+  read_corner $corner
+  read_sdc $sdc
   set_wire_values
   estimate_parasitics -placement
+  set label "$corner corner, estimated wires"
 }
+set_propagated_clock [all_clocks]
+puts "clock tree: timed at the $label"
 
 # Collect the register clock pins, leaving out clock gates, whose outputs are clocks
 set sinks {}
@@ -104,25 +122,29 @@ if {$report ne ""} {
   puts "clock tree: arrivals in $report"
 }
 
-puts [format "clock tree: earliest %.3f ns at %s" $earliest $earliest_pin]
-puts [format "clock tree: latest %.3f ns at %s" $latest $latest_pin]
-puts [format "clock tree: SRAM clock pins from %.3f to %.3f ns" \
+puts [format "clock tree: %s, earliest %.3f ns at %s" $label $earliest $earliest_pin]
+puts [format "clock tree: %s, latest %.3f ns at %s" $label $latest $latest_pin]
+puts [format "clock tree: %s, SRAM clock pins from %.3f to %.3f ns" $label \
   [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
-puts [format "clock tree: insertion delay %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" \
-  $latest $insertion_limit $skew $skew_limit]
+if {$limited} {
+  puts [format "clock tree: %s, insertion delay %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" \
+    $label $latest $insertion_limit $skew $skew_limit]
+} else {
+  puts [format "clock tree: %s, insertion delay %.3f ns, skew %.3f ns (no limit)" $label $latest $skew]
+}
 
 set failures {}
 if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] pins without a clock arrival, first [lindex $unclocked 0]"
 }
-if {$latest > $insertion_limit} {
+if {$limited && $latest > $insertion_limit} {
   lappend failures [format "insertion delay %.3f ns over %.3f ns" $latest $insertion_limit]
 }
-if {$skew > $skew_limit} {
+if {$limited && $skew > $skew_limit} {
   lappend failures [format "skew %.3f ns over %.3f ns" $skew $skew_limit]
 }
 if {[llength $failures]} {
-  puts "clock tree: FAIL, [join $failures {; }]"
+  puts "clock tree: FAIL at the $label, [join $failures {; }]"
   exit 1
 }
-puts "clock tree: PASS"
+puts "clock tree: PASS at the $label"
