@@ -8,38 +8,73 @@ set views_dir $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 set constraints_dir [file join [file dirname $flow_dir] constraints]
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+# Sign-off times the slow corner on maximum RC and the fast one on minimum RC
+set corner_parasitics {slow max fast min}
 file mkdir $views_dir
 read_db $route_dir/final.odb
 
+proc corner_spef {corner} {
+  return $::views_dir/${::top}_[dict get $::corner_parasitics $corner].spef
+}
+
+# Load the parasitics of each corner, before and again after the constraints. Once the port budgets have asked
+# for clock arrivals, a port load set later is timed wrongly until the parasitics are read anew.
+proc read_constraints {sdc corners} {
+  set reads [lmap corner $corners {
+    if {[llength $corners] > 1} {
+      list -corner $corner [corner_spef $corner]
+    } else {
+      list [corner_spef $corner]
+    }
+  }]
+  foreach arguments $reads {
+    read_spef {*}$arguments
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  foreach arguments $reads {
+    read_spef {*}$arguments
+  }
+  set_propagated_clock [all_clocks]
+}
+
 if {$step eq "abstract"} {
-  # Write the abstract and the netlist without filler cells
-  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views_dir/$top.v
+  # Block every layer up to TopMetal1 over the die; the pins are cleared from the obstructions afterwards
+  write_abstract_lef -bloat_occupied_layers $views_dir/abstract.lef
+
+  # Leave out the cells without a signal pin, as the netlist that sign-off proves equal to the RTL does
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals [lmap pin [$master getMTerms] {
+        if {[$pin getSigType] in {POWER GROUND}} continue
+        set pin
+      }]
+      if {![llength $signals]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  puts "views: netlist without [join $physical {, }]"
+  write_verilog -remove_cells $physical $views_dir/$top.v
   finish_step abstract
 
-  # Extract with the RC rules of the kit's OpenROAD platform, or else with the same rules in the kit
-  set rules [file dirname $platform_lef_dir]/rcx_patterns.rules
-  if {![file exists $rules]} {
-    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  }
-  puts "views: extraction rules $rules"
-  # A trial on an unrouted design passes -allow_connection_faults here
-  set extract_options {}
-  if {[info exists ::env(VIEWS_EXTRACT_OPTIONS)]} {
-    set extract_options $::env(VIEWS_EXTRACT_OPTIONS)
-  }
-  extract_parasitics -ext_model_file $rules {*}$extract_options
-  write_spef $views_dir/$top.spef
-  finish_step parasitics
-
 } elseif {$step in {func shift}} {
-  # Write one mode's constraints as the timer reads them, with the port budgets resolved against the tree at
-  # both corners
+  # Write one mode's constraints with the port budgets resolved against the tree at both corners
   read_corner_libs
-  read_spef $views_dir/$top.spef
-  set ::clock_tree_built 1
-  read_sdc $constraints_dir/$step.sdc
-  write_sdc -digits 4 $views_dir/${top}_$step.sdc
+  read_constraints $constraints_dir/$step.sdc {slow fast}
+  write_sdc -digits 4 $views_dir/${top}_$step.sdc.written
+
+  # Name no library in the drivers, so that the file reads with either corner's cells
+  set input [open $views_dir/${top}_$step.sdc.written r]
+  set text [read $input]
+  close $input
+  set drivers [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+  puts "views: $drivers driving cells without their library"
+  set output [open $views_dir/${top}_$step.sdc w]
+  puts -nonewline $output $text
+  close $output
+  file delete $views_dir/${top}_$step.sdc.written
   finish_step "constraints $step"
 
 } elseif {[dict exists $corner_names $step]} {
@@ -47,20 +82,18 @@ if {$step eq "abstract"} {
   foreach lib [dict get [list slow $slow_libs fast $fast_libs] $step] {
     read_liberty $lib
   }
-  read_spef $views_dir/$top.spef
 
   # Read the functional constraints without their board driver, because the model would add the clock port's
   # driving cell to every arc. The driver belongs to the design that uses the model.
   rename set_driving_cell views_set_driving_cell
   proc set_driving_cell {args} {}
-  set ::clock_tree_built 1
-  read_sdc $constraints_dir/func.sdc
+  read_constraints $constraints_dir/func.sdc $step
   rename set_driving_cell {}
   rename views_set_driving_cell set_driving_cell
-  set_propagated_clock [all_clocks]
   report_parasitic_annotation
 
   set corner [dict get $corner_names $step]
+  puts "views: $corner from [file tail [corner_spef $step]]"
   write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
   finish_step "timing model $corner"
 
