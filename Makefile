@@ -29,6 +29,7 @@ include tools/gatesim.mk
 -include flow/extract.mk
 -include flow/signoff.mk
 -include formal/formal.mk
+-include flow/docs.mk
 
 # The layout starts from the synthesized netlist; its last netlist and placed DEF feed the checks
 ifdef PNR_DIR

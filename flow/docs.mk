@@ -1,0 +1,19 @@
+# Documents generated from the layout
+
+ifndef ROUTED_DEF
+$(error flow/signoff.mk must be included before this file)
+endif
+
+PIN_TABLE ?= doc/pins.rst
+PIN_TABLE_LEF := $(VIEWS_DIR)/$(TOP_CELL).lef
+PIN_TABLE_COMMAND = $(PYTHON) scripts/pin_table.py --def $(ROUTED_DEF) --lef $(PIN_TABLE_LEF) --out $(PIN_TABLE)
+
+.PHONY: pin-table check-pin-table
+
+# Pin table of the routed DEF and its abstract, which doc/integration.rst includes
+pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
+	$(PIN_TABLE_COMMAND)
+
+# Fail if the committed table is not that of the current layout
+check-pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
+	$(PIN_TABLE_COMMAND) --check
