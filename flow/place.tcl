@@ -53,6 +53,34 @@ finish_step scan_stitch
 
 # Put a buffer at every input and output port, so that no port meets logic directly
 buffer_ports -inputs -outputs
+
+# Stand each port buffer at its pin, so that the wire from the pin ends at the buffer and the rest of the net lies
+# inside the arcs of the macro's timing model. The net from the pin is kept from repair, which would otherwise
+# put a new buffer wherever it likes.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $net setDoNotTouch 1
+  incr moved
+}
+puts "port buffers: $moved placed at their pins"
 finish_step buffer_ports
 
 # Repair slew, load and fanout, the scan enable included

@@ -46,7 +46,7 @@ set bist_pin_range {830 1500}
 # Power grid
 set rail_width 0.44
 set strap_width_tm1 2.20
-set strap_pitch_tm1 151.2
+set strap_pitch_tm1 302.4
 # TopMetal1 straps stand in VDD and VSS pairs, whose offset the grid script derives from the passages
 set strap_spacing_tm1 3.0
 set strap_clearance 8.0
@@ -67,7 +67,7 @@ set place_hold_margin 0.10
 
 # Global routing
 # Metal4 and Metal5 carry no pin access, so their cut only leaves the detailed router room to jog
-set route_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 # Tracks over capacity, summed over the gcell edges, that the detailed router is left to resolve
 set route_overflow_limit 0
 
