@@ -4,15 +4,15 @@ ifndef VIEWS_SPEFS
 $(error flow/views.mk must be included before this file)
 endif
 
-# Extraction of the routed layout, written once for each RC corner
+# Extraction of the routed DEF by OpenROAD's extractor, which sign-off uses, written once for each RC corner
 EXTRACT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-EXTRACT_INPUTS := $(ROUTE_DIR)/final.odb flow/extract.tcl flow/kit.tcl $(FLOW_KIT) $(EXTRACT_RULES)
+EXTRACT_INPUTS := $(ROUTE_DIR)/route.def flow/extract.tcl flow/kit.tcl $(FLOW_KIT) $(EXTRACT_RULES)
 
-$(VIEWS_DIR)/extract.sum: $(ROUTE_DIR)/final.odb FORCE | $(VIEWS_DIR)
-	$(call content_sum,$(EXTRACT_INPUTS),$(PNR_SETTINGS))
+$(VIEWS_DIR)/extract.sum: $(ROUTE_DIR)/route.def FORCE | $(VIEWS_DIR)
+	$(call content_sum,$(EXTRACT_INPUTS),$(shell $(OPENROAD) -version 2>/dev/null | tail -1))
 $(VIEWS_SPEFS) &: $(VIEWS_DIR)/extract.sum
 	@rm -f $(VIEWS_SPEFS)
-	@start=$$(date +%s); $(PNR) flow/extract.tcl < /dev/null > $(VIEWS_DIR)/extract.log 2>&1; status=$$?; \
+	@start=$$(date +%s); $(OPENROAD) -exit -no_splash flow/extract.tcl < /dev/null > $(VIEWS_DIR)/extract.log 2>&1; status=$$?; \
 	  echo "extraction: exit $$status after $$(( $$(date +%s) - start )) s, log $(VIEWS_DIR)/extract.log"; \
 	  grep -E '^(step|extract:|Error|\[ERROR)' $(VIEWS_DIR)/extract.log; \
 	  test $$status -eq 0 $(foreach file,$(VIEWS_SPEFS),-a -s $(file))

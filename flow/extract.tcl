@@ -6,7 +6,11 @@ source $flow_dir/kit.tcl
 set route_dir $::env(ROUTE_DIR)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
-read_db $route_dir/final.odb
+# Read the routed DEF, as sign-off does, so that its extractor sees the same wires
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $route_dir/route.def
 
 # Restore the cut resistances of the technology LEF. The wire values of the layout stages set 2 ohm a via (Via1 to
 # Via4) for their estimates and the database keeps them, while the LEF and sign-off's extraction give 20 ohm.

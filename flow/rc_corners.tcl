@@ -62,6 +62,21 @@ proc check_annotation {path} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "rc corners: cannot read the annotation report of $path"
   }
+  # Accept inputs that reach no pin (the unread stream bits), which have no wire to extract
+  if {$missing != 0 && [regexp {Found \d+ unannotated drivers\.\n(.*?)Found \d+ partially} $text -> names]} {
+    set unread {}
+    foreach name [split [string trim $names] \n] {
+      set name [string trim $name]
+      set port [[ord::get_db_block] findBTerm $name]
+      if {$port ne "NULL" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+        lappend unread $name
+      }
+    }
+    if {[llength $unread]} {
+      puts "rc corners: inputs that reach no pin, without parasitics: [join $unread {, }]"
+      set missing [expr {$missing - [llength $unread]}]
+    }
+  }
   if {$missing != 0 || $partial != 0} {
     set lines [lrange [split [string trim $text] \n] 0 12]
     error "rc corners: $missing drivers without and $partial with partial parasitics in $path\n[join $lines \n]"

@@ -73,4 +73,4 @@ set route_overflow_limit 0
 
 # Timing ECO
 # Setup margin on the slow corner's RC
-set eco_setup_margin 0.03
+set eco_setup_margin 0.3
