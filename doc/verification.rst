@@ -77,6 +77,82 @@ formal/cov_sat_add.sby proves the lane's saturating add equal to the clamped sum
 and proves that the specification's bound never saturates. It failed on copies with a wrong clamp value, a
 wrap, an off-by-one near 10^9, and a clamp at 2^29.
 
+Mutant proofs
+-------------
+
+Four of the eight mutants that survived sign-off are proved to change no output, and a fifth is proved so under
+one stated assumption. Each proof is a SymbiYosys miter of the RTL and a mutated copy of one RTL file, which
+formal/mutate.py writes under build/formal/mutants at run time. The copy must match the RTL text at a fixed
+line, so a change of the RTL makes the script stop instead of proving something else. Every proof starts with
+reset asserted in the first cycle and from zero in every register without reset, as the sign-off's own mutant
+proofs do, and leaves reset and every other input free after that. ``make proofs`` runs all of them with the
+saturating-add proof in 70 to 80 s and fails if one fails or runs past 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Proof
+     - Mutant
+     - Unit, compared outputs and engine
+   * - ``write_previous``
+     - FP32 unit's ``write_previous`` without reset
+     - ``fp32`` with its operators, every output in every cycle; ABC ``scorr`` and ``pdr``
+   * - ``class_base``
+     - ``class_base[4]`` cleared while the FP32 unit is idle
+     - ``fp32``; request flags in every cycle, bank, address, data and mask only with their request, because the
+       lanes load them only then; ``scorr`` and ``pdr``
+   * - ``fill_kept``
+     - Output FIFO slot 3 written at every push
+     - ``axis_out``; ``free``, ``m_axis_tvalid`` and ``tile_done`` in every cycle, ``m_axis_tdata`` and
+       ``m_axis_tlast`` while ``m_axis_tvalid`` is high (doc/interface.rst, Backpressure); assumes no push
+       into a full FIFO; ``pdr``
+   * - ``push_into_free``
+     - none (the assumption above)
+     - ``axis_in``, ``sequencer``, ``score`` and ``axis_out`` with the lanes, banks and FP32 unit cut to free
+       inputs: no push while ``free`` is 0; ``pdr``
+   * - ``first_of_tile``
+     - ``tile_start`` left out of ``first_of_tile``
+     - ``sequencer`` and ``axis_in``, every output and every register of the two copies, with the band counter
+       proved to be 0 in ``Idle``; k-induction, depth 2
+   * - ``special_infinite``
+     - Divide's special infinity without the zero-divisor term
+     - ``fp32_divsqrt``, every output in every cycle, assuming that no divide starts with a divisor exponent
+       of 0; ``scorr`` and ``pdr``
+
+Cutting a unit's neighbours to free inputs is sound because the free inputs take every value that the
+neighbours can drive, and both copies get the same values. A clock gate only removes edges, so a proof on the
+ungated FP32 unit with free inputs also holds for the gated one. ``make proof-faults`` runs each mutant proof
+on a change that does reach an output, and fails unless every proof ends without a pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Proof
+     - Change
+     - Result
+   * - ``write_previous``
+     - ``write_previous`` stuck at 0
+     - FAIL, bus compare at step 147
+   * - ``class_base``
+     - ``class_base[4]`` cleared while the unit converts
+     - FAIL, write address at step 156
+   * - ``fill_kept``
+     - Slot 2 written at every push
+     - FAIL at step 8
+   * - ``first_of_tile``
+     - ``first_pass`` left out of ``first_of_tile``
+     - induction fails (UNKNOWN); ABC ``pdr`` run by hand found a trace of 317 frames
+   * - ``special_infinite``
+     - Divide's special infinity on a zero divisor only
+     - FAIL at step 15
+
+``push_into_free`` failed at step 6 on a copy of ``score`` that also pushes whenever its last class shifts
+left. The compare qualifications and assumptions are needed: ``fill_kept`` with the word compared in every
+cycle fails at step 5, ``special_infinite`` without its assumption fails at step 15, and ``first_of_tile``
+without the band rule fails induction.
+
 Layout checks
 -------------
 
@@ -109,44 +185,124 @@ Layout checks
      - A netlist copy with one sequencer state flop's reset tied off (``make gatesim-faults``, in CI), and a
        testbench copy that never asserts reset
    * - Global-route overflow limit in flow/grt.tcl
-     - The final layout's 19 tracks of overflow against a limit lowered to 5 in a copy of the settings
+     - The layout of run 11 with 19 tracks of overflow against a limit lowered to 5 in a copy of the
+       settings, a copy that deletes the congestion markers after a route with 2 tracks over capacity, and a
+       copy that routes without the router's congestion table (each stops with its own message)
+   * - flow/routed_timing.tcl and flow/rc_corners.tcl (``make routed-timing``)
+     - A missing SPEF, the min RC SPEF given to the slow corner, the typical SPEF given to the fast corner, a
+       SPEF cut off mid-net, a SPEF cut after 60,000 of its 70,392 nets (10,392 drivers without parasitics),
+       and a copy of the functional constraints at 7.0 ns (setup -0.095 ns)
+   * - Stage report (scripts/stage_slack.py with its control section)
+     - A control table without one copy, a table with an unparsed slack, a worst-path table with a rank left
+       out, and a missing table
+   * - scripts/clock_tree.tcl (``make routed-clock-tree``)
+     - The min RC SPEF at the slow corner, the SPEF with 10,392 drivers left out, and a skew limit of 0.4 ns
+       with the insertion limit raised to 3.0 ns
+   * - flow/extract.tcl
+     - An empty file in place of the routed database
+   * - Hold stop in flow/shift_hold.tcl
+     - A SPEF without its ``*C_UNIT`` line, and a shift SDC copy with a 45 ns minimum delay into one SRAM
+       address pin, which the repair cannot meet
+   * - scripts/check_lef.py, in ``make views``
+     - Copies of the abstract without the antenna areas of ``s_axis_tdata[0]``, without those of
+       ``m_axis_tdata[0]``, and with an obstruction on TopMetal2, and the abstract as the router writes it, whose
+       obstructions cover every pin (``tests/break_views.py``)
+   * - scripts/check_netlist.py, in ``make views`` and ``make check-netlist``
+     - A netlist copy with the synchronizer's first flip-flop's reset tied off (``tests/break_netlist.py``), a
+       copy with an SRAM module body, and a missing sign-off netlist
+   * - Mode constraints read on the hand-off netlist, in ``make views``
+     - A copy of the ``func`` SDC whose driving cells name the slow library, read with the fast cells, and a
+       copy that sources another file
+   * - scripts/model_timing.tcl (``make check-models``, in ``make views``)
+     - A slow model without the setup arc of ``s_axis_tdata[3]``, a missing SPEF, a missing wrapper, a fast
+       summary with the slow clock-to-output, and the models of a layout whose scan input buffers stood over a
+       millimetre from their pins (four ports off by up to 27 ps)
+   * - scripts/pin_table.py (``make pin-table``, ``make check-pin-table``)
+     - A truncated PINS section, ``clk`` moved inside the edge, a pin on a corner, a POLYGON shape, a pin
+       count one too high, a LEF pin longer than the DEF's, a pin missing from the LEF, a missing DEF or
+       LEF, and a stale committed table
 
 Own checks of the routed design
 -------------------------------
 
-``make signoff`` runs these before the sign-off and fails if one fails: the routed timing and per-stage report
-on parasitics extracted with typical RC (``routed-timing``), the clock tree's insertion delay and skew on the
-same parasitics at the slow corner (``routed-clock-tree``), the scan shift through every chain of the routed
-netlist and the reset from an unknown state (``scan-shift``, ``reset-x``). The simulations run the kit's cell
-and SRAM models without timing, so they show connectivity and reset values, not races. The constraints set no
-slew limit on clock paths, so no own clock-slew check is needed; the sign-off holds clock-pin slew to 150 ps.
+``make signoff`` runs these before the sign-off and fails if one fails. The routed layout is extracted once with
+the kit's nominal rules and the cut resistances of the technology LEF, and written as three SPEFs that differ only
+in their capacitance unit: 1.12 for max RC, 1 for typical and 0.88 for min RC, as sign-off writes its own. Each
+timing corner is timed in a session of its own, the slow corner on max RC and the fast corner on min RC, with the
+cell views that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Content
+   * - ``routed-timing``
+     - Setup and hold slack of every path group at both corners, each 0 or better, and the per-stage slack
+       report at the slow corner on max RC (build/views/edelweiss_mfd_stages.rpt), whose stages must lie within
+       1.5 ns of the tightest. The report also lists every lane copy of the broadcast control with its loads,
+       tree delay and slack at placement and on the routed design, and the control registers among the worst
+       100 setup paths.
+   * - ``routed-clock-tree``
+     - Insertion delay and skew over every register and SRAM clock pin at the slow corner on max RC, against
+       2.7 ns and 0.6 ns. The fast corner on min RC is reported without a limit.
+   * - ``scan-shift``, ``reset-x``
+     - The scan shift through every chain of the routed netlist and the reset from an unknown state
+
+A session stops when its SPEF is missing, when the SPEF's capacitance unit is not that of the corner's RC, and
+when any driver is left without parasitics. The simulations run the kit's cell and SRAM models without timing,
+so they show connectivity and reset values, not races. The constraints set no slew limit on clock paths, so no
+own clock-slew check is needed; the sign-off holds clock-pin slew to 150 ps.
+
+``make views`` checks each hand-off view as it writes it. scripts/check_lef.py fails on a signal pin without
+shapes or antenna data, on antenna areas that differ from the sum over the cells on the pin's net in the hand-off
+netlist, on a layer of the macro that is not blocked or an obstruction over a pin, and on any obstruction on
+TopMetal2. An input that reaches no cell may carry no antenna data (``s_axis_tdata[15:12]``).
+scripts/check_netlist.py fails on a second module, which would be an SRAM body, and on a filler or decap
+instance, and compares the hand-off netlist with the one that sign-off proves equal to the RTL. Each mode's SDC
+may source or read no file and must read on the hand-off netlist without a warning, with the slow and with the
+fast cells. scripts/model_timing.tcl times each corner's model in a wrapper with the ``func`` budgets moved from
+the reference register to the ``clk`` port, and compares the setup and hold slack of every port with the flat
+macro, timed without the credit of the shared clock path. A port timed on one side only, or off by more than
+10 ps, fails; ``rst_n`` is reported and not compared, because the models leave its bound out. The fast model's
+latest output must come before 0.8 of the slow one's, which catches a fast model written in a session with the
+slow corner loaded.
 
 Known weaknesses
 ----------------
 
-- The own timing checks read typical RC, while the sign-off's slow corner has RC about 11% above it and its fast
-  corner about 11% below. The ECO stage repairs setup with a margin of 0.10 ns for that reason; the own hold
-  figures carry no such margin.
+- The own extraction is not sign-off's. On the layout of run 11 it gave 0.7% more capacitance in all and 13 to
+  15% more on the double-width trunk nets, and the own setup slack at the slow corner read 23 ps below
+  sign-off's; on sign-off's own SPEFs the own timing gives sign-off's setup and hold slack to within 1 ps
+  (runs/13).
+- The own routed checks read the cell views of the kit's OpenROAD platform (revision 0.1.3), which sign-off
+  reads, while synthesis and the layout stages read the kit's own (revision 0.1.4), which are slower. On the
+  kit's own views the routed setup slack of run 11's layout at the slow corner on max RC read -0.139 ns.
+- The port budgets count from a register near the mean clock arrival, and the own session and sign-off pick
+  different registers, so own port slacks differ from sign-off's by up to 0.15 ns.
+- The hold repairs after routing time each corner on the flow's own extraction with its capacitance scaled by
+  1.12 and 0.88. The repair in ``shift`` covers ``func`` only where the two modes share an end; the ECO repairs
+  hold in ``func``.
+- The model check compares the models with the flat macro on the project's own extraction, not on sign-off's,
+  and judges the ``func`` budgets only. ``shift`` has a 40 ns period, and its models are not written.
 - The gate-level simulations are zero-delay, shift only (capture is not simulated) and start from one reset.
 - The scan-chain fault targets name chain positions and one flop; after a change of the stitching they fail
   loudly rather than pass.
-- Mutants: in the signed-off run (runs/11) 26 of 30 over all modules and 16 of 20 in control logic are caught;
-  run 10 caught 27 of 30. The new survivor is the FP32 sequencer's ``write_previous`` without reset. It was
-  not among run 10's survivors, and run 10 proved two mutants equivalent where run 11 proved one; in run 11 its
-  equivalence proof ended at the sign-off's CPU-time limit with an empty log, so it counted as a survivor.
-  The other three survivors over all modules are argued, not
-  proved, to be invisible at the ports: lane 2's clock-gate enable stuck at 1 only
-  clocks registers that reload before they are read; bank 4's port-B capture register without reset is read
-  only after a read has loaded it; the divide's special-infinity condition differs only for a zero divisor,
-  and every divisor is a pivot root or normalizer already checked positive (36,334 divides counted over all
-  runs, none with a zero or infinite divisor). The four control survivors are also invisible at the ports:
-  the output FIFO's slot 3 written at every push changes ``m_axis_tdata`` only while ``m_axis_tvalid`` is low;
-  ``tile_start`` never meets the last band of a pixel, where alone it matters; the FP32 unit's class base
-  forced low while idle reaches no SRAM pin, because no request goes with it and start reloads it; and lane 6
-  counting a configuration beat as a pixel beat happens only when that beat ends the tile or the
-  configuration, and the lane's counters are cleared before the next pixel. The first two were shown by
-  bounded proofs with the rest of the design cut to free inputs, outside the repository, the last two by
-  reading and by 32 bench runs on each mutant; none of this is committed as a check.
+- Mutants: in the signed-off runs (runs/11 and runs/16) 26 of 30 over all modules and 16 of 20 in control logic are
+  caught, and a rerun of the bench, coverage and mutants on the same RTL gave the same scores and the same
+  eight survivors. The sign-off's own proof of the FP32 unit's ``write_previous`` without reset again ran out
+  of time; ``make proofs`` proves it equivalent. ``make proofs`` also proves the FIFO slot, tile start and
+  class-base survivors invisible, the last two with the bus fields and the FIFO word compared only where they
+  are read. The divide's special-infinity survivor is proved invisible only on the assumption that no divide
+  starts with a zero or subnormal divisor. That assumption holds because every divisor is a square root of
+  a positive pivot, the normalizer after its positivity check, or a diagonal word that the unit wrote in the
+  same class's Cholesky pass, but it is argued, not proved, since a proof would need a model of the banks.
+  Three survivors are still argued only: lane 2's clock-gate enable stuck at 1, bank 4's port-B capture
+  register without reset, and lane 6 counting a configuration beat as a pixel beat. Miters of the top with
+  the other lanes, the banks' SRAMs, the FP32 unit, the divider, the score and the output FIFO cut to free
+  inputs, and with the lane's clock gate modelled as a clock enable, did not finish in 15 minutes with ABC
+  ``scorr`` and ``pdr``. Each needs a hand-written inductive invariant that relates the lane's pipeline to
+  the sequencer's state.
 - argmin_margins and empty_class_return check classes, not scores, and large_weights and empty_class_return
   aim at one class's copy of the logic each.
 - Six of the ten random tiles have no valid class, because a tile of at most 48 pixels cannot give eight classes
