@@ -168,10 +168,10 @@ rows across the middle of the core to a column at each side edge. The changed pl
        placement only 7% to 55% of a lane's named registers lie in its own channel, and the central units are
        spread over the east column.
      - Serious
-     - The specification now describes the placement as built: each lane spreads along its column and into
-       the strip next to it. A fence per lane was tried before and could not be legalized (runs/08). Timing,
-       routing and the clock tree are judged on this placement.
-     - Routed timing and per-stage report, clock tree check (runs/09)
+     - Each lane is now held to its channel and a strip level with it by a placement region sized from the
+       lane's area at the placement density (runs/15, L1 to L3 below). The fence of runs/08 held the named
+       registers only and was smaller than the lane.
+     - Routed timing and per-stage report, clock tree check (runs/09, runs/15)
    * - F2
      - The insertion delay estimate of 2.5 ns rests on the trunk, while the gated lane trees take 0.9 to
        1.3 ns below their gates because the lanes are spread (F1). The latest arrival was 2.555 ns against
@@ -179,8 +179,9 @@ rows across the middle of the core to a column at each side edge. The changed pl
      - Serious
      - Insertion delay and skew are measured on the routed design with extracted parasitics, and the own
        check fails above the limits. Feeding the southern band's node where the trunk turns north was tried,
-       and raised the skew from 0.34 to 0.55 ns with no gain in insertion delay, so it was dropped. The
-       routed insertion delay is 2.65 ns, 0.05 ns under the limit.
+       and raised the skew from 0.34 to 0.55 ns with no gain in insertion delay, so it was dropped. On max RC
+       the insertion delay was 2.837 ns (runs/13). With the lanes in their channels and the trunk on Metal4
+       and Metal5 it is 2.193 ns (runs/15).
      - ``make signoff`` (own clock tree check), runs/09
    * - F3
      - Tree balancing adds one buffer a round for 12 rounds and can leave trees early, and a balance buffer
@@ -216,3 +217,59 @@ rows across the middle of the core to a column at each side edge. The changed pl
      - Minor
      - runs/09 records the run.
      - runs/09
+
+Lane region review
+------------------
+
+Holding each lane to its channel changed the placement and the routing around the banks, and was reviewed the
+same way, on placements and global routes of the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The repair buffers that placement adds join no region, and legalization moved those inside a region out
+       of it, the reset tree's by up to 1,386 um: setup at placement fell to -2.519 ns.
+     - Serious
+     - The regions steer global placement only and are dropped before repair and legalization.
+     - Placed timing (runs/15)
+   * - L2
+     - A lane strip beside its bank sends the lane's wires up and down the inner passage past the bank's
+       corner, where the bank closes Metal2 and Metal4: 77 tracks over capacity at the corners.
+     - Serious
+     - Each strip stands level with its channel, and the passages are 45 um on both sides of a column.
+     - Global route (runs/15)
+   * - L3
+     - With lanes packed at the channels' inner ends, a TopMetal1 pair at a channel end takes the tracks that the
+       channel's wires need to turn into the passage; with passages of 50 and 40 um the pairs stood 0.6 um
+       from a passage and 316 tracks overflowed.
+     - Moderate
+     - The pairs stand 302.4 um apart, about 50 um clear of the inner passages; the IR drop stays within its
+       limit.
+     - Power grid log, global route, sign-off IR drop (runs/15, runs/16)
+   * - L4
+     - A bank whose pin edge lies just above a line of the routing grid leaves its pins in a gcell that it
+       covers almost wholly, and the single tracks over capacity gathered there.
+     - Minor
+     - Each bank and column edge covers at most 30% of the gcell that it cuts.
+     - Floorplan check (planned bank places), global route
+   * - L5
+     - Repair replaced the buffers of ``scan_in[3]`` to ``scan_in[6]`` with buffers over a millimetre from the
+       pin, so the timing models, which lump that wire at the pin, differed from the flat timing by up to
+       27 ps.
+     - Moderate
+     - Each port buffer stands at its pin and the net from the pin is kept from repair.
+     - Model check in ``make views``
+   * - L6
+     - The repair on the global routes worked on passing paths too (2,447 cells resized, 996 buffers added) and
+       left 1 to 2 tracks over capacity that no reroute removed.
+     - Minor
+     - It repairs setup only if it fails and hold only where it misses the margin; every net is routed again
+       and held to no track over capacity.
+     - Global route stage (runs/15)

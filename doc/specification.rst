@@ -52,9 +52,12 @@ RTL freeze
 The RTL is frozen as of commit 25b1039, the last change to rtl/. After freeze an RTL change needs a reason from
 a report, a review or a failing test, and is recorded in runs/ with that reason. The outline is frozen with it.
 It was derived at 54% from the synthesized area with allowances for scan, the clock tree, repair and hold
-cells, and the signed-off layout fills it to 53.6% (1,030,610 um2 of cells and 770,133 um2 of SRAM, runs/11).
-54% of that measured area at 1.6:1 would give a core of 2,309.9 x 1,443.7 um, within 0.6% of the frozen core
-in each direction.
+cells, and the signed-off layout fills it to 53.0% (1,009,600 um2 of cells and 770,133 um2 of SRAM, runs/16).
+54% of that measured area at 1.6:1 would give a core of about 2,296 x 1,435 um, within 1.2% of the frozen core in
+each direction. The locked limits hold the outline as a goal of at most 3,420,000 um2 of die.
+
+Release 1.0 is the layout of commit a6e54a1, signed off by run 16 and released by ``signoff run --release``
+from a clean checkout (runs/17). Its hand-off views are built by ``make views`` (doc/integration.rst, Views).
 
 Units
 -----
@@ -240,7 +243,9 @@ lane channels and one in each half of the centre strip. The tree builder builds 
 clock gates, which stand at the centre of their registers and hang on the nearest band node. The longest path
 is about 1,150 + 730 + 470 + 750 = 3.1 mm. At about 0.6 ns per mm of buffered wire at the slow corner this is
 about 1.9 ns, and the clock gate and two to three leaf levels add about 0.6 ns, so the insertion delay should
-stay near 2.5 ns, under the limit of 2.7 ns. This is an estimate until the tree is built.
+stay near 2.5 ns, under the limit of 2.7 ns. The trunk is routed on Metal4 and Metal5 at double width and
+spacing. On the routed layout, with each lane in its channel, the insertion delay is 2.180 ns and the skew
+0.273 ns at the slow corner on max RC (runs/16).
 
 The SRAM clock pins hang on the register tree with no planned offset. Hold into the SRAM inputs is met by delay
 cells, whose area the outline allows for: placement's hold repair at both corners added 1,526 cells (runs/06),
@@ -261,11 +266,13 @@ Floorplan
 ---------
 
 Utilization is the standard-cell and macro area over the core area. The eight SRAMs are 702.83 x 136.97 um each,
-770,133 um2 in all. The floorplan script derives the core from the synthesized cell area: 783,565 um2 of cells
-in the current netlist, plus 100,169 um2 for the scan flip-flops, 15% for the clock tree and repair, and
-26,127 um2 for about 1,600 hold delay cells, is 1.04 mm2. With the SRAMs, 54% and 1.6:1 give a core of
-2,312.64 x 1,451.52 um. The first estimate, 0.59 mm2 of cells and a core of about 2,010 x 1,255 um, came
-before the first synthesis and is superseded. The outline is fixed at RTL freeze.
+770,133 um2 in all. The core was derived from the synthesized cell area at RTL freeze: 783,565 um2 of cells,
+plus 100,169 um2 for the scan flip-flops, 15% for the clock tree and repair, and 26,127 um2 for about 1,600 hold
+delay cells, is 1.04 mm2. With the SRAMs, 54% and 1.6:1 give a core of 2,312.64 x 1,451.52 um. The first
+estimate, 0.59 mm2 of cells and a core of about 2,010 x 1,255 um, came before the first synthesis and is
+superseded. The outline is frozen (RTL freeze above): the floorplan sets the core and die as fixed figures
+(flow/settings.tcl), and the floorplan check reports the utilization that the current netlist gives inside
+them, against the target of 54%.
 
 The SRAMs, with all pins on their bottom edge, stand in two columns, one near each side edge of the core, so
 that no row of SRAMs lies across the core. Metal2 and Metal4, the vertical signal layers, are closed over an
@@ -280,45 +287,51 @@ east column, north to south. The central units fill the strip between the column
 
    * - Region, west to east
      - Content
-   * - Outer passage, 60 um
-     - Routing only, for the wires between the lanes of the west column
+   * - Outer passage, 45 um
+     - Routing only, for the side pins' wires past the banks
    * - West column, 703 um
-     - Banks 0 to 3, each above a lane channel of about 206 um inside the halos
-   * - Inner passage, 30 um
+     - Banks 0 to 3, each above a lane channel of about 200 um inside the halos
+   * - Inner passage, 45 um
      - Routing only, where the column's wires pass the banks and meet the channels' wires
-   * - Centre strip, 726.6 um
+   * - Centre strip, about 728 um
      - ``axis_in``, ``sequencer``, ``divider``, ``argmin``, ``score``, ``fp32``, ``axis_out``, ``bist_port``,
-       ``reset_sync``, and lane logic that overflows the channels
-   * - Inner passage, 30 um, east column, 703 um, outer passage, 60 um
+       ``reset_sync``, and beside each channel the part of its lane that the channel cannot hold
+   * - Inner passage, 45 um, east column, 703 um, outer passage, 45 um
      - Banks and lanes 4 to 7, mirrored
 
-The channel of a lane holds about 145,000 um2 of rows. At the placement density of 0.45 that takes about
-65,000 um2 of cells, against about 90,000 um2 that a lane needs at the end of the flow, and no region ties a lane
-to its channel. The placer therefore spreads each lane along its column, over the channels above and below and
-into the strip next to the column, and the central units over the strip and the channels' inner ends. Only part
-of each lane lies in its own channel. The traffic between the columns and the strip runs east and west, on
-Metal3 in the channels and on Metal5 over the banks. The wires between the lanes of one column (the difference
-bus, the BIST broadcast, the central write bus) pass the banks in the two passages, which carry no cells. The
-reset synchronizer is fixed in the middle of the core, so that its release reaches the farthest register within
-a cycle.
+Each lane is held to its channel by a placement region during global placement: the channel below its bank and,
+level with it in the centre strip, a strip that makes up the lane's measured area at the placement density of
+0.45 (about 75,000 um2 of cells, so strips of about 50 to 70 um). Synthesis flattens the lanes, so a logic cell
+joins a lane when everything that its outputs reach belongs to that lane alone. The regions are dropped after
+global placement, so that repair and clock buffers, which join no lane, can stand anywhere. The traffic between
+the columns and the strip runs east and west, on Metal3 in the channels and on Metal5 over the banks, and the
+wires that pass the banks (the BIST broadcast, the central write bus, the center differences between lanes) run
+in the passages, which carry no cells. The reset synchronizer is fixed in the middle of the core, so that its
+release reaches the farthest register within a cycle. Each port buffer stands at its pin.
 
-The TopMetal1 straps stand in VDD and VSS pairs, and the grid script places the pairs at least 8 um clear of
-the inner passages, because each strap has a via stack down to every Metal1 rail below it, which takes tracks
-on Metal2 to Metal5.
+Each bank stands at the top of its band, lowered by whole rows until its pin edge covers at most 30% of the
+global-routing gcell (7.2 um) that it cuts, and each column's inner edge is placed by the same rule, so that the
+gcells that hold the banks' pins and line the inner passages keep their capacity.
+
+The TopMetal1 straps stand in VDD and VSS pairs 302.4 um apart, which the grid script places as far as the pitch
+allows from the inner passages (about 50 um), because each strap has a via stack down to every Metal1 rail below
+it, which takes tracks on Metal2 to Metal5 where the channels' wires turn into the passages.
 
 The floorplan replaces an earlier one in which the SRAMs stood in two columns of four rows across the middle of
 the core, with a 60 um gap between the columns. There, about 1,550 nets crossed the inner rows and 900 the
 southern row, and global routing overflowed by 5,476 tracks in the gap (runs/08). With the banks at the side
-edges global routing leaves 10 to 20 single tracks over capacity (runs/09 and 11), which the detailed router
-resolves with no violation.
+edges and the lanes in their channels, global routing ends with no track over capacity, before and after the
+timing repair on its routes (runs/15).
 
 Pins: the pixel input is on the west edge and the results and ``tile_done`` on the east edge, each beside the
-lane channel nearest the middle of the edge, ``clk`` and ``rst_n`` at the west end of the south edge, and the
-scan and SRAM BIST ports on the south edge.
+lane channel nearest the middle of the edge, ``clk`` and ``rst_n`` at the west end of the south edge, the scan
+ports on the south edge under the west column, and the SRAM BIST ports on the south edge under the centre strip.
 
 Power grid
 ----------
 
 The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAM supply pins on Metal4, and vertical
-TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the chip. The IR-drop limit is 3% per
-rail.
+TopMetal1 straps that are the block's supply pins, in VDD and VSS pairs of 2.2 um wide straps 302.4 um apart.
+TopMetal2 is left to the chip. The IR-drop limit is 3% per rail. The grid had pairs 75.6 um apart with a drop of
+0.10% (runs/11); a quarter of the pairs leave a drop well under the limit and give back the tracks that the
+pairs' via stacks took at the channel ends.

@@ -45,3 +45,18 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 10_southern_node,4768165,route,0.152,0.000,0.036,19,0,-,southern band node fed at the trunk corner; skew 0.552 insertion 2.649; dropped
 11_signoff,28e20b9 (configuration 457bb27),signoff,0.068,0.000,0.084,19,0,1800743,SIGNOFF PASS (again from a fresh clone of a8268e6 with identical DEF and GDS); insertion 2.651 skew 0.339 (own check); 45 of 45 stages in band; 1276 shift hold cells
 12_gate_beside_column,0e0fb4f + lane clock gates that fall on a bank moved past the inner passage,grt,-,-,-,23,-,-,lane 2 gated tree latest 2.723 ns estimated against 2.658; overflow over the limit; dropped
+13_corner_rc,layout of run 11 (28e20b9) with the own checks of efc5316,signoff,0.045,0.000,0.087,19,0,-,own checks at the slow corner on max RC and the fast on min RC; insertion 2.837 skew 0.431 (over the limit); lm1_ of lane 5 1.501 ns above the tightest; sign-off's setup 0.068
+14_shift_hold,eco.odb of run 11 with the new shift hold step,route,0.068,0.000,0.067,19,0,1791653,hold padded only where it misses: 26 cells and 47 resized instead of 1276 and 92; sign-off --only slack 36 of 36
+15a_lane_regions,5d8cefc + lane regions with band-high strips,grt,-,-,-,77,-,-,placed setup +0.366 (was -0.209); overflow at the bank corners and lane 3's channel end
+15b_strip_at_channel,15a + strips level with the channels and BIST pins under the centre strip,grt,-,-,-,75,-,-,overflow at bank corners and channel ends
+15c_passages_50_40,15b + passages 50 and 40 um,grt,-,-,-,316,-,-,strap pairs 0.64 um from the inner passages; dropped
+15d_strap_pitch,15b + TopMetal1 pairs 151.2 um apart,grt,-,-,-,39,-,-,bank corners
+15e_passages_45,15d + passages of 45 um on both sides,grt,-,-,-,33,-,-,channel ends of lanes 5 and 6
+15f_upper_cuts,15e + cuts 0.1 on Metal4 and 0.05 on Metal5,grt,-,-,-,13,-,-,pin rows below banks 2 and 3
+15g_channels_only,15f + regions of the channel alone at 0.55,grt,-,-,-,197,-,-,dropped
+15h_routability,15f + routability-driven placement and cuts 0.3 on Metal2 and Metal3,grt,-,-,-,6,-,-,single gcells at bank corners
+15i_grid_alignment,15h + bank edges aligned to the routing grid and cuts 0.25,grt,-,-,-,1,-,-,single gcells at the corners of banks 2 and 6
+15j_port_buffers,15i + port buffers at their pins and TopMetal1 pairs 302.4 um apart,grt,-,-,-,0,-,-,1 to 5 tracks after the repair's reroute
+15_lane_regions,01a23d6,route,0.242,0.000,0.059,0,0,-,own checks (max RC slow / min RC fast); repair on global routes only where it misses; 0 tracks before and after it; insertion 2.193 skew 0.263; 45 of 45 stages; no shift hold cell
+15k_signoff_record,01a23d6,signoff,0.151,0.000,0.056,0,0,1779673,SIGNOFF PASS with --record in a clean clone; own setup +0.242 read 91 ps above sign-off (router's extractor); power 75.6 mW IR 0.41%
+16_signoff,a6e54a1,signoff,0.322,0.000,0.056,0,0,1779733,SIGNOFF PASS 29 checks with --record in a clean clone; own checks on OpenROAD's extraction +0.321 / +0.056; insertion 2.180 skew 0.273 (own max RC) latency 1.967 skew 0.259 (sign-off); IR 0.41%; power 75.6 mW
