@@ -56,8 +56,8 @@ cells, and the signed-off layout fills it to 53.0% (1,009,600 um2 of cells and 7
 54% of that measured area at 1.6:1 would give a core of about 2,296 x 1,435 um, within 1.2% of the frozen core in
 each direction. The locked limits hold the outline as a goal of at most 3,420,000 um2 of die.
 
-Release 1.0 is the layout of commit a6e54a1, signed off by run 16 and released by ``signoff run --release``
-from a clean checkout (runs/17). Its hand-off views are built by ``make views`` (doc/integration.rst, Views).
+Release 1.0 is commit fe929e8, the layout of commit a6e54a1, signed off by run 16 and released by
+``signoff run --release`` from a clean checkout of fe929e8 (runs/17). Its hand-off views are built by ``make views`` (doc/integration.rst, Views).
 
 Units
 -----

@@ -60,3 +60,4 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 15_lane_regions,01a23d6,route,0.242,0.000,0.059,0,0,-,own checks (max RC slow / min RC fast); repair on global routes only where it misses; 0 tracks before and after it; insertion 2.193 skew 0.263; 45 of 45 stages; no shift hold cell
 15k_signoff_record,01a23d6,signoff,0.151,0.000,0.056,0,0,1779673,SIGNOFF PASS with --record in a clean clone; own setup +0.242 read 91 ps above sign-off (router's extractor); power 75.6 mW IR 0.41%
 16_signoff,a6e54a1,signoff,0.322,0.000,0.056,0,0,1779733,SIGNOFF PASS 29 checks with --record in a clean clone; own checks on OpenROAD's extraction +0.321 / +0.056; insertion 2.180 skew 0.273 (own max RC) latency 1.967 skew 0.259 (sign-off); IR 0.41%; power 75.6 mW
+17_release,fe929e8 (layout of a6e54a1),signoff,0.322,0.000,0.056,0,0,1779733,SIGNOFF PASS with --release from a clean clone: 30 checks with the record held; make views and check-pin-table pass; identical DEF and GDS to run 16; .ci/run passed
