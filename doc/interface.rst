@@ -219,7 +219,10 @@ The scoring pass returns one result word per pixel, in pixel order, with TLAST o
      - Invalid class: the class has no weights, and the score is 0
    * - 28
      - Tile error, set only on the error word (see Tile errors)
-   * - 31:29
+   * - 29
+     - Score clamped: the unclamped score lies outside the 24-bit range (see Score); 0 on an invalid class and on
+       the error word
+   * - 31:30
      - 0
 
 ``tile_done`` is high for one cycle, in the cycle after the edge at which the word with TLAST is taken.
@@ -318,6 +321,9 @@ has score 0 and bit 27 set. Otherwise, with d(b) = x(b) - mu(c, b),
    acc = sum over b of m(b) d(b)
 
 (exact, at most 31 bits with sign) and the score is floor(acc * 2^(E + 16)), clamped to -2^23 and 2^23 - 1.
+Bit 29 of the result word is 1 when the clamp acts, that is when floor(acc * 2^(E + 16)) lies below -2^23 or above
+2^23 - 1. A score that lands exactly on -2^23 or 2^23 - 1 is not clamped, and its bit 29 is 0. The flag lets the
+receiver tell a saturated detection from a true full-scale one. A pixel of an invalid class has bit 29 at 0.
 
 Tile errors
 -----------
@@ -340,7 +346,7 @@ Tile errors
      - In a later pass, beat 15 of pixel N - 1 without TLAST
 
 On any tile error the block ends the tile. The result words of the scoring-pass pixels completed before the
-error are delivered as normal, and a pixel whose beat causes the error has no result word. Then one error word follows, 0x10000000 (bit 28 set, class 0, score 0) with
+error are delivered as normal, and a pixel whose beat causes the error has no result word. Then one error word follows, 0x10000000 (bit 28 set, class 0, score 0, bit 29 clear) with
 TLAST, and ``tile_done`` pulses after it is taken. The time from the beat that causes the error to the error word
 is not specified. A beat that is accepted after the last beat of a pass can wait in the input register until the
 next pass starts, and an error that it causes is then seen only at that point. The configuration is ended, so every later pixel beat is

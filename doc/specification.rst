@@ -59,6 +59,15 @@ each direction. The locked limits hold the outline as a goal of at most 3,420,00
 Release 1.0 is commit fe929e8, the layout of commit a6e54a1, signed off by run 16 and released by
 ``signoff run --release`` from a clean checkout of fe929e8 (runs/17). Its hand-off views are built by ``make views`` (doc/integration.rst, Views).
 
+One RTL change was made after freeze, for release 1.1. The result word gains the score-clamped flag in bit 29
+(interface specification, Result word and Score), because the downstream packetizer must tell a saturated
+detection from a true full-scale one, and the 24-bit score alone cannot. The flag is decided in ``score``
+with the clamp, from the same sum register, class mask and invalid bit, and is written into bit 29 of the
+result register, which travels through the existing output slots. The registers of bit 29 were already in
+release 1.0, held at 0, so the change adds logic in front of one register and no register. Latency and tile
+time do not change. The change is made on the released layout by a functional ECO (ECO for release 1.1),
+and the outline, pins and every placed cell of release 1.0 are kept.
+
 Units
 -----
 
