@@ -24,12 +24,15 @@ endef
 include tools/tools.mk
 include tools/gatesim.mk
 -include flow/flow.mk
+-include flow/base.mk
+-include flow/eco.mk
 -include flow/route.mk
 -include flow/views.mk
 -include flow/extract.mk
 -include flow/signoff.mk
 -include formal/formal.mk
 -include flow/docs.mk
+-include flow/pictures.mk
 
 # The layout starts from the synthesized netlist; its last netlist and placed DEF feed the checks
 ifdef PNR_DIR
@@ -86,6 +89,16 @@ $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sum
 	@rm -f $@
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)/signoff -j 8
 	@touch $@
+
+# Mutants of the score-clamped flag, each of which a bench run must catch
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+FLAG_MUTANTS_DIR ?= $(BUILD)/flag_mutants
+FLAG_MUTANTS_OPTIONS ?=
+
+.PHONY: flag-mutants
+flag-mutants:
+	$(PYTHON) tests/flag_mutants.py --simulator "$(call rtl_sim,$(BENCH_TOP))" --models $(GATESIM_MODELS) \
+	  --out $(FLAG_MUTANTS_DIR) $(FLAG_MUTANTS_OPTIONS)
 
 # Continuous integration chain
 ci: bench synth $(CI_LAYOUT) check-constraints equivalence early ci-gatesim
