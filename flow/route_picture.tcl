@@ -7,8 +7,22 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 set route_dir $::env(ROUTE_DIR)
-read_def $route_dir/route.def
+set picture_def $route_dir/route.def
+if {[info exists ::env(ROUTE_PICTURE_DEF)]} {
+  set picture_def $::env(ROUTE_PICTURE_DEF)
+}
+read_def $picture_def
+
+# Size the picture by its width in pixels when one is given, else at 2 um a pixel
+set size {-resolution 2.0}
+if {[info exists ::env(ROUTE_PICTURE_WIDTH)] && $::env(ROUTE_PICTURE_WIDTH) ne ""} {
+  set size [list -width $::env(ROUTE_PICTURE_WIDTH)]
+}
+set picture $route_dir/route.png
+if {[info exists ::env(ROUTE_PICTURE)]} {
+  set picture $::env(ROUTE_PICTURE)
+}
 
 # Draw the cells and signal wires without the supply nets
-save_image -resolution 2.0 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  $route_dir/route.png
+save_image {*}$size -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $picture
+puts "route picture: wrote $picture"
