@@ -17,3 +17,18 @@ pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
 # Fail if the committed table is not that of the current layout
 check-pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
 	$(PIN_TABLE_COMMAND) --check
+
+SPARE_TABLE ?= doc/spares.rst
+SPARE_TABLE_LEFS := $(filter %.lef,$(FLOW_KIT))
+SPARE_TABLE_COMMAND = $(PYTHON) scripts/spare_table.py --def $(ROUTED_DEF) $(addprefix --lef ,$(SPARE_TABLE_LEFS)) \
+  --out $(SPARE_TABLE)
+
+.PHONY: spare-table check-spare-table
+
+# Spare clusters of the routed DEF, by place
+spare-table: $(ROUTED_DEF) $(SPARE_TABLE_LEFS)
+	$(SPARE_TABLE_COMMAND)
+
+# Fail if the committed table is not that of the current layout
+check-spare-table: $(ROUTED_DEF) $(SPARE_TABLE_LEFS)
+	$(SPARE_TABLE_COMMAND) --check
