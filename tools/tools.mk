@@ -65,6 +65,12 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sum
 	  test $$status -eq 0
 	@touch $@
 
+# RTL run of a testbench from the project's root, registers starting at 0: $(call rtl_sim,TOP) LIST +PLUSARGS
+# LIST names the source files, one a line. FUNCTIONAL selects the SRAM model's behavioral core.
+RTL_SIM_THREADS ?= 4
+rtl_sim = $(SIM) sim --top $(1) --threads $(RTL_SIM_THREADS) --build-threads $(RTL_SIM_THREADS) --timescale 1ns/1ps \
+  --x-initial 0 +define+FUNCTIONAL -f
+
 # Constraint check of a netlist or placed design: $(call check_constraints,DESIGN,SDC)
 # It fails on a name that matches nothing, an exception left empty, and any finding of check_setup.
 check_constraints = CHECK_DESIGN=$(1) CHECK_SDC=$(2) $(PNR) tools/check_constraints.tcl < /dev/null
