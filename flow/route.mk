@@ -29,7 +29,7 @@ define run_route_stage
 	@echo "layout stage $(1)"
 	@start=$$(date +%s); $(or $(2),$(PNR)) flow/$(1).tcl < /dev/null > $(ROUTE_DIR)/$(1).log 2>&1; status=$$?; \
 	  echo "layout stage $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(ROUTE_DIR)/$(1).log"; \
-	  grep -E '^(step|Error|\[ERROR|clock trunk:|SRAM clock:|global route:)' $(ROUTE_DIR)/$(1).log; \
+	  grep -E '^(step|Error|\[ERROR|clock trunk:|SRAM clock:|global route:|functional eco:|spares:)' $(ROUTE_DIR)/$(1).log; \
 	  test $$status -eq 0 -a -s $@
 endef
 
@@ -63,10 +63,21 @@ $(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb FORCE
 	$(call content_sum,$< flow/eco.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 	$(call run_route_stage,eco,$(PNR_ROUTE))
+
+# Release 1.1 is release 1.0's layout with a functional ECO. LAYOUT=fresh takes the layout from this placement.
+LAYOUT ?= eco
+ifeq ($(LAYOUT),fresh)
 $(ROUTE_DIR)/final.sum: $(ROUTE_DIR)/eco.odb FORCE
 	$(call content_sum,$< flow/shift_hold.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE) $(SHIFT_SDC))
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sum
 	$(call run_route_stage,shift_hold,$(PNR_ROUTE))
+else
+$(ROUTE_DIR)/final.sum: $(ECO_START_DB) $(BASE_DIR)/pass $(SYNTH_NETLIST) FORCE | $(ROUTE_DIR)
+	$(call content_sum,$(ECO_START_DB) $(ECO_PATCH) $(SYNTH_NETLIST) flow/functional_eco.tcl flow/spares.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sum
+	$(check_patch_inputs)
+	$(call run_route_stage,functional_eco,$(PNR_ROUTE))
+endif
 
 route-clean:
 	rm -f $(ROUTE_DIR)/*.odb $(ROUTE_DIR)/*.sum $(ROUTE_DIR)/*.def $(ROUTE_DIR)/*.v $(ROUTE_DIR)/*.log \

@@ -1,7 +1,8 @@
 include = "signoff/edelweiss_mfd.limits.toml"
 design = "design.json"
 
-# Routing folder of the layout under sign-off; make passes its own with -D route=DIR
+# Routing folder of the layout under sign-off; make passes its own with -D route=DIR. The layout is release 1.0's
+# with the functional ECO of release 1.1, and files.synth is the synthesis of the changed RTL.
 [vars]
 route = "build/route"
 
@@ -47,3 +48,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched by location after global placement, so the synthesized netlist has plain flip-flops and scan_in and scan_out unconnected"
+
+# Release 1.1 is made on release 1.0's routed layout, rebuilt from its commit by make base
+[frozen]
+start = "build/base/build/route/route.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_059510_", "spare_*_flop"]
+reason = "_059510_ held bit 29 of the result register at 0 and drives nothing once the flag's logic feeds that register, so the patch removes it; the spare scan flip-flops are new flip-flops off the clock tree, their clock pins tied low until a metal-only ECO uses one"
