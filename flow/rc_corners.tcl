@@ -62,20 +62,34 @@ proc check_annotation {path} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "rc corners: cannot read the annotation report of $path"
   }
-  # Accept inputs that reach no pin (the unread stream bits), which have no wire to extract
+  # Accept inputs that reach no pin (the unread stream bits) and outputs on no net (the spare cells), which have
+  # no wire to extract
   if {$missing != 0 && [regexp {Found \d+ unannotated drivers\.\n(.*?)Found \d+ partially} $text -> names]} {
     set unread {}
+    set open_outputs 0
     foreach name [split [string trim $names] \n] {
       set name [string trim $name]
       set port [[ord::get_db_block] findBTerm $name]
       if {$port ne "NULL" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
         lappend unread $name
+        continue
+      }
+      set slash [string last "/" $name]
+      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$slash > 0 && $inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+          incr open_outputs
+        }
       }
     }
     if {[llength $unread]} {
       puts "rc corners: inputs that reach no pin, without parasitics: [join $unread {, }]"
-      set missing [expr {$missing - [llength $unread]}]
     }
+    if {$open_outputs} {
+      puts "rc corners: outputs on no net, without parasitics: $open_outputs"
+    }
+    set missing [expr {$missing - [llength $unread] - $open_outputs}]
   }
   if {$missing != 0 || $partial != 0} {
     set lines [lrange [split [string trim $text] \n] 0 12]

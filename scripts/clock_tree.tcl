@@ -60,8 +60,10 @@ if {$spef ne ""} {
 set_propagated_clock [all_clocks]
 puts "clock tree: timed at the $label"
 
-# Collect the register clock pins, leaving out clock gates, whose outputs are clocks
+# Collect the register clock pins, leaving out clock gates, whose outputs are clocks, and spare flip-flops, whose
+# clock pins are tied to a constant until a metal-only ECO uses them
 set sinks {}
+set tied {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   if {[get_property [get_property $cell liberty_cell] name] eq $sram_cell} {
@@ -71,9 +73,17 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[llength $clocked_outputs]} {
     continue
   }
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    lappend tied [get_full_name $pin]
+    continue
+  }
   lappend sinks $pin
 }
 set registers [llength $sinks]
+if {[llength $tied]} {
+  puts "clock tree: [llength $tied] register clock pins tied to a constant, left out, first [lindex $tied 0]"
+}
 
 # Add every clock pin of every SRAM
 set srams 0

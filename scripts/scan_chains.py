@@ -251,6 +251,8 @@ class Connectivity:
         flops = arguments.flops.split(",")
         self.driver = {}
         self.scan_flops = {}
+        self.spare_flops = []
+        unloaded = []
         self.clock_gates = {}
         self.passing = {}
         self.scan_in_pin = arguments.scan_in_pin
@@ -281,8 +283,11 @@ class Connectivity:
             inputs = [pin for pin, (direction, _) in model.items() if direction == "input"]
             outputs = [pin for pin, (direction, _) in model.items() if direction == "output"]
             if arguments.scan_in_pin in model and arguments.scan_enable_pin in model:
-                if "Q" not in pins or "Q" not in model:
-                    raise NetlistError(f"scan flop {instance} ({cell}) has no Q connection")
+                if "Q" not in model:
+                    raise NetlistError(f"scan flop {instance} ({cell}) has no Q pin")
+                if not pins.get("Q") or pins["Q"] == [None]:
+                    unloaded.append((instance, cell, pins))
+                    continue
                 self.scan_flops[instance] = (cell, pins)
             elif arguments.scan_enable_pin in model:
                 self.clock_gates[instance] = (cell, pins)
@@ -292,6 +297,15 @@ class Connectivity:
                 inverting = matches(cell, inverters)
                 bits = pins.get(inputs[0]) or [None]
                 self.passing[instance] = (bits[0], inverting)
+
+        # A scan flop with Q open is a spare only if every input is tied to a constant
+        for instance, cell, pins in unloaded:
+            sources = [self.driver.get(self.net(bit)) for pin, bits in pins.items() if pin != "Q" for bit in bits]
+            if sources and all(source and len(source) == 3 and matches(source[2], ["sg13g2_tie*"])
+                               for source in sources):
+                self.spare_flops.append(instance)
+            else:
+                raise NetlistError(f"scan flop {instance} ({cell}) has no Q connection and is not a tied spare")
 
         self.outputs = [bit for bit, direction in netlist.ports.items() if direction == "output"]
         self.output_nets = {bit: self.net(bit) for bit in self.outputs}
@@ -530,6 +544,9 @@ def main():
     total = sum(len(flops) for _, flops, _ in chains)
     print(f"scan_chains: {len(chains)} chains, {total} of {len(connectivity.scan_flops)} scan flops, "
           f"{len(connectivity.clock_gates)} clock gates")
+    if connectivity.spare_flops:
+        print(f"scan_chains: {len(connectivity.spare_flops)} spare scan flops with every input tied and Q open, "
+              f"on no chain, first {connectivity.spare_flops[0]}")
 
     errors = connectivity.errors
     if errors:
