@@ -243,18 +243,21 @@ foreach unit $units {
     [dict get $unit_area $unit] $width $height $columns $rows]
 }
 
-# Cluster content, widest first, with the tie net of each input
+# Cluster content, widest first, with the tie net of each pin. Each tie cell drives at most seven inputs, within
+# the library's fanout limit of eight.
 set spare_content {
-  flop  sg13g2_sdfrbpq_1 {CLK lo D lo SCD lo SCE lo RESET_B hi}
-  mux2  sg13g2_mux2_1    {A0 lo A1 lo S lo}
-  a21o  sg13g2_a21o_1    {A1 lo A2 lo B1 lo}
-  buf   sg13g2_buf_2     {A lo}
-  nand2 sg13g2_nand2_1   {A lo B lo}
-  nor2  sg13g2_nor2_1    {A lo B lo}
-  tielo sg13g2_tielo     {}
-  tiehi sg13g2_tiehi     {}
-  inv_a sg13g2_inv_1     {A lo}
-  inv_b sg13g2_inv_1     {A lo}
+  flop  sg13g2_sdfrbpq_1 {CLK lo_a D lo_a SCD lo_a SCE lo_a RESET_B hi}
+  mux2  sg13g2_mux2_1    {A0 lo_a A1 lo_a S lo_a}
+  a21o  sg13g2_a21o_1    {A1 lo_b A2 lo_b B1 lo_b}
+  buf   sg13g2_buf_2     {A lo_c}
+  nand2 sg13g2_nand2_1   {A lo_b B lo_b}
+  nor2  sg13g2_nor2_1    {A lo_b B lo_b}
+  lo_a  sg13g2_tielo     {L_LO lo_a}
+  lo_b  sg13g2_tielo     {L_LO lo_b}
+  lo_c  sg13g2_tielo     {L_LO lo_c}
+  hi    sg13g2_tiehi     {L_HI hi}
+  inv_a sg13g2_inv_1     {A lo_c}
+  inv_b sg13g2_inv_1     {A lo_c}
 }
 foreach {function cell ties} $spare_content {
   if {[$db findMaster $cell] eq "NULL"} {
@@ -282,7 +285,10 @@ foreach point $cluster_points {
     incr skipped
     continue
   }
-  set tie_nets [dict create lo [odb::dbNet_create $block ${prefix}_lo] hi [odb::dbNet_create $block ${prefix}_hi]]
+  set tie_nets [dict create]
+  foreach tie {lo_a lo_b lo_c hi} {
+    dict set tie_nets $tie [odb::dbNet_create $block ${prefix}_$tie]
+  }
   foreach {function cell ties} $spare_content {
     lassign [dict get $places $function] left row
     set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_$function]
@@ -291,11 +297,6 @@ foreach point $cluster_points {
     $inst setPlacementStatus PLACED
     dict for {pin tie} $ties {
       [$inst findITerm $pin] connect [dict get $tie_nets $tie]
-    }
-    if {$function eq "tielo"} {
-      [$inst findITerm L_LO] connect [dict get $tie_nets lo]
-    } elseif {$function eq "tiehi"} {
-      [$inst findITerm L_HI] connect [dict get $tie_nets hi]
     }
     # Leave the flop free of dont_touch, because the clock-tree builder stops on a dont_touch register
     if {$function ne "flop"} {

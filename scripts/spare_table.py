@@ -270,7 +270,7 @@ def render(def_path, design, rows, content, units):
         "in the layout database, and you must clear the mark before you rewire the cell.",
         "",
         "The instances are named ``spare_`` with the cluster number and the function, for example "
-        "``spare_012_nand2``, and the tie nets ``spare_012_lo`` and ``spare_012_hi``. Positions are the centres "
+        "``spare_012_nand2``, and the tie nets ``spare_012_lo_a`` to ``spare_012_lo_c`` and ``spare_012_hi``. Positions are the centres "
         "of the clusters in um, with the origin at the southwest corner of the die.",
         "",
     ]
