@@ -199,6 +199,19 @@ def rtl_changes(old_files, new_files, libs, top, log_path):
     return signals
 
 
+def layout_net(layout, layout_names, leaf):
+    """The start layout's net of a register pin or of the logic side of an input port's buffer."""
+    if leaf.startswith("@"):
+        name, pin = leaf[1:].rsplit("/", 1)
+        return layout.instances[layout_names[name]][1][pin][0]
+    port = leaf[len("port:"):]
+    loads = layout.loads.get(port, []) or layout.loads.get(f"\\{port} ", [])
+    if len(loads) != 1 or not layout.instances[loads[0][0]][0].startswith("sg13g2_buf_"):
+        fail(f"port {port} does not drive one buffer in the start layout")
+    buffer = layout.instances[loads[0][0]]
+    return buffer[1]["X"][0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
@@ -208,6 +221,8 @@ def main():
     parser.add_argument("--start-layout", required=True, help="routed netlist of the start layout")
     parser.add_argument("--lib", action="append", required=True, help="Liberty files of every cell and macro")
     parser.add_argument("--log", required=True, help="log of the RTL comparison")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
+    parser.add_argument("--load-buffer", default="sg13g2_buf_2", help="buffer that takes a cone's loads")
     parser.add_argument("--title", required=True, help="the change, for the patch's first line")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -261,10 +276,31 @@ def main():
             net_names[net] = f"eco_n{len(net_names) + 1:04d}"
         return net_names[net]
 
+    # Loads that the cone puts on each start net, which a buffer takes where the net would pass the fanout limit
+    leaf_loads = {}
+    for instance in order:
+        for pin, nets in new.instances[instance][1].items():
+            target = net_of(nets[0])
+            if target.startswith("@") or target.startswith("port:"):
+                leaf_loads[target] = leaf_loads.get(target, 0) + 1
+    buffered = {}
+    for leaf, count in sorted(leaf_loads.items()):
+        start_loads = len(layout.loads.get(layout_net(layout, layout_names, leaf), []))
+        if start_loads + count <= arguments.max_fanout:
+            continue
+        if start_loads + 1 > arguments.max_fanout:
+            fail(f"{leaf} has {start_loads} loads in the start layout, with no room for one more")
+        buffered[leaf] = (f"eco_b{len(buffered) + 1:04d}", f"eco_l{len(buffered) + 1:04d}")
+        print(f"eco_patch: {leaf} has {start_loads} loads, so a buffer takes the cone's {count}")
+
     additions = []
+    for leaf, (name, net) in sorted(buffered.items(), key=lambda item: item[1]):
+        additions.append(f"add {name} {arguments.load_buffer} A={leaf} X={net}")
     for instance in order:
         cell, pins = new.instances[instance]
-        connections = " ".join(f"{pin}={net_of(nets[0])}" for pin, nets in sorted(pins.items()))
+        targets = {pin: net_of(nets[0]) for pin, nets in pins.items()}
+        connections = " ".join(f"{pin}={buffered[target][1] if target in buffered else target}"
+                               for pin, target in sorted(targets.items()))
         additions.append(f"add {cell_names[instance]} {cell} {connections}")
 
     # Cut the changed inputs, then sweep the start layout's logic that nothing reads any more
@@ -308,17 +344,18 @@ def main():
         "#",
         "# cut NAME PIN NET: take the register pin off its net",
         "# add NAME CELL PIN=NET..: a new cell; @REGISTER/PIN is that pin's net in the start layout,",
-        "#   port:NAME the net that the input port drives there, eco_n new nets",
+        "#   port:NAME the net that the input port drives there, eco_n new nets; an eco_b buffer takes",
+        "#   the new loads of a start net that would otherwise pass the fanout limit",
         "# join NAME PIN NET: put the register pin on the net",
         "# remove NAME CELL: a start cell that only fed a cut pin",
-        f"# {len(changed)} register inputs changed, {len(additions)} cells added, {len(removals)} removed, "
-        f"{len(net_names)} new nets",
+        f"# {len(changed)} register inputs changed, {len(additions)} cells added ({len(buffered)} load buffers), "
+        f"{len(removals)} removed, {len(net_names) + len(buffered)} new nets",
     ]
     lines += cuts + additions + joins + removals
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"eco_patch: wrote {arguments.out}, {len(additions)} cells added, {len(removals)} removed, "
-          f"{len(net_names)} new nets")
+          f"{len(net_names) + len(buffered)} new nets")
 
 
 if __name__ == "__main__":
