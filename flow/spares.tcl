@@ -244,7 +244,8 @@ foreach unit $units {
 }
 
 # Cluster content, widest first, with the tie net of each pin. Each tie cell drives at most seven inputs, within
-# the library's fanout limit of eight.
+# the library's fanout limit of eight. Tie cells and tie nets have names of their own, since a parasitics reader
+# took a net for the instance of the same name and left its loads unannotated.
 set spare_content {
   flop  sg13g2_sdfrbpq_1 {CLK lo_a D lo_a SCD lo_a SCE lo_a RESET_B hi}
   mux2  sg13g2_mux2_1    {A0 lo_a A1 lo_a S lo_a}
@@ -252,10 +253,10 @@ set spare_content {
   buf   sg13g2_buf_2     {A lo_c}
   nand2 sg13g2_nand2_1   {A lo_b B lo_b}
   nor2  sg13g2_nor2_1    {A lo_b B lo_b}
-  lo_a  sg13g2_tielo     {L_LO lo_a}
-  lo_b  sg13g2_tielo     {L_LO lo_b}
-  lo_c  sg13g2_tielo     {L_LO lo_c}
-  hi    sg13g2_tiehi     {L_HI hi}
+  tielo_a sg13g2_tielo   {L_LO lo_a}
+  tielo_b sg13g2_tielo   {L_LO lo_b}
+  tielo_c sg13g2_tielo   {L_LO lo_c}
+  tiehi   sg13g2_tiehi   {L_HI hi}
   inv_a sg13g2_inv_1     {A lo_c}
   inv_b sg13g2_inv_1     {A lo_c}
 }
