@@ -316,8 +316,11 @@ extract_wires $route_dir/functional_eco_final.spef
 report_eco_slack after
 report_tns -digits 3
 set spare_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]
-puts [format "functional eco: %d patch cells and %d spare cells added, %d start cells resized, %d moved, %d removed, %d nets rerouted" \
-  [llength $added] $spare_cells $resized_cells $moved_cells [llength $removed] [dict size $touched_nets]]
+puts [format "functional eco: %d patch cells and %d spare cells added, %d start cells resized, %d moved, %d removed" \
+  [llength $added] $spare_cells $resized_cells $moved_cells [llength $removed]]
+set spare_nets [llength [lsearch -all -glob [lmap net [$block getNets] {$net getName}] spare_*]]
+puts [format "functional eco: %d nets touched by the patch and %d spare tie nets routed; the router may rewire neighbours too" \
+  [dict size $touched_nets] $spare_nets]
 set fillers_placed [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_fill_*]]
 puts [format "functional eco: %d filler cells taken out and %d placed again" $fillers_removed $fillers_placed]
 puts "functional eco: no flip-flop added, so the scan chains keep their lengths"
