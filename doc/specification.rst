@@ -68,6 +68,32 @@ release 1.0, held at 0, so the change adds logic in front of one register and no
 time do not change. The change is made on the released layout by a functional ECO (ECO for release 1.1),
 and the outline, pins and every placed cell of release 1.0 are kept.
 
+ECO for release 1.1
+-------------------
+
+Release 1.1 is made on release 1.0's routed layout, the way a change is made on a macro that a chip already holds.
+``make base`` rebuilds release 1.0 from its commit in the repository's history and checks its DEF and GDS against
+the hashes that the release recorded (eco/base-1.0.sha256). It fails if git or the commit is missing, and never
+falls back to the current sources.
+
+The patch is derived, not drawn. scripts/eco_patch.py compares the RTL of release 1.0 with the current RTL signal
+by signal, which finds the registers whose next value changed. A comparison of the two netlists would not do,
+because synthesis uses register invariants, so that unchanged registers can differ as combinational functions.
+For each changed register it copies the fan-in cone of the new synthesis up to registers and ports, and removes
+the old cone where nothing else reads it. The patch is written to eco/clamp_flag.eco (``make eco-patch``, checked by
+``make check-eco-patch``). For the flag it adds 99 cells in front of ``u_score.push_data[29]``, and a buffer that takes
+the cone's four loads on ``u_score.sum[31]``, whose fanout would otherwise pass the library's limit of eight. It
+removes the one gate that held that register at 0. No flip-flop is added, so the scan chains keep their lengths.
+
+The layout stage flow/functional_eco.tcl applies the patch to release 1.0's final database. New cells are placed
+at the centre of the cells they connect to and legalized into free sites with every start cell locked. Spare cells
+are added in the same stage, while the base layers are open (integration notes, Spare cells). The filler cells
+are taken out and placed again, the touched nets are routed again by incremental global and detailed routing, and
+the stage stops if a start cell has moved. Its log gives the cells added, resized and removed, the nets rerouted,
+and setup and hold slack before and after at the slow corner on max RC and the fast corner on min RC. Sign-off's
+``frozen`` check compares the result with release 1.0's DEF for ports, pins, pin order, outline, placement and
+clock tree, and its ``equiv`` and ``rtl`` checks compare it with the new synthesis and the new RTL.
+
 Units
 -----
 

@@ -11,12 +11,13 @@ Model and cases
 ---------------
 
 model/fp32_ops.py computes every FP32 operation exactly with integers and rounds once, and
-model/mfd_model.py runs a tile or a whole input stream. tests/test_model.py (11 tests, about 1 s) compares the
+model/mfd_model.py runs a tile or a whole input stream. tests/test_model.py (12 tests, about 1 s) compares the
 FP32 operations with the host's binary32 arithmetic on 20,000 random operands each where flush-to-zero cannot
 matter, checks 55 special cases, a worked tile, the centroid and tie rules, the weights of correlated classes
 against a double-precision solve, and the stream rules against the tile runs. It failed on copies of the model
 with ties rounded away from zero, a truncating instead of flooring covariance term, a back solve that read
-L(i, k) for L(k, i), and the misplaced-TLAST check removed.
+L(i, k) for L(k, i), and the misplaced-TLAST check removed. Its test of the score-clamped flag failed on copies
+that take the flag after the clamp and that flag the bounds themselves.
 
 tests/cases/gen_cases.py writes every case file from fixed seeds, and CI checks that a fresh run gives the
 committed files.
@@ -38,7 +39,8 @@ tb/edelweiss_mfd_tb.sv runs as the ``signoff`` bench in Verilator, in the runs t
    * - ``test=random``, seeds 1, 2, 8
      - Random tiles and configurations, random gaps on the input and random ready on the output
    * - ``test=errors``
-     - Every tile and packet error with its recovery, pixels with no configuration
+     - Every tile and packet error with its recovery, pixels with no configuration, an error word right after
+       a clamped word
    * - ``test=resets``, and from a random start state
      - Reset idle, in mid-traffic at a spread of beats of a packet and of a pixel, mid-pass, in the FP32 phase,
        during results, at the minimum length, with a beat offered in the first cycle after reset
@@ -50,7 +52,9 @@ tb/edelweiss_mfd_tb.sv runs as the ``signoff`` bench in Verilator, in the runs t
      - Degenerate classes, ties, extreme values, the infinite normalizer, targets on a class mean at P = 0 and
        P = 4, P = 15, a P = 0 tile after a P = 4 tile, and five tiles aimed at mutants: near-ties between every
        pair of classes, a class empty in one iteration and used in the next, weights of magnitude over 2, a
-       quantization tie and an exact multiply tie
+       quantization tie and an exact multiply tie; clamp_bounds, with scores exactly on 2^23 - 1 and -2^23
+       (flag clear) and one past each (flag set) beside an invalid class, and clamp_invalid, the same pixels with
+       that class invalid, back to back with and without backpressure
 
 The bench was seen to fail, on a behavioural stand-in of the block, for a latency one cycle long, BIST read
 data one edge late, a BIST write before ``bist_ack`` taking effect, ``bist_ack`` falling late, a one-flop reset
@@ -62,6 +66,15 @@ The bench does not cover scan and ``test_mode`` (held at 0), a 4,096-pixel tile 
 values (Verilator is two-state), the memory enables and guard cycles inside the block except through the RTL's
 own assertions, port A and B conflicts on one address (undefined), and resets at other phases than a quarter
 period after an edge.
+
+The bench compares all 32 bits of every result word with its case file, so every run checks the score-clamped
+flag in bit 29. On release 1.0's RTL, which never sets it, ``test=errors`` and ``test=special`` failed
+(runs/18_clamp_flag_bench.rst). ``make flag-mutants`` (tests/flag_mutants.py) runs ``test=errors`` and
+``test=special`` on an unchanged copy of the RTL, which must pass, and on seven mutants of the flag's logic in
+rtl/score.sv: the high bound missed, the low bound missed, each bound itself flagged, bit 29 of the result
+register stuck at 0, no clear on an invalid class and the flag on the error word. A mutant that no run catches,
+or that cannot be built or run to a verdict, fails the target. All seven were caught; a mutant that changes
+nothing, given through ``--add``, was reported as a survivor with exit 1.
 
 Unit benches and proof
 ----------------------
@@ -217,6 +230,19 @@ Layout checks
      - A slow model without the setup arc of ``s_axis_tdata[3]``, a missing SPEF, a missing wrapper, a fast
        summary with the slow clock-to-output, and the models of a layout whose scan input buffers stood over a
        millimetre from their pins (four ports off by up to 27 ps)
+   * - ECO patch inputs (flow/route.mk, before the functional ECO stage)
+     - A copy of eco/clamp_flag.eco whose recorded hash of the new synthesis differs from the netlist's
+   * - scripts/eco_patch.py (``make eco-patch``)
+     - Release 1.0's RTL given as the changed RTL (the RTL did not change)
+   * - Release 1.0 rebuild (flow/base.mk, ``make base``)
+     - A hash file with one digit changed, a commit that is not in the repository, a folder that is not a
+       repository, a path without git, and a kit folder that does not exist
+   * - Spare cells in flow/spares.tcl and scripts/spare_table.py
+     - A spare moved onto another cell (the placement check fails), a stale committed table, a truncated DEF, a
+       DEF without spares, an unplaced spare and a spare with an open input
+   * - Spare scan flip-flops in scripts/scan_chains.py
+     - A netlist copy with one input of ``spare_000_flop`` on a functional net (a scan flip-flop with Q open that
+       is not a tied spare)
    * - scripts/pin_table.py (``make pin-table``, ``make check-pin-table``)
      - A truncated PINS section, ``clk`` moved inside the edge, a pin on a corner, a POLYGON shape, a pin
        count one too high, a LEF pin longer than the DEF's, a pin missing from the LEF, a missing DEF or
@@ -250,7 +276,11 @@ cell views that sign-off reads.
      - The scan shift through every chain of the routed netlist and the reset from an unknown state
 
 A session stops when its SPEF is missing, when the SPEF's capacitance unit is not that of the corner's RC, and
-when any driver is left without parasitics. The simulations run the kit's cell and SRAM models without timing,
+when any driver is left without parasitics, but for inputs that reach no pin and outputs on no net (the spare
+cells' outputs), which are counted and printed. The clock check leaves out register clock pins on a tie cell's
+net (the spare flip-flops) and prints their number, and the chain trace puts a scan flip-flop with Q open on no
+chain only if every one of its inputs is on a tie cell's net. These exceptions of the clock and annotation
+checks were not seen to fail on a bad input of their own. The simulations run the kit's cell and SRAM models without timing,
 so they show connectivity and reset values, not races. The constraints set no slew limit on clock paths, so no
 own clock-slew check is needed; the sign-off holds clock-pin slew to 150 ps.
 
@@ -270,6 +300,15 @@ slow corner loaded.
 
 Known weaknesses
 ----------------
+
+- Sign-off's ``rtl`` check does not prove every compare point of the routed netlist equal to the RTL. In release
+  1.0 (run 16) 51 of 23,265 points, product bits of the FP32 multiplier (``u_fp32.u_mul.fm1_product``), rest on
+  20,000 random cycles; in release 1.1, 57 of 23,265. Its ``equiv`` check, which compares the routed netlist with
+  the synthesized one, proves every point, and ``make equivalence`` proves the placed netlist equal to the RTL
+  in CI.
+- The ECO patch is found by comparing the two RTL versions signal by signal. A change that the RTL comparison
+  cannot see, such as one in a synthesis setting, would not reach the patch; the ``equiv`` and ``rtl`` checks of
+  the patched netlist are what prove it.
 
 - The own extraction is not sign-off's. On the layout of run 11 it gave 0.7% more capacitance in all and 13 to
   15% more on the double-width trunk nets, and the own setup slack at the slow corner read 23 ps below
