@@ -75,3 +75,7 @@ base-locked: $(BASE_SRC)/Makefile $(BASE_HASHES)
 	@grep -v '^#' $(BASE_HASHES) > $(BASE_DIR)/pass.new
 	@if cmp -s $(BASE_DIR)/pass.new $(BASE_DIR)/pass; then rm -f $(BASE_DIR)/pass.new; \
 	  else mv -f $(BASE_DIR)/pass.new $(BASE_DIR)/pass; fi
+
+# The release's files that later stages read
+$(BASE_DB) $(BASE_DEF) $(BASE_ROUTE_DIR)/route.v: $(BASE_DIR)/pass
+	@test -s $@
