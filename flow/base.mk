@@ -16,6 +16,7 @@ BASE_TARGETS := build/synth/edelweiss_mfd.v build/route/final.odb build/route/ro
 BASE_ROUTE_DIR := $(BASE_DIR)/build/route
 BASE_DEF := $(BASE_ROUTE_DIR)/route.def
 BASE_DB := $(BASE_ROUTE_DIR)/final.odb
+BASE_PLACED_DB := $(BASE_DIR)/build/pnr/place.odb
 
 # The release's make sees only the search path, the kit, the flow platform, the Python with KLayout and an empty
 # home folder. Its own thread defaults then hold, and none of this make's variables or flags reach it.
@@ -77,5 +78,5 @@ base-locked: $(BASE_SRC)/Makefile $(BASE_HASHES)
 	  else mv -f $(BASE_DIR)/pass.new $(BASE_DIR)/pass; fi
 
 # The release's files that later stages read
-$(BASE_DB) $(BASE_DEF) $(BASE_ROUTE_DIR)/route.v: $(BASE_DIR)/pass
+$(BASE_DB) $(BASE_DEF) $(BASE_ROUTE_DIR)/route.v $(BASE_PLACED_DB): $(BASE_DIR)/pass
 	@test -s $@

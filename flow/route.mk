@@ -5,7 +5,13 @@ $(error flow/flow.mk must be included before this file)
 endif
 
 ROUTE_DIR ?= build/route
+# Release 1.1 is release 1.0's layout with a functional ECO. LAYOUT=fresh takes the layout from this placement.
+LAYOUT ?= eco
+ifeq ($(LAYOUT),fresh)
 PLACED_DB ?= $(PNR_DIR)/place.odb
+else
+PLACED_DB ?= $(BASE_PLACED_DB)
+endif
 CLOCK_TRUNK ?= 1
 CLOCK_INSERTION_LIMIT ?=
 CLOCK_SKEW_LIMIT ?=
@@ -64,8 +70,6 @@ $(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb FORCE
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 	$(call run_route_stage,eco,$(PNR_ROUTE))
 
-# Release 1.1 is release 1.0's layout with a functional ECO. LAYOUT=fresh takes the layout from this placement.
-LAYOUT ?= eco
 ifeq ($(LAYOUT),fresh)
 $(ROUTE_DIR)/final.sum: $(ROUTE_DIR)/eco.odb FORCE
 	$(call content_sum,$< flow/shift_hold.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE) $(SHIFT_SDC))
