@@ -41,20 +41,34 @@ foreach line [split $sdc_messages "\n"] {
     }
 }
 
+# A clock pin on a tie cell's net belongs to a spare flip-flop, which a metal-only ECO may take later
+proc tied_clock_pin {name} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] \
+        -filter "direction == output"]
+    return [expr {[llength $drivers] == 1 &&
+        [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+}
+
 # Run the setup checks and sort their findings
 # An input without delay counts only if no set_max_delay bounds a path from it, as is done for the asynchronous reset.
 with_output_to_variable setup_report { check_setup -verbose }
 set section ""
+set tied_clock_pins 0
 foreach line [split $setup_report "\n"] {
     if {[string trim $line] eq ""} continue
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
-        if {![string match "input port* missing set_input_delay" $section]} {
+        if {![string match "input port* missing set_input_delay" $section]
+            && ![string match "unclocked register/latch pin*" $section]} {
             puts "check_constraints: FAIL check_setup: [string range $line 9 end]"
             incr findings
         }
         continue
     }
     set name [string trim $line]
+    if {[string match "unclocked register/latch pin*" $section] && [tied_clock_pin $name]} {
+        incr tied_clock_pins
+        continue
+    }
     if {[string match "input port* missing set_input_delay" $section]} {
         set port [get_ports $name]
         if {[llength [find_timing_paths -from $port -path_delay max]]} {
@@ -72,6 +86,9 @@ foreach line [split $setup_report "\n"] {
     }
 }
 
+if {$tied_clock_pins} {
+    puts "check_constraints: note: $tied_clock_pins unclocked register clock pins on a tie cell's net (spare flip-flops)"
+}
 if {$findings} {
     puts "check_constraints: FAIL $findings findings in $sdc"
     exit 1
