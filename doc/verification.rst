@@ -176,7 +176,9 @@ Layout checks
    * - Check
      - Seen to fail on
    * - tools/check_constraints.tcl
-     - An SDC that names a port that does not exist, and one without the BIST budgets
+     - An SDC that names a port that does not exist, and one without the BIST budgets; on the hand-off
+       netlist of release 1.1, a copy with ``u_score.push_data[28]``'s clock pin on an undriven net fails, while
+       the spare flip-flops, whose clock pins are on tie nets, are counted in a note
    * - Equivalence (tools/, make equivalence)
      - A netlist with one gate swapped
    * - scripts/check_floorplan.py
