@@ -306,7 +306,15 @@ foreach net_name [dict keys $touched_nets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# Stop on any track over capacity in the incremental global route, taken from the router's final table
+tee -variable output {global_route -end_incremental -verbose}
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output -> overflow]} {
+  error "functional eco: no final congestion table in the router's output"
+}
+puts "functional eco: incremental global route, $overflow tracks over capacity"
+if {$overflow > $route_overflow_limit} {
+  error "functional eco: $overflow tracks over capacity, limit $route_overflow_limit"
+}
 detailed_route -output_drc $route_dir/functional_eco_violations.rpt -verbose 1
 check_antennas -report_file $route_dir/functional_eco_antenna.rpt
 drt::check_drc -output_file $route_dir/functional_eco_drc.rpt
