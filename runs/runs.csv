@@ -61,3 +61,6 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 15k_signoff_record,01a23d6,signoff,0.151,0.000,0.056,0,0,1779673,SIGNOFF PASS with --record in a clean clone; own setup +0.242 read 91 ps above sign-off (router's extractor); power 75.6 mW IR 0.41%
 16_signoff,a6e54a1,signoff,0.322,0.000,0.056,0,0,1779733,SIGNOFF PASS 29 checks with --record in a clean clone; own checks on OpenROAD's extraction +0.321 / +0.056; insertion 2.180 skew 0.273 (own max RC) latency 1.967 skew 0.259 (sign-off); IR 0.41%; power 75.6 mW
 17_release,fe929e8 (layout of a6e54a1),signoff,0.322,0.000,0.056,0,0,1779733,SIGNOFF PASS with --release from a clean clone: 30 checks with the record held; make views and check-pin-table pass; identical DEF and GDS to run 16; .ci/run passed
+18_clamp_flag_bench,2b1a664,bench,-,-,-,-,-,-,bench with bit 29 compared fails on release 1.0's RTL (err_after_clamp and extremes) and passes on the new RTL; 7 of 7 flag mutants caught
+19_functional_eco,52b54a0 (working tree),signoff,0.322,0.000,0.056,-,0,1796247,ECO on release 1.0's database; first full sign-off failed on fanout 9 at u_score.sum[31] and on tie cells named like their nets (parasitics and netlist readers); both fixed
+20_signoff,94b98cc,signoff,0.322,0.000,0.056,0,0,1796247,SIGNOFF PASS 30 checks with --record in a clean clone; frozen: 1276 cells added 1 removed 0 resized 0 moved 982 nets rerouted; own +0.322 / +0.056; insertion 2.181 skew 0.273; IR 0.42%; power 75.6 mW
