@@ -66,7 +66,8 @@ with the clamp, from the same sum register, class mask and invalid bit, and is w
 result register, which travels through the existing output slots. The registers of bit 29 were already in
 release 1.0, held at 0, so the change adds logic in front of one register and no register. Latency and tile
 time do not change. The change is made on the released layout by a functional ECO (ECO for release 1.1),
-and the outline, pins and every placed cell of release 1.0 are kept.
+and the outline, pins and every placed cell of release 1.0 are kept. Release 1.1 is commit 082f89e, signed off by
+run 20 and released by ``signoff run --release`` from a clean checkout of that commit (runs/21).
 
 ECO for release 1.1
 -------------------

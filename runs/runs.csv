@@ -64,3 +64,4 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 18_clamp_flag_bench,2b1a664,bench,-,-,-,-,-,-,bench with bit 29 compared fails on release 1.0's RTL (err_after_clamp and extremes) and passes on the new RTL; 7 of 7 flag mutants caught
 19_functional_eco,52b54a0 (working tree),signoff,0.322,0.000,0.056,-,0,1796247,ECO on release 1.0's database; first full sign-off failed on fanout 9 at u_score.sum[31] and on tie cells named like their nets (parasitics and netlist readers); both fixed
 20_signoff,94b98cc,signoff,0.322,0.000,0.056,0,0,1796247,SIGNOFF PASS 30 checks with --record in a clean clone; frozen: 1276 cells added 1 removed 0 resized 0 moved 982 nets rerouted; own +0.322 / +0.056; insertion 2.181 skew 0.273; IR 0.42%; power 75.6 mW
+21_release,082f89e (layout of run 20),signoff,0.322,0.000,0.056,0,0,1796247,SIGNOFF PASS with --release from a clean clone: 31 checks with the record held; make views check-pin-table check-spare-table check-eco-patch pass; identical DEF and GDS to run 20; .ci/run passed
