@@ -31,6 +31,6 @@ run 20, and all 17 held.
    eco patch: eco/clamp_flag.eco is current
 
 The figures equal run 20's: setup +0.322 ns, hold +0.056 ns, power 75.6 mW, 534,212 cycles a tile and 17 cycles
-of latency. .ci/run passed on the same commit in 18 minutes.
+of latency. .ci/run passed on the same commit in 19 minutes.
 
 Not run: the kit's extra DRC rules and its density rules, which a release of over 10,000 cells leaves out.
