@@ -41,12 +41,46 @@ foreach line [split $sdc_messages "\n"] {
     }
 }
 
-# A clock pin on a tie cell's net belongs to a spare flip-flop, which a metal-only ECO may take later
-proc tied_clock_pin {name} {
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] \
-        -filter "direction == output"]
+# An unclocked pin belongs to a spare flip-flop, which a metal-only ECO may take later, only if the clock and
+# every other input of its cell are on a tie cell's net and its outputs drive nothing. An open pin reads as the
+# net NULL.
+proc pin_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc tie_driven {pin} {
+    set net [pin_net $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     return [expr {[llength $drivers] == 1 &&
         [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+}
+
+proc unloaded {pin} {
+    set net [pin_net $pin]
+    return [expr {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction != output"]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0)}]
+}
+
+proc spare_clock_pin {name} {
+    set clock_pin [get_pins -quiet $name]
+    if {[llength $clock_pin] != 1} {
+        return 0
+    }
+    foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin]] {
+        switch -- [get_property $pin direction] {
+            input { set spare [tie_driven $pin] }
+            output { set spare [unloaded $pin] }
+            default { set spare 0 }
+        }
+        if {!$spare} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Run the setup checks and sort their findings
@@ -65,7 +99,7 @@ foreach line [split $setup_report "\n"] {
         continue
     }
     set name [string trim $line]
-    if {[string match "unclocked register/latch pin*" $section] && [tied_clock_pin $name]} {
+    if {[string match "unclocked register/latch pin*" $section] && [spare_clock_pin $name]} {
         incr tied_clock_pins
         continue
     }
@@ -87,7 +121,7 @@ foreach line [split $setup_report "\n"] {
 }
 
 if {$tied_clock_pins} {
-    puts "check_constraints: note: $tied_clock_pins unclocked register clock pins on a tie cell's net (spare flip-flops)"
+    puts "check_constraints: note: $tied_clock_pins unclocked clock pins of spare flip-flops, every input tied, no load"
 }
 if {$findings} {
     puts "check_constraints: FAIL $findings findings in $sdc"
