@@ -3,15 +3,39 @@
 BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/edelweiss_mfd.toml
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+
+# Releases, oldest first. The tree holds release 1.0, and each later release is a copy of the tree with the
+# patches under eco/ applied (flow/release.mk). RELEASE selects the release that the bench, sign-off, views, own
+# checks and pictures act on. make runs in a release's copy with RELEASE_SOURCE set to that release.
+RELEASES := 1.0 1.1 1.2
+RELEASE ?= $(lastword $(RELEASES))
+ifdef RELEASE_SOURCE
+override RELEASE := $(RELEASE_SOURCE)
+endif
+ifeq ($(filter $(RELEASE),$(RELEASES)),)
+$(error RELEASE=$(RELEASE) is none of the releases $(RELEASES))
+endif
+
+# Sign-off configuration of each release. Release 1.0's names the tree's own files, so a copy uses it too.
+CONFIG_1.0 := signoff/edelweiss_mfd_1_0.toml
+CONFIG_1.1 := signoff/edelweiss_mfd_1_1.toml
+CONFIG_1.2 := signoff/edelweiss_mfd.toml
+TREE_CONFIG := $(CONFIG_1.0)
+CONFIG := $(if $(RELEASE_SOURCE),$(TREE_CONFIG),$(CONFIG_$(RELEASE)))
+CONFIG_NAME := $(basename $(notdir $(CONFIG)))
+CONFIG_FILES = $(CONFIG) signoff/edelweiss_mfd.common.toml signoff/edelweiss_mfd.limits.toml $(wildcard signoff/pending)
+
+# The goals on a release's layout act on this tree's own build in a copy, and at the root for release 1.0. At the
+# root for a later release, flow/release.mk runs them in that release's copy.
+RELEASE_HERE := $(if $(or $(RELEASE_SOURCE),$(filter 1.0,$(RELEASE))),yes,no)
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
 $(error design.json names no RTL files)
 endif
 
-.PHONY: synth equivalence early bench ci check-constraints FORCE
+.PHONY: synth equivalence early bench ci check-constraints check-cases FORCE
 .DELETE_ON_ERROR:
 
 # Rewrite a stage's content sum only when its inputs' content or settings change: $(call content_sum,FILES,SETTINGS)
@@ -24,15 +48,19 @@ endef
 include tools/tools.mk
 include tools/gatesim.mk
 -include flow/flow.mk
--include flow/base.mk
 -include flow/eco.mk
 -include flow/route.mk
 -include flow/views.mk
 -include flow/extract.mk
 -include flow/signoff.mk
+-include flow/metal_eco.mk
+ifeq ($(RELEASE_HERE),yes)
+-include flow/spare_faults.mk
+endif
 -include formal/formal.mk
 -include flow/docs.mk
 -include flow/pictures.mk
+-include flow/release.mk
 
 # The layout starts from the synthesized netlist; its last netlist and placed DEF feed the checks
 ifdef PNR_DIR
@@ -62,26 +90,29 @@ check-constraints: $(CHECKED_DESIGN)
 	  test $$status -eq 0 || { echo "check-constraints: FAIL on $$sdc, log $$log"; exit 1; }; \
 	done
 
-# Early sign-off of the constraints and taps
+# Early sign-off of the constraints and taps of this tree's placed design
 EARLY_DIR := $(BUILD)/early
 early: $(EARLY_DIR)/pass
 
 $(EARLY_DIR)/inputs.sum: $(CHECKED_DESIGN) FORCE
 	@mkdir -p $(@D)
-	$(call content_sum,$(CHECKED_DESIGN) $(CONFIG) signoff/edelweiss_mfd.limits.toml design.json $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,$(shell $(SIGNOFF) --version 2>&1))
+	$(call content_sum,$(CHECKED_DESIGN) $(TREE_CONFIG) signoff/edelweiss_mfd.common.toml signoff/edelweiss_mfd.limits.toml design.json $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,$(shell $(SIGNOFF) --version 2>&1))
 
 $(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sum
 	@rm -f $@
-	$(SIGNOFF) run $(CONFIG) --early $(CHECKED_DESIGN) --out $(EARLY_DIR)/signoff -j 4
+	$(SIGNOFF) run $(TREE_CONFIG) --early $(CHECKED_DESIGN) --out $(EARLY_DIR)/signoff -j 4
 	@touch $@
 
-# Testbench, coverage and mutants on the RTL
-BENCH_DIR := $(BUILD)/bench
-BENCH_INPUTS = design.json $(CONFIG) signoff/edelweiss_mfd.limits.toml $(wildcard signoff/pending) $(RTL_FILES) \
-  $(sort $(shell find tb tests/cases model -type f 2>/dev/null))
+# Testbench, coverage and mutants on the RTL of the selected release. A later release's bench runs from the root
+# on its copy's sources, as its generated design file names them.
+BENCH_DIR := $(BUILD)/bench/$(CONFIG_NAME)
+BENCH_SOURCE := $(if $(filter yes,$(RELEASE_HERE)),,build/release/$(RELEASE)/src/)
+BENCH_DESIGN := $(if $(BENCH_SOURCE),build/release/$(RELEASE)/design.json,design.json)
+BENCH_INPUTS = $(BENCH_DESIGN) $(CONFIG_FILES) $(addprefix $(BENCH_SOURCE),$(RTL_FILES)) \
+  $(sort $(shell find $(addprefix $(BENCH_SOURCE),tb tests/cases model) -type f 2>/dev/null))
 bench: $(BENCH_DIR)/pass
 
-$(BENCH_DIR)/inputs.sum: FORCE
+$(BENCH_DIR)/inputs.sum: $(BENCH_DESIGN) FORCE
 	@mkdir -p $(@D)
 	$(call content_sum,$(BENCH_INPUTS),$(shell $(SIGNOFF) --version 2>&1))
 
@@ -90,17 +121,41 @@ $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sum
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)/signoff -j 8
 	@touch $@
 
-# Mutants of the score-clamped flag, each of which a bench run must catch
+# Mutants of the score-clamped flag, each of which a bench run must catch. They need release 1.1's RTL or later.
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 FLAG_MUTANTS_DIR ?= $(BUILD)/flag_mutants
 FLAG_MUTANTS_OPTIONS ?=
 
 .PHONY: flag-mutants
 flag-mutants:
-	$(PYTHON) tests/flag_mutants.py --simulator "$(call rtl_sim,$(BENCH_TOP))" --models $(GATESIM_MODELS) \
+	$(PYTHON) scripts/flag_mutants.py --simulator "$(call rtl_sim,$(BENCH_TOP))" --models $(GATESIM_MODELS) \
 	  --out $(FLAG_MUTANTS_DIR) $(FLAG_MUTANTS_OPTIONS)
 
-# Continuous integration chain
+# Mutants of the error word's cause bit, each of which a bench run must catch. They need release 1.2's RTL.
+CAUSE_MUTANTS_DIR ?= $(BUILD)/cause_mutants
+CAUSE_MUTANTS_OPTIONS ?=
+
+.PHONY: cause-mutants
+cause-mutants:
+	$(PYTHON) scripts/cause_mutants.py --simulator "$(call rtl_sim,$(BENCH_TOP))" --models $(GATESIM_MODELS) \
+	  --out $(CAUSE_MUTANTS_DIR) $(CAUSE_MUTANTS_OPTIONS)
+
+# Generated cases equal a fresh run of their generator. It runs on a copy of the model and of the generator
+# alone, so that a case file it no longer writes is found too.
+CASES_CHECK_DIR := $(BUILD)/cases_check
+check-cases:
+	@rm -rf $(CASES_CHECK_DIR)
+	@mkdir -p $(CASES_CHECK_DIR)/tests/cases
+	@cp -r model $(CASES_CHECK_DIR)/model
+	@cp tests/cases/gen_cases.py $(CASES_CHECK_DIR)/tests/cases/
+	@echo "check-cases: running the generator in $(CASES_CHECK_DIR)"
+	@$(PYTHON) $(CASES_CHECK_DIR)/tests/cases/gen_cases.py > $(CASES_CHECK_DIR)/gen_cases.log 2>&1 || \
+	  { tail -5 $(CASES_CHECK_DIR)/gen_cases.log; echo "check-cases: FAIL, the generator stopped, log $(CASES_CHECK_DIR)/gen_cases.log"; exit 1; }
+	@diff -r --brief --exclude=__pycache__ tests/cases $(CASES_CHECK_DIR)/tests/cases || \
+	  { echo "check-cases: FAIL, tests/cases differs from a fresh run of tests/cases/gen_cases.py"; exit 1; }
+	@echo "check-cases: PASS, $$(ls tests/cases | wc -l) files equal a fresh run"
+
+# Continuous integration chain: the bench of the selected release, and the flow through placement of this tree
 ci: bench synth $(CI_LAYOUT) check-constraints equivalence early ci-gatesim
 	@echo "ci: PASS"
 

@@ -73,18 +73,20 @@ ECO for release 1.1
 -------------------
 
 Release 1.1 is made on release 1.0's routed layout, the way a change is made on a macro that a chip already holds.
-``make base`` rebuilds release 1.0 from its commit in the repository's history and checks its DEF and GDS against
-the hashes that the release recorded (eco/base-1.0.sha256). It fails if git or the commit is missing, and never
-falls back to the current sources.
+The tree holds release 1.0's sources, and its own build is release 1.0's layout, whose DEF and GDS are checked
+against the hashes that the release recorded (eco/release-1.0/layout.sha256). Release 1.1 is built in a copy of the
+tree with the patches of eco/release-1.1 applied, and its DEF and GDS are checked against
+eco/release-1.1/layout.sha256 (``make release-1.1``).
 
 The patch is derived, not drawn. scripts/eco_patch.py compares the RTL of release 1.0 with the current RTL signal
 by signal, which finds the registers whose next value changed. A comparison of the two netlists would not do,
 because synthesis uses register invariants, so that unchanged registers can differ as combinational functions.
 For each changed register it copies the fan-in cone of the new synthesis up to registers and ports, and removes
-the old cone where nothing else reads it. The patch is written to eco/clamp_flag.eco (``make eco-patch``, checked by
-``make check-eco-patch``). For the flag it adds 99 cells in front of ``u_score.push_data[29]``, and a buffer that takes
-the cone's four loads on ``u_score.sum[31]``, whose fanout would otherwise pass the library's limit of eight. It
-removes the one gate that held that register at 0. No flip-flop is added, so the scan chains keep their lengths.
+the old cone where nothing else reads it. The patch is written to eco/release-1.1/clamp_flag.eco
+(``make eco-patch RELEASE=1.1``, checked by ``make check-eco-patch RELEASE=1.1``). For the flag it adds 99 cells
+in front of ``u_score.push_data[29]``, and a buffer that takes the cone's four loads on ``u_score.sum[31]``, whose
+fanout would otherwise pass the library's limit of eight. It removes the one gate that held that register at 0. No
+flip-flop is added, so the scan chains keep their lengths.
 
 The layout stage flow/functional_eco.tcl applies the patch to release 1.0's final database. New cells are placed
 at the centre of the cells they connect to and legalized into free sites with every start cell locked. Spare cells

@@ -69,7 +69,7 @@ period after an edge.
 
 The bench compares all 32 bits of every result word with its case file, so every run checks the score-clamped
 flag in bit 29. On release 1.0's RTL, which never sets it, ``test=errors`` and ``test=special`` failed
-(runs/18_clamp_flag_bench.rst). ``make flag-mutants`` (tests/flag_mutants.py) runs ``test=errors`` and
+(runs/18_clamp_flag_bench.rst). ``make flag-mutants`` (scripts/flag_mutants.py) runs ``test=errors`` and
 ``test=special`` on an unchanged copy of the RTL, which must pass, and on seven mutants of the flag's logic in
 rtl/score.sv: the high bound missed, the low bound missed, each bound itself flagged, bit 29 of the result
 register stuck at 0, no clear on an invalid class and the flag on the error word. A mutant that no run catches,
@@ -233,12 +233,16 @@ Layout checks
        summary with the slow clock-to-output, and the models of a layout whose scan input buffers stood over a
        millimetre from their pins (four ports off by up to 27 ps)
    * - ECO patch inputs (flow/route.mk, before the functional ECO stage)
-     - A copy of eco/clamp_flag.eco whose recorded hash of the new synthesis differs from the netlist's
+     - A copy of eco/release-1.1/clamp_flag.eco whose recorded hash of the new synthesis differs from the netlist's
    * - scripts/eco_patch.py (``make eco-patch``)
      - Release 1.0's RTL given as the changed RTL (the RTL did not change)
-   * - Release 1.0 rebuild (flow/base.mk, ``make base``)
-     - A hash file with one digit changed, a commit that is not in the repository, a folder that is not a
-       repository, a path without git, and a kit folder that does not exist
+   * - Release copies and layouts (flow/release.mk, ``make release-sources`` and ``make release-1.0``)
+     - A hash file with one digit changed, a release 1.1 patch whose context line differs from the tree, the tree's
+       rtl/score.sv with one line added above the patch's hunks (taken at an offset of one line), and a copy
+       without flow/metal_eco.tcl and release 1.2's patch and spare map (each input named)
+   * - Generated cases (``make check-cases``)
+     - A case file with bit 29 of one expected word inverted, and a stale case file that the generator does not
+       write
    * - Spare cells in flow/spares.tcl and scripts/spare_table.py
      - A spare moved onto another cell (the placement check fails), a stale committed table, a truncated DEF, a
        DEF without spares, an unplaced spare and a spare with an open input

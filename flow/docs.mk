@@ -10,6 +10,7 @@ PIN_TABLE_COMMAND = $(PYTHON) scripts/pin_table.py --def $(ROUTED_DEF) --lef $(P
 
 .PHONY: pin-table check-pin-table
 
+ifeq ($(RELEASE_HERE),yes)
 # Pin table of the routed DEF and its abstract, which doc/integration.rst includes
 pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
 	$(PIN_TABLE_COMMAND)
@@ -17,6 +18,7 @@ pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
 # Fail if the committed table is not that of the current layout
 check-pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
 	$(PIN_TABLE_COMMAND) --check
+endif
 
 SPARE_TABLE ?= doc/spares.rst
 SPARE_TABLE_LEFS := $(filter %.lef,$(FLOW_KIT))
@@ -25,6 +27,7 @@ SPARE_TABLE_COMMAND = $(PYTHON) scripts/spare_table.py --def $(ROUTED_DEF) $(add
 
 .PHONY: spare-table check-spare-table
 
+ifeq ($(RELEASE_HERE),yes)
 # Spare clusters of the routed DEF, by place
 spare-table: $(ROUTED_DEF) $(SPARE_TABLE_LEFS)
 	$(SPARE_TABLE_COMMAND)
@@ -32,3 +35,4 @@ spare-table: $(ROUTED_DEF) $(SPARE_TABLE_LEFS)
 # Fail if the committed table is not that of the current layout
 check-spare-table: $(ROUTED_DEF) $(SPARE_TABLE_LEFS)
 	$(SPARE_TABLE_COMMAND) --check
+endif

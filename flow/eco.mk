@@ -1,38 +1,43 @@
-# Functional ECO of release 1.1 on the release 1.0 layout
+# ECO patch of a release on the previous release's layout
 
-ifndef BASE_DB
-$(error flow/base.mk must be included before this file)
+ifndef SYNTH_NETLIST
+$(error tools/tools.mk must be included before this file)
 endif
 
-ECO_PATCH := eco/clamp_flag.eco
-ECO_TITLE := score-clamped flag in bit 29 of the result word
+# A release's copy is given its patch, the patch's title and the previous release's routed netlist and RTL files,
+# all by flow/release.mk. The tree itself, release 1.0, has no patch.
+ECO_PATCH ?=
+ECO_TITLE ?=
+ECO_OPTIONS ?=
+ECO_START_NETLIST ?=
+ECO_START_RTL ?=
 ECO_LIBS := $(SLOW_LIBS)
 ECO_WORK := $(BUILD)/eco
-ECO_START_DB := $(BASE_DB)
-export ECO_PATCH ECO_START_DB
+export ECO_PATCH
 
-.PHONY: eco-patch check-eco-patch
+.PHONY: check-eco-patch
 
-# Derive the patch from the synthesis of the changed RTL against release 1.0's RTL and routed netlist
-$(ECO_WORK)/clamp_flag.eco: $(SYNTH_NETLIST) $(BASE_DIR)/pass scripts/eco_patch.py $(RTL_FILES)
+ifneq ($(ECO_PATCH),)
+ECO_DERIVED := $(ECO_WORK)/$(notdir $(ECO_PATCH))
+
+# Derive the patch from the synthesis of this release's RTL against the previous release's RTL and routed netlist
+$(ECO_DERIVED): $(SYNTH_NETLIST) $(ECO_START_NETLIST) $(ECO_START_RTL) scripts/eco_patch.py $(RTL_FILES)
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(PYTHON) scripts/eco_patch.py --new $(SYNTH_NETLIST) --start-layout $(BASE_ROUTE_DIR)/route.v \
-	  --start-rtl $(addprefix $(BASE_SRC)/,$(shell cd $(BASE_SRC) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
-	  --new-rtl $(RTL_FILES) --top $(TOP_CELL) $(addprefix --lib ,$(ECO_LIBS)) --title "$(ECO_TITLE)" \
-	  --log $(ECO_WORK)/rtl_compare.log --out $@
+	$(PYTHON) scripts/eco_patch.py --new $(SYNTH_NETLIST) --start-layout $(ECO_START_NETLIST) \
+	  --start-rtl $(ECO_START_RTL) --new-rtl $(RTL_FILES) --top $(TOP_CELL) $(addprefix --lib ,$(ECO_LIBS)) \
+	  --title "$(ECO_TITLE)" $(ECO_OPTIONS) --log $(ECO_WORK)/rtl_compare.log --out $@
 
-eco-patch: $(ECO_WORK)/clamp_flag.eco
-	cp $< $(ECO_PATCH)
-
-check-eco-patch: $(ECO_WORK)/clamp_flag.eco
+check-eco-patch: $(ECO_DERIVED)
 	@cmp -s $< $(ECO_PATCH) && echo "eco patch: $(ECO_PATCH) is current" || \
 	  { diff $(ECO_PATCH) $< | head -20; echo "eco patch: FAIL, $(ECO_PATCH) differs from a fresh derivation (make eco-patch)"; exit 1; }
+endif
 
 # The committed patch must name the synthesis and the start netlist that the stage reads
 define check_patch_inputs
-	@for pair in "new synthesis:$(SYNTH_NETLIST)" "start layout netlist:$(BASE_ROUTE_DIR)/route.v"; do \
+	@for pair in "new synthesis:$(SYNTH_NETLIST)" "start layout netlist:$(ECO_START_NETLIST)"; do \
 	  label=$${pair%%:*}; file=$${pair#*:}; \
+	  test -s "$$file" || { echo "eco patch: FAIL, the $$label $$file is missing"; exit 1; }; \
 	  recorded=$$(sed -n "s/^# $$label sha256 //p" $(ECO_PATCH)); \
 	  test -n "$$recorded" || { echo "eco patch: FAIL, $(ECO_PATCH) records no $$label"; exit 1; }; \
 	  test "$$recorded" = "$$(sha256sum < $$file | cut -d' ' -f1)" || \

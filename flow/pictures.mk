@@ -16,8 +16,10 @@ PICTURE_TOOLS = $(shell $(OPENROAD) -version 2>/dev/null) klayout $(KLAYOUT_VERS
 
 .PHONY: pictures
 
+ifeq ($(RELEASE_HERE),yes)
 pictures: $(PICTURES_DIR)/route.png $(PICTURES_DIR)/placement.png
 	@ls -l $^ | awk '{print "pictures:", $$5, $$9}'
+endif
 
 $(PICTURES_DIR)/route.sum: $(PICTURE_DEF) FORCE
 	@mkdir -p $(@D)

@@ -45,43 +45,67 @@ $(GDS): $(ROUTE_DIR)/gds.sum
 	  echo "gds: exit $$status after $$(( $$(date +%s) - start )) s, log $(ROUTE_DIR)/gds.log"; \
 	  test $$status -eq 0 -a -s $@
 
-# Sign-off of the routed layout, in both modes at every corner. signoff empties its own report folder
-# build/signoff/edelweiss_mfd at the start of each run, so its stamps stand beside that folder.
-SIGNOFF_STAMP := build/signoff/$(TOP_CELL)
-SIGNOFF_INPUTS = $(ROUTED_DEF) $(GDS) $(SYNTH_NETLIST) $(VIEWS_LAYOUT) $(CONFIG) signoff/$(TOP_CELL).limits.toml \
-  $(wildcard signoff/pending runs/signoff.csv) $(BENCH_INPUTS) $(MODE_SDCS) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
+# Own checks of the routed design: timing and stage slack on the parasitics of each RC corner, the clock tree, and
+# the scan shift and reset simulations of the routed netlist. Each reports its own verdict, and all of them run.
+OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
 
-# The project's own checks of the routed design run first and each reports its own verdict. make signoff fails
-# if one of them fails, after the sign-off has run too.
+OWN_CHECKS_RESULT := $(ROUTED_CHECK_DIR)/own_checks.txt
+
+ifeq ($(RELEASE_HERE),yes)
+own-checks: | $(ROUTED_CHECK_DIR)
+	@rm -f $(OWN_CHECKS_RESULT)
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check GATE_NETLIST=$(ROUTED_NETLIST); then result=PASS; else result=FAIL; fi; \
+	  echo "own check $$check: $$result" >> $(OWN_CHECKS_RESULT); \
+	done
+	@cat $(OWN_CHECKS_RESULT)
+	@! grep -q FAIL $(OWN_CHECKS_RESULT)
+endif
+
+# Sign-off of a release's routed layout, in both modes at every corner, from the project's root. signoff empties
+# its report folder at the start of each run, so the stamps stand beside that folder. The release's build folder,
+# its make and its layout (release-views) come from flow/release.mk.
+ifndef RELEASE_SOURCE
+SIGNOFF_STAMP := build/signoff/$(CONFIG_NAME)
+SIGNOFF_BUILD = $(call release_build,$(RELEASE))
+SIGNOFF_ROUTE_DIR = $(if $(filter 1.0,$(RELEASE)),$(ROUTE_DIR),$(SIGNOFF_BUILD)/route)
+SIGNOFF_LAYOUT = $(SIGNOFF_ROUTE_DIR)/route.def $(SIGNOFF_ROUTE_DIR)/$(TOP_CELL).gds $(SIGNOFF_BUILD)/synth/$(TOP_CELL).v \
+  $(SIGNOFF_BUILD)/views/$(TOP_CELL).lef $(SIGNOFF_BUILD)/views/$(TOP_CELL).v
+SIGNOFF_INPUTS = $(SIGNOFF_LAYOUT) $(CONFIG_FILES) $(wildcard runs/signoff.csv) $(BENCH_INPUTS) $(MODE_SDCS) \
+  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
+
+# The own checks run first, in the release's tree. make signoff fails if one of them fails, after the sign-off
+# has run too.
 signoff: $(SIGNOFF_STAMP).verdict
 	@cat $(SIGNOFF_STAMP).own
 	@cat $(SIGNOFF_STAMP).verdict
 	@! grep -q FAIL $(SIGNOFF_STAMP).own
 
-$(SIGNOFF_STAMP).sum: $(ROUTED_DEF) $(GDS) $(SYNTH_NETLIST) $(VIEWS_LAYOUT) FORCE
+$(SIGNOFF_STAMP).sum: release-views $(BENCH_DESIGN) FORCE
 	@mkdir -p $(@D)
-	$(call content_sum,$(sort $(SIGNOFF_INPUTS)),$(shell $(SIGNOFF) --version 2>&1) jobs=$(SIGNOFF_JOBS) route=$(ROUTE_DIR))
+	$(call content_sum,$(sort $(SIGNOFF_INPUTS)),$(shell $(SIGNOFF) --version 2>&1) jobs=$(SIGNOFF_JOBS) route=$(SIGNOFF_ROUTE_DIR))
 
 # Only a verdict line counts, and signoff's exit code decides: PASS, or OPEN with every failure pending
 $(SIGNOFF_STAMP).verdict: $(SIGNOFF_STAMP).sum
 	@rm -f $@ $(SIGNOFF_STAMP).status $(SIGNOFF_STAMP).own
-	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check GATE_NETLIST=$(ROUTED_NETLIST); then result=PASS; else result=FAIL; fi; \
-	  echo "own check $$check: $$result" >> $(SIGNOFF_STAMP).own; \
-	done
-	@echo "signoff of $(ROUTED_DEF) and $(GDS), log $(SIGNOFF_STAMP).log"
+	@echo "own checks of release $(RELEASE), log $(SIGNOFF_STAMP).own.log"
+	@$(call release_make,$(RELEASE)) own-checks < /dev/null > $(SIGNOFF_STAMP).own.log 2>&1; \
+	  grep -E '^own check [a-z-]+: (PASS|FAIL)$$' $(SIGNOFF_STAMP).own.log > $(SIGNOFF_STAMP).own; \
+	  test $$(wc -l < $(SIGNOFF_STAMP).own) -eq $(words $(OWN_CHECKS)) || \
+	    { tail -20 $(SIGNOFF_STAMP).own.log; echo "own checks: FAIL, not every own check gave a verdict" >> $(SIGNOFF_STAMP).own; }
+	@echo "signoff of release $(RELEASE) with $(CONFIG), log $(SIGNOFF_STAMP).log"
 	@start=$$(date +%s); \
-	  { $(SIGNOFF) run $(CONFIG) -D route=$(ROUTE_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) < /dev/null; \
-	    echo $$? > $(SIGNOFF_STAMP).status; } 2>&1 | tee $(SIGNOFF_STAMP).log; \
+	  { $(SIGNOFF) run $(CONFIG) -D route=$(SIGNOFF_ROUTE_DIR) --out $(SIGNOFF_STAMP) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) \
+	    < /dev/null; echo $$? > $(SIGNOFF_STAMP).status; } 2>&1 | tee $(SIGNOFF_STAMP).log; \
 	  status=$$(cat $(SIGNOFF_STAMP).status); \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STAMP).log | tail -1 | cut -d' ' -f1,2); \
 	  echo "signoff: exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}"; \
 	  test "$$status" = 0 -a -s $(SIGNOFF_STAMP)/report.json && \
 	    echo "$$verdict" | grep -qxE 'SIGNOFF (PASS|OPEN)' && echo "$$verdict" > $@
-
-# Own checks of the routed design: timing and stage slack on the parasitics of each RC corner, the clock tree, and
-# the scan shift and reset simulations of the routed netlist
-OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
+else
+signoff:
+	@echo "signoff: FAIL, sign-off runs from the project's root (make signoff RELEASE=$(RELEASE))"; exit 1
+endif
 
 # Time each corner in a session of its own, the slow one on max RC and the fast one on min RC. Setup and hold
 # slack below 0 fail the session.

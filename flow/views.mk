@@ -19,8 +19,10 @@ VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP_CELL)_$(corne
 MODELS_DIR ?= $(VIEWS_DIR)/models
 
 .PHONY: views check-models check-netlist
+ifeq ($(RELEASE_HERE),yes)
 views: $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(VIEWS_STAGES) $(VIEWS_SDCS) $(VIEWS_LIBS) $(MODELS_DIR)/pass
 	@ls -l $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(VIEWS_STAGES) $(VIEWS_SDCS) $(VIEWS_LIBS) | awk '{print "views:", $$5, $$9}'
+endif
 
 # Run one step of flow/views.tcl and insist on its files: $(call run_view,STEP,FILES)
 define run_view
@@ -54,10 +56,12 @@ $(VIEWS_DIR)/$(TOP_CELL).lef: $(VIEWS_DIR)/abstract.lef $(VIEWS_DIR)/$(TOP_CELL)
 	  --netlist $(VIEWS_DIR)/$(TOP_CELL).v --cell-lef $(VIEWS_CELL_LEF)
 
 # The hand-off netlist against the one that sign-off proves equal to the RTL, which it writes from the routed DEF
-VIEWS_PROVED_NETLIST ?= build/signoff/$(TOP_CELL)/layout/final.v
+VIEWS_PROVED_NETLIST ?= build/signoff/$(CONFIG_NAME)/layout/final.v
+ifeq ($(RELEASE_HERE),yes)
 check-netlist: $(VIEWS_DIR)/$(TOP_CELL).v
 	@test -s $(VIEWS_PROVED_NETLIST) || { echo "check_netlist: FAIL, no sign-off netlist $(VIEWS_PROVED_NETLIST)"; exit 1; }
 	@$(PYTHON) scripts/check_netlist.py $< --top $(TOP_CELL) --same-as $(VIEWS_PROVED_NETLIST)
+endif
 
 # Constraints of each mode and the timing model of each corner, on the parasitics of the RC corners
 VIEWS_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) flow/views.tcl $(FLOW_COMMON) \
@@ -98,7 +102,9 @@ define run_model
 	  test $$status -eq 0
 endef
 
+ifeq ($(RELEASE_HERE),yes)
 check-models: $(MODELS_DIR)/pass
+endif
 $(MODELS_DIR)/pass: $(MODEL_SLOW_LIB) $(MODEL_FAST_LIB) $(VIEWS_DIR)/$(TOP_CELL).lef $(VIEWS_DIR)/timing.sum \
   scripts/model_timing.tcl
 	@rm -f $@

@@ -14,7 +14,6 @@ COMPONENT_MASK = 0xFFF
 
 INVALID_FLAG = 1 << 27
 ERROR_WORD = 1 << 28
-CLAMP_FLAG = 1 << 29
 SCORE_MIN = -(1 << 23)
 SCORE_MAX = (1 << 23) - 1
 EXPONENT_MIN = -128
@@ -240,9 +239,8 @@ def score_word(pixel, centroids, classes):
     accumulator = sum(m * (x - mu) for m, x, mu in zip(weights.mantissas, pixel, centroids[c]))
     shift = weights.exponent + 16
     score = accumulator << shift if shift >= 0 else accumulator >> -shift
-    flag = CLAMP_FLAG if score < SCORE_MIN or score > SCORE_MAX else 0
     score = min(max(score, SCORE_MIN), SCORE_MAX)
-    return flag | (c << 24) | (score & 0xFFFFFF)
+    return (c << 24) | (score & 0xFFFFFF)
 
 
 def score_of(word):

@@ -274,7 +274,6 @@ module edelweiss_mfd_tb;
     int    id;
     string name;
     int    words;
-    int    clamped;
     int    errors_before;
   } tile_t;
 
@@ -539,8 +538,7 @@ module edelweiss_mfd_tb;
         end
         if (errors == tile.errors_before) begin
           tiles_passed++;
-          note($sformatf("tile %s: %0d words bit-exact, %0d clamped, %0d cycles", tile.name, tile.words,
-                         tile.clamped, cycles));
+          note($sformatf("tile %s: %0d words bit-exact, %0d cycles", tile.name, tile.words, cycles));
         end else begin
           tiles_failed++;
           note($sformatf("tile %s: FAILED with %0d errors", tile.name, errors - tile.errors_before));
@@ -779,8 +777,6 @@ module edelweiss_mfd_tb;
     tile.id = id;
     tile.name = case_name;
     tile.words = case_pixels_count;
-    tile.clamped = 0;
-    for (int n = 0; n < case_pixels_count; n++) tile.clamped += int'(case_expected[n][29]);
     tile.errors_before = errors;
     tiles_pending.push_back(tile);
   endfunction
@@ -1130,9 +1126,9 @@ module edelweiss_mfd_tb;
     drain(50);
   endtask
 
-  string stream_cases [10] = '{"err_config_in_tile", "err_tlast_misplaced", "err_tile_too_long",
-                               "err_pass_short", "err_pass_long", "err_packet_short", "err_packet_long",
-                               "err_packet_tuser_drop", "pix_no_config", "err_after_clamp"};
+  string stream_cases [9] = '{"err_config_in_tile", "err_tlast_misplaced", "err_tile_too_long",
+                              "err_pass_short", "err_pass_long", "err_packet_short", "err_packet_long",
+                              "err_packet_tuser_drop", "pix_no_config"};
 
   task automatic run_stream(input string name);
     result_t item;
@@ -1494,16 +1490,6 @@ module edelweiss_mfd_tb;
       note($sformatf("tile %s without backpressure", margin_cases[i]));
       run_tile(margin_cases[i], 1'b1, 1'b1);
       drain(5);
-    end
-
-    // Clamped scores and scores on the bounds, then the same pixels in a class left invalid
-    for (int pass = 0; pass < 2; pass++) begin
-      set_backpressure(pass == 1);
-      note($sformatf("tiles clamp_bounds then clamp_invalid back to back, sink ready %0d%%, source gaps %0d%%",
-                     sink_mode == SINK_READY ? 100 : sink_ready_percent, source_gap_percent));
-      run_tile("clamp_bounds", 1'b1, pass == 0);
-      run_tile("clamp_invalid", 1'b1, pass == 0);
-      drain(20);
     end
   endtask
 

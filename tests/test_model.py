@@ -237,45 +237,6 @@ def test_centroid_rounding():
     assert words[0][model.pair_index(0, 0)] == 0
 
 
-# Score clamp and its flag
-
-def flag_case(exponent, mantissas, offset, valid=True):
-    """Result word of one pixel at the given offset from a class 0 that every pixel joins."""
-    centroids = [[2048] * 16 for _ in range(8)]
-    weights = model.ClassWeights(valid=valid, exponent=exponent, mantissas=mantissas)
-    classes = [weights] + [model.ClassWeights(valid=False) for _ in range(7)]
-    return model.score_word([2048 + d for d in offset], centroids, classes)
-
-
-def test_clamp_flag():
-    print("checking the score clamp and its flag at both bounds")
-    mantissas = [16384, -2, 3] + [0] * 13
-
-    # E = -17 halves the accumulator with floor: 16384 * 1024 = 2^24 is the first value over the top
-    cases = [
-        ([1024, 0, 0], model.SCORE_MAX + 1, True),
-        ([1024, 1, 0], model.SCORE_MAX, False),
-        ([1023, 0, 0], model.SCORE_MAX - 8191, False),
-        ([-1024, 0, 0], model.SCORE_MIN, False),
-        ([-1024, 1, 1], model.SCORE_MIN, False),
-        ([-1024, 1, 0], model.SCORE_MIN - 1, True),
-        ([-1024, 0, -1], model.SCORE_MIN - 2, True),
-    ]
-    for offset, unclamped, clamped in cases:
-        word = flag_case(-17, mantissas, offset + [0] * 13)
-        score = min(max(unclamped, model.SCORE_MIN), model.SCORE_MAX)
-        assert word == (model.CLAMP_FLAG if clamped else 0) | (score & 0xFFFFFF), (offset, hex(word))
-        assert word >> 30 == 0 and not word & (model.INVALID_FLAG | model.ERROR_WORD)
-
-    # far beyond both bounds with a left shift
-    assert flag_case(10, [1] + [0] * 15, [1] + [0] * 15) == model.CLAMP_FLAG | model.SCORE_MAX
-    assert flag_case(10, [1] + [0] * 15, [-1] + [0] * 15) == model.CLAMP_FLAG | (model.SCORE_MIN & 0xFFFFFF)
-
-    # an invalid class has score 0 and no flag, whatever its stored weights
-    assert flag_case(-17, mantissas, [1024] + [0] * 15, valid=False) == model.INVALID_FLAG
-    assert model.ERROR_WORD & model.CLAMP_FLAG == 0
-
-
 # Weights against a double-precision solve
 
 def solve(matrix, vector):

@@ -2,7 +2,6 @@
 # Test case generator
 
 import copy
-import itertools
 import os
 import random
 import sys
@@ -617,100 +616,6 @@ def product_tie():
     raise SystemExit("product_tie: no tile shows the rounding of the tie")
 
 
-# Score clamp and its flag
-
-FINE_LIMIT = 7
-
-
-def probe_pair(rng, centre, offset, weights, score):
-    """Two pixels at centre + offset + f and centre + offset - f, the first of which scores exactly score before
-    the clamp. Offset is a multiple of 64 in every band and f lies in 0 to 7, so that every product d(i) d(j) of
-    the pair is floored the same way and the pair adds the same covariance words as two pixels at the offset."""
-    shift = weights.exponent + 16
-    assert shift <= 0
-    lowest = score << -shift
-    highest = ((score + 1) << -shift) - 1
-    mantissas = weights.mantissas
-    base = sum(m * o for m, o in zip(mantissas, offset))
-
-    # draw the bands of larger weight, then try every value of the three smallest
-    ordered = sorted(range(BANDS), key=lambda b: -abs(mantissas[b]))
-    drawn, tried = ordered[:-3], ordered[-3:]
-    fine = [0] * BANDS
-    for _ in range(20000):
-        for b in drawn:
-            fine[b] = rng.randint(0, FINE_LIMIT)
-        partial = base + sum(mantissas[b] * fine[b] for b in drawn)
-        for values in itertools.product(range(FINE_LIMIT + 1), repeat=len(tried)):
-            if lowest <= partial + sum(mantissas[b] * v for b, v in zip(tried, values)) <= highest:
-                for b, v in zip(tried, values):
-                    fine[b] = v
-                return ([c + o + f for c, o, f in zip(centre, offset, fine)],
-                        [c + o - f for c, o, f in zip(centre, offset, fine)])
-    raise SystemExit("probe_pair: no fine offsets give the score %d" % score)
-
-
-def clamp_tiles():
-    rng = random.Random(1401)
-    chosen = 3
-    centre = [rng.randint(1900, 2200) for _ in range(BANDS)]
-    bulk = symmetric_pixels(rng, centre, 24, 300)
-
-    # class 2 valid below class 3, class 4 invalid above it with three pixels, the others empty
-    lower = [rng.randint(600, 800) for _ in range(BANDS)]
-    upper = [rng.randint(3300, 3500) for _ in range(BANDS)]
-    others = symmetric_pixels(rng, lower, 16, 200)
-    others += [[v + rng.randint(-400, 400) for v in upper] for _ in range(3)]
-    centroids = [[0] * BANDS, [TOP] * BANDS, lower, centre, upper]
-    centroids += [[0] * 8 + [TOP] * 8, [TOP] * 8 + [0] * 8, [TOP, 0] * 8]
-
-    # A pixel at centre + k u, with u the target offset, scores k before quantization. Probes at k = 128 and
-    # -128 then sit on the clamp bounds, and probes at 192 and -192 beyond them. Their covariance words do
-    # not depend on their fine offsets, so the weights are found once with the fine offsets at 0.
-    scales = [128, 128, -128, -128, 192, -192]
-    while True:
-        target = [c + rng.randint(-3, 3) for c in centre]
-        offsets = [[k * (t - c) for t, c in zip(target, centre)] for k in scales]
-        stand_ins = [[c + o for c, o in zip(centre, offset)] for offset in offsets for _ in range(2)]
-        _, detail = model.run_tile(0, centroids, target, bulk + others + stand_ins)
-        weights = detail.classes[chosen]
-        # E = -18 floors the accumulator over four values, so a negative score also checks the floor
-        if weights.valid and weights.exponent == -18 and detail.classes[2].valid:
-            break
-
-    # find the fine offsets for each bound, and draw them beyond the bounds
-    goals = [model.SCORE_MAX, model.SCORE_MAX + 1, model.SCORE_MIN, model.SCORE_MIN - 1]
-    probes = []
-    for offset, score in zip(offsets, goals):
-        probes += probe_pair(rng, centre, offset, weights, score)
-    for offset in offsets[len(goals):]:
-        fine = [rng.randint(0, FINE_LIMIT) for _ in range(BANDS)]
-        probes.append([c + o + f for c, o, f in zip(centre, offset, fine)])
-        probes.append([c + o - f for c, o, f in zip(centre, offset, fine)])
-    assert all(model.classify(pixel, centroids) == chosen for pixel in probes)
-    pixels = bulk + others + probes
-    rng.shuffle(pixels)
-
-    config = (0, centroids, target)
-    words, detail = tile_case("clamp_bounds", *config, pixels)
-    assert detail.classes[chosen].mantissas == weights.mantissas and detail.classes[chosen].exponent == -18
-    assert not detail.classes[4].valid and detail.counts[4] == 3
-    for pixel, score in zip(probes[::2], goals):
-        flag = model.CLAMP_FLAG if not model.SCORE_MIN <= score <= model.SCORE_MAX else 0
-        bounded = min(max(score, model.SCORE_MIN), model.SCORE_MAX)
-        assert model.score_word(pixel, centroids, detail.classes) == flag | chosen << 24 | bounded & 0xFFFFFF
-    flagged = sum(1 for word in words if word & model.CLAMP_FLAG)
-    bounds = sum(1 for word in words if model.score_of(word) in (model.SCORE_MAX, model.SCORE_MIN)
-                 and not word & (model.CLAMP_FLAG | model.INVALID_FLAG))
-    print("%24s%d scores clamped, %d on a bound without the clamp" % ("", flagged, bounds))
-
-    # The same pixels with the target on class 3's centroid, which makes the class invalid. Run right after
-    # clamp_bounds, so that the weights class 3 held there would clamp its pixels if the flag ignored bit 27.
-    _, detail = tile_case("clamp_invalid", 0, centroids, centre, pixels)
-    assert not detail.classes[chosen].valid and detail.classes[chosen].reason == "normalizer is +0"
-    return config, pixels
-
-
 # Stream cases
 
 def good_tile(seed, count=20, pass_count=1):
@@ -856,22 +761,6 @@ def pix_no_config():
     stream_case("pix_no_config", beats, expect_done=1, expect_errors=0)
 
 
-def err_after_clamp(config, pixels):
-    recovery, recovery_pixels = good_tile(991)
-    words, _ = model.run_tile(*config, pixels)
-    count = len(pixels)
-    cut = next(n for n in range(1, count - 1) if words[n] & model.CLAMP_FLAG)
-
-    # TLAST on beat 3 of the pixel after a clamped one in the scoring pass, rest dropped
-    beats = packet_beats(*config)
-    tile = tile_beats(config[0], pixels)
-    with_tlast(tile, (config[0] + 1) * count * 16 + (cut + 1) * 16 + 3, 1)
-    beats += tile
-    beats += packet_beats(*recovery) + tile_beats(recovery[0], recovery_pixels)
-    stream_case("err_after_clamp", beats, expect_done=2, expect_errors=1)
-    print("%24sthe error word follows the clamped word of pixel %d" % ("", cut))
-
-
 def main():
     started = time.time()
     print("writing tile cases")
@@ -889,7 +778,6 @@ def main():
     large_weights()
     quantize_tie()
     product_tie()
-    clamp_config, clamp_pixels = clamp_tiles()
 
     print("writing stream cases")
     err_config_in_tile()
@@ -901,7 +789,6 @@ def main():
     packet_error_case("err_packet_long", 961, long_packet)
     packet_error_case("err_packet_tuser_drop", 971, tuser_drop_packet)
     pix_no_config()
-    err_after_clamp(clamp_config, clamp_pixels)
     print("done in %.1f s" % (time.time() - started))
 
 

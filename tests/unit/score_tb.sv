@@ -28,8 +28,8 @@ module score_tb;
 
   score dut (.*);
 
-  // Score of the specification, with an arithmetic shift that floors, and its clamp flag in bit 24
-  function automatic logic [24:0] expected_score(longint total, int exponent);
+  // Score of the specification, with an arithmetic shift that floors
+  function automatic logic [23:0] expected_score(longint total, int exponent);
     longint scaled;
     int shift;
     shift = exponent + 16;
@@ -41,12 +41,12 @@ module score_tb;
       scaled = total >>> (-shift > 62 ? 62 : -shift);
     end
     if (scaled > 8388607) begin
-      return {1'b1, 24'h7f_ffff};
+      scaled = 8388607;
     end
     if (scaled < -8388608) begin
-      return {1'b1, 24'h80_0000};
+      scaled = -8388608;
     end
-    return {1'b0, 24'(scaled)};
+    return 24'(scaled);
   endfunction
 
   // Partial sum of one lane, from tiny to full width
@@ -57,19 +57,23 @@ module score_tb;
     return int'($signed(30'($urandom))) >>> ($urandom % 30);
   endfunction
 
-  // Apply one pixel's class and lane partial sums, and check its result word
-  task automatic check_word(int pixel_class, int exponent, logic [7:0] invalid, int values [8], bit last);
+  task automatic check_vector(int vector);
     longint total;
-    logic [24:0] score;
+    int exponent;
+    int pixel_class;
     logic [31:0] expected;
+    pixel_class = $urandom % 8;
+    exponent = vector % 3 == 0 ? int'($urandom % 60) - 40 : int'($signed(8'($urandom)));
     total = 0;
     @(negedge clk);
     class_exponent = {$urandom, $urandom};
     class_exponent[8*pixel_class +: 8] = 8'(exponent);
-    class_invalid = invalid;
+    class_invalid = 8'($urandom) & 8'h11;
     for (int k = 0; k < 8; k++) begin
-      partial[30*k +: 30] = 30'(values[k]);
-      total += longint'(values[k]);
+      int value;
+      value = vector % 7 == 0 && k > 0 ? 0 : random_partial(vector);
+      partial[30*k +: 30] = 30'(value);
+      total += longint'(value);
     end
     class_index = 3'(pixel_class);
     class_valid = 1'b1;
@@ -79,53 +83,16 @@ module score_tb;
     @(negedge clk);
     sum_enable = 1'b0;
     result_enable = 1'b1;
-    result_last = last;
+    result_last = vector[0];
     @(negedge clk);
     result_enable = 1'b0;
-    score = expected_score(total, exponent);
-    if (invalid[pixel_class]) begin
-      expected = {4'd0, 1'b1, 3'(pixel_class), 24'd0};
-    end else begin
-      expected = {2'd0, score[24], 1'b0, 1'b0, 3'(pixel_class), score[23:0]};
-    end
+    expected = {4'd0, class_invalid[pixel_class], 3'(pixel_class),
+                class_invalid[pixel_class] ? 24'd0 : expected_score(total, exponent)};
     checks++;
-    if (!push || push_data !== expected || push_last !== last) begin
+    if (!push || push_data !== expected || push_last !== vector[0]) begin
       errors++;
       $error("sum %0d, exponent %0d: word %08x, expected %08x", total, exponent, push_data, expected);
     end
-  endtask
-
-  task automatic check_vector(int vector);
-    int pixel_class;
-    int exponent;
-    logic [7:0] invalid;
-    int values [8];
-    pixel_class = $urandom % 8;
-    exponent = vector % 3 == 0 ? int'($urandom % 60) - 40 : int'($signed(8'($urandom)));
-    invalid = 8'($urandom) & 8'h11;
-    for (int k = 0; k < 8; k++) begin
-      values[k] = vector % 7 == 0 && k > 0 ? 0 : random_partial(vector);
-    end
-    check_word(pixel_class, exponent, invalid, values, vector[0]);
-  endtask
-
-  // Sum whose score before the clamp is bound + step, at the low or high end of the floor's range
-  int bounds [2] = '{8388608, -8388608};
-  int bound_shifts [4] = '{0, -1, -3, 2};
-
-  function automatic int bound_sum(int bound, int shift, int step, int high);
-    if (shift >= 0) begin
-      return (bound >>> shift) + step;
-    end
-    return ((bound + step) <<< -shift) + (high != 0 ? (1 <<< -shift) - 1 : 0);
-  endfunction
-
-  // Put a sum of total on one lane, the others at 0
-  task automatic check_sum(int pixel_class, int exponent, logic [7:0] invalid, int total);
-    int values [8];
-    values = '{default: 0};
-    values[pixel_class] = total;
-    check_word(pixel_class, exponent, invalid, values, 1'b0);
   endtask
 
   initial begin
@@ -138,25 +105,7 @@ module score_tb;
       check_vector(vector);
     end
 
-    // Check sums on either side of both bounds, at both ends of the floor's range
-    $display("score_tb: sums at the clamp bounds");
-    foreach (bound_shifts[i]) begin
-      foreach (bounds[j]) begin
-        for (int step = -2; step <= 1; step++) begin
-          for (int high = 0; high < 2; high++) begin
-            int total;
-            total = bound_sum(bounds[j], bound_shifts[i], step, high);
-            for (int pixel_class = 0; pixel_class < 8; pixel_class += 3) begin
-              check_sum(pixel_class, bound_shifts[i] - 16, 8'h00, total);
-              check_sum(pixel_class, bound_shifts[i] - 16, 8'(1 << pixel_class), total);
-            end
-          end
-        end
-      end
-    end
-
-    // Check the error word after a clamped score
-    check_sum(1, -16, 8'h00, 8388608);
+    // Check the error word
     @(negedge clk);
     error_word = 1'b1;
     @(negedge clk);
