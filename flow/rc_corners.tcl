@@ -55,6 +55,33 @@ proc read_corner_parasitics {corner path} {
   return $rc
 }
 
+# A spare cell has every input on a tie cell's net and every output on no net, until a metal-only ECO uses it
+proc spare_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+      continue
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    set drivers [lmap pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set pin
+    }]
+    if {[llength $drivers] != 1 || ![string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Stop on any driver that the SPEF leaves without parasitics
 proc check_annotation {path} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
@@ -62,8 +89,9 @@ proc check_annotation {path} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "rc corners: cannot read the annotation report of $path"
   }
-  # Accept inputs that reach no pin (the unread stream bits) and outputs on no net (the spare cells), which have
-  # no wire to extract
+  # Accept inputs that reach no pin (the unread stream bits) and the open outputs of spare cells, which have no
+  # wire to extract
+  set unannotated {}
   if {$missing != 0 && [regexp {Found \d+ unannotated drivers\.\n(.*?)Found \d+ partially} $text -> names]} {
     set unread {}
     set open_outputs 0
@@ -78,22 +106,25 @@ proc check_annotation {path} {
       set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
       if {$slash > 0 && $inst ne "NULL"} {
         set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] eq "NULL" && [spare_cell $inst]} {
           incr open_outputs
+          continue
         }
       }
+      lappend unannotated $name
     }
     if {[llength $unread]} {
       puts "rc corners: inputs that reach no pin, without parasitics: [join $unread {, }]"
     }
     if {$open_outputs} {
-      puts "rc corners: outputs on no net, without parasitics: $open_outputs"
+      puts "rc corners: open outputs of spare cells, without parasitics: $open_outputs"
     }
     set missing [expr {$missing - [llength $unread] - $open_outputs}]
   }
   if {$missing != 0 || $partial != 0} {
+    set first [expr {[llength $unannotated] ? ", first [join [lrange $unannotated 0 2] {, }]" : ""}]
     set lines [lrange [split [string trim $text] \n] 0 12]
-    error "rc corners: $missing drivers without and $partial with partial parasitics in $path\n[join $lines \n]"
+    error "rc corners: $missing drivers without and $partial with partial parasitics in $path$first\n[join $lines \n]"
   }
   puts "rc corners: every driver annotated from $path"
 }

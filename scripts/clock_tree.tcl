@@ -60,8 +60,46 @@ if {$spef ne ""} {
 set_propagated_clock [all_clocks]
 puts "clock tree: timed at the $label"
 
-# Collect the register clock pins, leaving out clock gates, whose outputs are clocks, and spare flip-flops, whose
-# clock pins are tied to a constant until a metal-only ECO uses them
+# A spare flip-flop has its clock and every other input on a tie cell's net and its outputs unloaded until a
+# metal-only ECO uses it. An open pin reads as the net NULL.
+proc pin_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc tie_driven {pin} {
+  set net [pin_net $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $drivers] == 1 &&
+    [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+}
+
+proc spare_register {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    set net [pin_net $pin]
+    switch -- [get_property $pin direction] {
+      input {
+        set spare [tie_driven $pin]
+      }
+      output {
+        set spare [expr {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction != output"]] == 0
+          && [llength [get_ports -quiet -of_objects $net]] == 0)}]
+      }
+      default {
+        set spare 0
+      }
+    }
+    if {!$spare} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Collect the register clock pins, leaving out clock gates, whose outputs are clocks, and spare flip-flops
 set sinks {}
 set tied {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -73,8 +111,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[llength $clocked_outputs]} {
     continue
   }
-  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-  if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+  if {[tie_driven $pin] && [spare_register $cell]} {
     lappend tied [get_full_name $pin]
     continue
   }
@@ -82,7 +119,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 set registers [llength $sinks]
 if {[llength $tied]} {
-  puts "clock tree: [llength $tied] register clock pins tied to a constant, left out, first [lindex $tied 0]"
+  puts "clock tree: [llength $tied] spare flip-flops, every input tied, no load, left out, first [lindex $tied 0]"
 }
 
 # Add every clock pin of every SRAM

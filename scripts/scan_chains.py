@@ -298,14 +298,22 @@ class Connectivity:
                 bits = pins.get(inputs[0]) or [None]
                 self.passing[instance] = (bits[0], inverting)
 
-        # A scan flop with Q open is a spare only if every input is tied to a constant
+        # A scan flop with Q open is a spare only if every input pin of its cell is on a tie cell's net and every
+        # output is open. A pin left out of the instance counts as open, so that a floating input is no spare.
         for instance, cell, pins in unloaded:
-            sources = [self.driver.get(self.net(bit)) for pin, bits in pins.items() if pin != "Q" for bit in bits]
-            if sources and all(source and len(source) == 3 and matches(source[2], ["sg13g2_tie*"])
-                               for source in sources):
-                self.spare_flops.append(instance)
-            else:
-                raise NetlistError(f"scan flop {instance} ({cell}) has no Q connection and is not a tied spare")
+            faults = []
+            for pin, (direction, _) in models[cell].items():
+                bits = [bit for bit in pins.get(pin) or [] if bit is not None]
+                if direction == "output" and bits:
+                    faults.append(f"{pin} is connected")
+                elif direction != "output" and not bits:
+                    faults.append(f"{pin} is open")
+                elif direction != "output" and not all(self.tie_driven(bit) for bit in bits):
+                    faults.append(f"{pin} is not on a tie cell's net")
+            if faults:
+                raise NetlistError(f"scan flop {instance} ({cell}) has no Q connection and is not a tied spare: "
+                                   f"{', '.join(faults)}")
+            self.spare_flops.append(instance)
 
         self.outputs = [bit for bit, direction in netlist.ports.items() if direction == "output"]
         self.output_nets = {bit: self.net(bit) for bit in self.outputs}
@@ -324,6 +332,10 @@ class Connectivity:
 
     def net(self, bit):
         return self.find(bit) if bit is not None else None
+
+    def tie_driven(self, bit):
+        source = self.driver.get(self.net(bit))
+        return bool(source) and source[0] != "port" and matches(source[2], ["sg13g2_tie*"])
 
     def drive(self, net, source):
         if net in self.driver:
