@@ -222,7 +222,10 @@ The scoring pass returns one result word per pixel, in pixel order, with TLAST o
    * - 29
      - Score clamped: the unclamped score lies outside the 24-bit range (see Score); 0 on an invalid class and on
        the error word
-   * - 31:30
+   * - 30
+     - Error cause: on the error word, 1 when the tile error was a configuration beat in a tile (see Tile errors);
+       0 on every result word
+   * - 31
      - 0
 
 ``tile_done`` is high for one cycle, in the cycle after the edge at which the word with TLAST is taken.
@@ -346,13 +349,19 @@ Tile errors
      - In a later pass, beat 15 of pixel N - 1 without TLAST
 
 On any tile error the block ends the tile. The result words of the scoring-pass pixels completed before the
-error are delivered as normal, and a pixel whose beat causes the error has no result word. Then one error word follows, 0x10000000 (bit 28 set, class 0, score 0, bit 29 clear) with
-TLAST, and ``tile_done`` pulses after it is taken. The time from the beat that causes the error to the error word
-is not specified. A beat that is accepted after the last beat of a pass can wait in the input register until the
-next pass starts, and an error that it causes is then seen only at that point. The configuration is ended, so every later pixel beat is
-accepted and dropped until a well-formed configuration packet arrives or the block is reset. The beat that
-caused the error is consumed, and a configuration beat that caused it is the first beat of a new packet. The
-DMA recovers by sending a configuration packet and then the tile again from its first pass.
+error are delivered as normal, and a pixel whose beat causes the error has no result word. Then one error word
+follows with TLAST, and ``tile_done`` pulses after it is taken. The error word is 0x50000000 after a configuration
+beat in a tile and 0x10000000 after any of the other four errors (bit 28 set, bit 30 the cause, class 0, score 0,
+bits 29 and 31 clear). The cause belongs to its own error word and never carries into a later tile. The time from
+the beat that causes the error to the error word is not specified. A beat that is accepted after the last beat of
+a pass can wait in the input register until the next pass starts, and an error that it causes is then seen only at
+that point.
+
+The configuration is ended, so every later pixel beat is accepted and dropped until a well-formed configuration
+packet arrives or the block is reset. The beat that caused the error is consumed, and a configuration beat that
+caused it is the first beat of a new packet. After an error word with bit 30 set, the DMA therefore continues that
+packet with its remaining 144 beats rather than starting a new one. After any other error word it sends a whole
+configuration packet. Either way it then sends the tile again from its first pass.
 
 Backpressure
 ------------
@@ -384,7 +393,7 @@ side of the BIST enable falling, as the SRAM datasheet demands before and after 
 Let m be the first edge at which ``rst_n`` is seen high. While ``rst_n`` is low, and through edge m + 2,
 ``s_axis_tready``, ``m_axis_tvalid``, ``tile_done`` and ``bist_ack`` are low and no port accepts a transfer.
 The first beat can be accepted at edge m + 3, and ``bist_en`` is first sampled for BIST entry at edge m + 2. Reset ends any tile, packet, configuration and BIST session, empties the output FIFO and clears
-the tile-error flag. A tile interrupted by reset produces no further word and no ``tile_done``. SRAM contents
+the tile-error flag and its cause. A tile interrupted by reset produces no further word and no ``tile_done``. SRAM contents
 are not cleared, and no result depends on them. With ``test_mode`` high, ``rst_n`` acts directly with no
 synchronizer.
 
