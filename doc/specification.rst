@@ -69,6 +69,15 @@ time do not change. The change is made on the released layout by a functional EC
 and the outline, pins and every placed cell of release 1.0 are kept. Release 1.1 is commit 082f89e, signed off by
 run 20 and released by ``signoff run --release`` from a clean checkout of that commit (runs/21).
 
+A second RTL change was made after freeze, for release 1.2, and on the metal layers alone. The error word gains
+the cause of the tile error in bit 30 (interface specification, Result word and Tile errors), because a
+configuration beat in a tile is taken as the first beat of a new packet, and the DMA must then continue that
+packet rather than start a new one. The sequencer keeps the cause in one register, written with the error
+condition in every cycle of the idle and run states and held through the error states, and the score unit
+writes it into bit 30 of the error word. The registers of bit 30 were already in release 1.0, held at 0, so the
+change adds one register, taken from a spare flip-flop. Latency, tile time and the order of the words do not
+change. Release 1.2 is built on release 1.1's routed layout by a metal-only ECO (ECO for release 1.2).
+
 ECO for release 1.1
 -------------------
 
@@ -96,6 +105,40 @@ the stage stops if a start cell has moved. Its log gives the cells added, resize
 and setup and hold slack before and after at the slow corner on max RC and the fast corner on min RC. Sign-off's
 ``frozen`` check compares the result with release 1.0's DEF for ports, pins, pin order, outline, placement and
 clock tree, and its ``equiv`` and ``rtl`` checks compare it with the new synthesis and the new RTL.
+
+ECO for release 1.2
+-------------------
+
+Release 1.2 keeps every cell, filler and tie cell of release 1.1 where it stands, and changes only wires and vias
+on Metal1 to Metal5. It is built in a copy of the tree with the patches of eco/release-1.1 and eco/release-1.2
+applied, on release 1.1's layout as the same make rebuilds it (``make release-1.2``).
+
+The patch is derived by ``scripts/eco_patch.py --metal`` from the synthesis of release 1.2's RTL against release
+1.1's routed netlist (eco/release-1.2/cause_bit.eco, ``make eco-patch RELEASE=1.2``, checked by ``make
+check-eco-patch RELEASE=1.2``). The RTL comparison finds ``u_score.push_data[30]`` changed, and its fan-in cone
+in the new synthesis reads one register that release 1.1 lacks, ``u_sequencer.error_cause``, whose cone is taken
+too. Every net of the cones is evaluated as a truth table over the registers and ports that they read, and so is
+every net of the start layout that depends on those alone. Where a start net computes a cone's net, or its
+inverse, the patch reads that net and stops there. Nets whose driver has less than 1.0 ns of setup slack in the
+start layout are not loaded (flow/critical_nets.tcl), because a spare is seldom near the driver and its wire
+would slow that path. The patch for bit 30 is four gates and one register. The one gate that held the register at
+0 stays in place with its output open.
+
+``scripts/spare_map.py`` maps the patch onto spares (eco/release-1.2/spare_map.txt, ``make spare-map
+RELEASE=1.2``, checked by ``make check-spare-map RELEASE=1.2``). A gate whose function no cluster holds is built
+from the clusters' functions by ABC with a Liberty file cut down to them, and each gate then takes the free spare
+of its function nearest the centre of the cells it connects to. The register takes a spare flip-flop. Its clock
+pin joins the ungated leaf net of the clock tree of the nearest scan flip-flop that has room for a load, its reset
+pin the nearest leaf of the reset tree, and it is stitched into that flip-flop's scan chain ahead of it.
+
+The layout stage flow/metal_eco.tcl applies the mapping to release 1.1's final database. It cuts the tie
+connections of each spare that it takes, rewires the pins, and routes the touched nets by incremental global and
+detailed routing on Metal1 to Metal5, with no placement step. It stops if a cell was added, removed, moved,
+resized or turned. Its log gives the spares used by function, the nets touched, and setup and hold slack before
+and after at the slow corner on max RC and the fast corner on min RC. ``make route-diff RELEASE=1.2`` compares the
+routed DEF with release 1.1's and lists the nets rerouted and the layers whose shapes changed. Sign-off's
+``frozen`` check compares the result with release 1.1's DEF for ports, pins, pin order, outline, placement, base
+layers, clock tree and the layers above Metal5.
 
 Units
 -----

@@ -8,6 +8,7 @@ PICTURE_DEF ?= $(ROUTED_DEF)
 PICTURE_WIDTH ?= 1600
 PICTURE_ECO_CELLS ?=
 PICTURE_SPARE_CELLS ?=
+PICTURE_USED_SPARES ?= $(if $(filter metal,$(LAYOUT)),$(BUILD)/pictures/used_spares.txt)
 PICTURE_ECO_PREFIX ?= eco_
 PICTURE_SPARE_PREFIX ?= spare_
 PICTURES_DIR := $(BUILD)/pictures
@@ -26,9 +27,14 @@ $(PICTURES_DIR)/route.sum: $(PICTURE_DEF) FORCE
 	$(call content_sum,$(PICTURE_DEF) $(PICTURE_LEFS) flow/route_picture.tcl flow/kit.tcl,$(PICTURE_TOOLS) \
 	  def=$(PICTURE_DEF) width=$(PICTURE_WIDTH))
 
-$(PICTURES_DIR)/placement.sum: $(PICTURE_DEF) FORCE
+# Spares that the metal-only ECO took, from its mapping
+$(BUILD)/pictures/used_spares.txt: $(METAL_SPARE_MAP)
 	@mkdir -p $(@D)
-	$(call content_sum,$(PICTURE_DEF) $(PICTURE_ECO_CELLS) $(PICTURE_SPARE_CELLS) $(PICTURE_LEFS) \
+	@awk '$$1 == "spare" {print $$2}' $< > $@ && test -s $@
+
+$(PICTURES_DIR)/placement.sum: $(PICTURE_DEF) $(PICTURE_USED_SPARES) FORCE
+	@mkdir -p $(@D)
+	$(call content_sum,$(PICTURE_DEF) $(PICTURE_ECO_CELLS) $(PICTURE_SPARE_CELLS) $(PICTURE_USED_SPARES) $(PICTURE_LEFS) \
 	  scripts/placement_picture.py,$(PICTURE_TOOLS) def=$(PICTURE_DEF) width=$(PICTURE_WIDTH) \
 	  eco=$(PICTURE_ECO_CELLS) $(PICTURE_ECO_PREFIX) spare=$(PICTURE_SPARE_CELLS) $(PICTURE_SPARE_PREFIX))
 
@@ -50,6 +56,7 @@ $(PICTURES_DIR)/placement.png: $(PICTURES_DIR)/placement.sum
 	@start=$$(date +%s); \
 	  $(PYTHON_EXE) scripts/placement_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
 	    $(addprefix --eco-cells ,$(PICTURE_ECO_CELLS)) $(addprefix --spare-cells ,$(PICTURE_SPARE_CELLS)) \
+	    $(addprefix --used-spares ,$(PICTURE_USED_SPARES)) \
 	    --eco-prefix '$(PICTURE_ECO_PREFIX)' --spare-prefix '$(PICTURE_SPARE_PREFIX)' --width $(PICTURE_WIDTH) \
 	    --out $@ < /dev/null > $(PICTURES_DIR)/placement.log 2>&1; status=$$?; \
 	  grep -E '^(placement picture: [0-9]|placement picture: FAIL|Traceback)' $(PICTURES_DIR)/placement.log; \

@@ -89,11 +89,12 @@ proc check_annotation {path} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "rc corners: cannot read the annotation report of $path"
   }
-  # Accept inputs that reach no pin (the unread stream bits) and the open outputs of spare cells, which have no
-  # wire to extract
+  # Accept inputs that reach no pin (the unread stream bits), the open outputs of spare cells and drivers that
+  # no pin loads, which have no wire to extract
   set unannotated {}
   if {$missing != 0 && [regexp {Found \d+ unannotated drivers\.\n(.*?)Found \d+ partially} $text -> names]} {
     set unread {}
+    set unloaded {}
     set open_outputs 0
     foreach name [split [string trim $names] \n] {
       set name [string trim $name]
@@ -110,6 +111,12 @@ proc check_annotation {path} {
           incr open_outputs
           continue
         }
+        # A driver alone on its net, such as a gate that a metal-only ECO left unused, loads no wire
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [llength [[$iterm getNet] getITerms]] == 1 && ![llength [[$iterm getNet] getBTerms]]} {
+          lappend unloaded $name
+          continue
+        }
       }
       lappend unannotated $name
     }
@@ -119,7 +126,10 @@ proc check_annotation {path} {
     if {$open_outputs} {
       puts "rc corners: open outputs of spare cells, without parasitics: $open_outputs"
     }
-    set missing [expr {$missing - [llength $unread] - $open_outputs}]
+    if {[llength $unloaded]} {
+      puts "rc corners: drivers alone on their nets, without parasitics: [join $unloaded {, }]"
+    }
+    set missing [expr {$missing - [llength $unread] - [llength $unloaded] - $open_outputs}]
   }
   if {$missing != 0 || $partial != 0} {
     set first [expr {[llength $unannotated] ? ", first [join [lrange $unannotated 0 2] {, }]" : ""}]

@@ -31,7 +31,10 @@ def checksum(path):
         return hashlib.sha256(stream.read()).hexdigest()
 
 
-# Liberty pin directions and sequential cells
+# Liberty pin directions, output functions and sequential cells
+
+FUNCTIONS = {}
+
 
 def read_liberty(paths):
     cells = {}
@@ -59,6 +62,14 @@ def read_liberty(paths):
                 if direction:
                     directions.setdefault(pin.group(2), direction.group(1))
             cells[name] = (sequential, directions)
+            functions = {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", body):
+                tail = body[pin.end():]
+                end = re.search(r"\bpin\s*\(", tail)
+                found = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", tail[:end.start() if end else len(tail)])
+                if found and directions.get(pin.group(1)) == "output":
+                    functions[pin.group(1)] = found.group(1)
+            FUNCTIONS[name] = functions
     if not cells:
         fail(f"no cell in {' '.join(paths)}")
     return cells
@@ -212,6 +223,262 @@ def layout_net(layout, layout_names, leaf):
     return buffer[1]["X"][0]
 
 
+# Metal-only patch: new registers, and start nets reused wherever they compute a cone's net
+
+def evaluate(function, values, mask):
+    """Truth table of a Liberty function, from the truth tables of its input pins."""
+    expression = re.sub(r"[A-Za-z_][\w]*", lambda match: f"values[{match.group(0)!r}]", function)
+    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    return eval(expression, {"values": values}) & mask  # noqa: S307
+
+
+def metal_patch(arguments, new, layout, layout_names, changed, cells):
+    clock_pins = ("CLK", "GATE", "A_CLK", "B_CLK")
+    new_inputs = register_inputs(new)
+
+    # Cones of the changed inputs, and of every register that the start layout lacks
+    targets = list(changed)
+    new_registers = {}
+    copied = set()
+    index = 0
+    while index < len(targets):
+        name, pin = targets[index]
+        index += 1
+        cone(new, new_inputs[(name, pin)], copied)
+        for instance in sorted(copied):
+            for nets in new.instances[instance][1].values():
+                for net in nets:
+                    leaf = leaf_of(new, net)
+                    if not leaf or not leaf.startswith("reg:"):
+                        continue
+                    register = leaf[4:].rsplit("/", 1)[0]
+                    if register in layout_names or register in new_registers:
+                        continue
+                    new_registers[register] = f"{arguments.prefix}_q{len(new_registers) + 1:04d}"
+                    for (other, other_pin) in sorted(new_inputs):
+                        if other == register and other_pin not in ("RESET_B", "SET_B"):
+                            targets.append((other, other_pin))
+                    print(f"eco_patch: new register {register}")
+        for (other, other_pin), net in sorted(new_inputs.items()):
+            if other == name:
+                leaf = leaf_of(new, net)
+                if leaf and leaf.startswith("reg:") and leaf[4:].rsplit("/", 1)[0] not in layout_names \
+                        and leaf[4:].rsplit("/", 1)[0] not in new_registers:
+                    fail(f"{leaf} feeds {name} directly and is not in the start layout")
+
+    # Truth tables of the new cone over its support leaves
+    leaves = sorted({leaf_of(new, net) for instance in copied for pin, nets in new.instances[instance][1].items()
+                     if cells[new.instances[instance][0]][1][pin] == "input" for net in nets
+                     if leaf_of(new, net) is not None and not leaf_of(new, net).startswith("const:")})
+    if len(leaves) > 22:
+        fail(f"the cones read {len(leaves)} registers and ports, too many for truth tables")
+    size = 1 << len(leaves)
+    mask = (1 << size) - 1
+    variables = {}
+    for position, leaf in enumerate(leaves):
+        block = 1 << position
+        pattern = ((1 << block) - 1) << block
+        table = 0
+        for start in range(0, size, 2 * block):
+            table |= pattern << start
+        variables[leaf] = table & mask
+    print(f"eco_patch: {len(copied)} cone cells read {len(leaves)} leaves")
+
+    new_tables = {}
+
+    def new_table(net):
+        if net in new_tables:
+            return new_tables[net]
+        leaf = leaf_of(new, net)
+        if leaf is not None:
+            table = (mask if leaf == "const:1" else 0) if leaf.startswith("const:") else variables[leaf]
+        else:
+            instance, pin = new.driver[net]
+            cell, pins = new.instances[instance]
+            values = {each: new_table(nets[0]) for each, nets in pins.items() if cells[cell][1][each] == "input"}
+            table = evaluate(FUNCTIONS[cell][pin], values, mask)
+        new_tables[net] = table
+        return table
+
+    # Truth tables of the start layout's nets that depend on those leaves alone
+    layout_tables = {}
+    for leaf, table in variables.items():
+        if leaf.startswith("reg:"):
+            register, pin = leaf[4:].rsplit("/", 1)
+            if register in layout_names:
+                layout_tables[layout.instances[layout_names[register]][1][pin][0]] = table
+        elif leaf.startswith("port:"):
+            layout_tables[layout_net(layout, layout_names, leaf)] = table
+    for name, (cell, pins) in layout.instances.items():
+        if cell.startswith("sg13g2_tie") and not clean(name).startswith("spare_"):
+            for pin, nets in pins.items():
+                if cells[cell][1][pin] == "output" and nets[0]:
+                    layout_tables[nets[0]] = mask if FUNCTIONS[cell].get(pin) == "1" else 0
+    queue = list(layout_tables)
+    while queue:
+        net = queue.pop()
+        for instance, _ in layout.loads.get(net, []):
+            cell, pins = layout.instances[instance]
+            if cells[cell][0] or clean(instance).startswith("spare_") or not FUNCTIONS.get(cell):
+                continue
+            inputs = {pin: nets[0] for pin, nets in pins.items() if cells[cell][1][pin] == "input"}
+            if not all(each in layout_tables for each in inputs.values()):
+                continue
+            values = {pin: layout_tables[each] for pin, each in inputs.items()}
+            for pin, function in FUNCTIONS[cell].items():
+                output = pins.get(pin, ("",))[0]
+                if output and output not in layout_tables:
+                    layout_tables[output] = evaluate(function, values, mask)
+                    queue.append(output)
+    by_table = {}
+    for net, table in layout_tables.items():
+        by_table.setdefault(table, []).append(net)
+    print(f"eco_patch: {len(layout_tables)} start nets depend on those leaves alone")
+
+    # Build each target from start nets where one computes it, else copy the gate and go on to its inputs
+    extra_loads = {}
+    additions = []
+    net_names = {}
+    gate_count = [0]
+
+    def room(net):
+        return len(layout.loads.get(net, [])) + extra_loads.get(net, 0) < arguments.max_fanout
+
+    avoid = set()
+    if arguments.avoid:
+        avoid = {line.strip().replace("\\", "") for line in open(arguments.avoid)
+                 if line.strip() and not line.startswith("#")}
+        if not avoid:
+            fail(f"no nets in {arguments.avoid}")
+        print(f"eco_patch: {len(avoid)} start nets with little setup margin are not loaded")
+
+    def start_net(table):
+        candidates = [net for net in by_table.get(table, [])
+                      if room(net) and clean(net).replace("\\", "") not in avoid]
+        if not candidates:
+            return None
+        net = min(candidates, key=lambda each: (len(layout.loads.get(each, [])) + extra_loads.get(each, 0), each))
+        extra_loads[net] = extra_loads.get(net, 0) + 1
+        return f"net:{clean(net)}"
+
+    def new_gate(cell, connections):
+        gate_count[0] += 1
+        name = f"{arguments.prefix}_g{gate_count[0]:04d}"
+        additions.append(f"add {name} {cell} " + " ".join(f"{pin}={net}" for pin, net in sorted(connections.items())))
+        return name
+
+    def build(net):
+        if net in net_names:
+            return net_names[net]
+        leaf = leaf_of(new, net)
+        if leaf and leaf.startswith("reg:") and leaf[4:].rsplit("/", 1)[0] in new_registers:
+            result = new_registers[leaf[4:].rsplit("/", 1)[0]]
+        elif leaf and leaf.startswith("const:"):
+            fail(f"a cone reads the constant {leaf}")
+        else:
+            table = new_table(net)
+            result = start_net(table)
+            if result is None:
+                inverse = start_net(~table & mask)
+                if inverse is not None:
+                    result = f"{arguments.prefix}_n{len(net_names) + 1:04d}"
+                    net_names[net] = result
+                    new_gate("sg13g2_inv_1", {"A": inverse, "Y": result})
+                    return result
+            if result is None:
+                if leaf is not None:
+                    fail(f"no start net with room for one more load carries {leaf}")
+                instance, out_pin = new.driver[net]
+                cell, pins = new.instances[instance]
+                connections = {pin: build(nets[0]) for pin, nets in pins.items() if cells[cell][1][pin] == "input"}
+                result = f"{arguments.prefix}_n{len(net_names) + 1:04d}"
+                net_names[net] = result
+                connections[out_pin] = result
+                new_gate(cell, connections)
+                return result
+        net_names[net] = result
+        return result
+
+    joins = []
+    cuts = []
+    registers = []
+    for name, pin in targets:
+        source = build(new_inputs[(name, pin)])
+        if name in new_registers:
+            continue
+        old_net = layout.instances[layout_names[name]][1][pin][0]
+        cuts.append(f"cut {name} {pin} {clean(old_net)}")
+        joins.append(f"join {name} {pin} {source}")
+    for register, output in new_registers.items():
+        cell, pins = new.instances[next(each for each in new.instances if clean(each) == register)]
+        connections = {}
+        for pin, nets in pins.items():
+            direction = cells[cell][1][pin]
+            if direction == "output":
+                connections[pin] = output
+            elif pin in clock_pins:
+                connections[pin] = "clock"
+            elif (register, pin) in new_inputs and pin not in ("RESET_B", "SET_B"):
+                connections[pin] = net_names[nets[0]]
+            else:
+                like = sorted(clean(each) for each, each_pins in new.instances.items()
+                              if clean(each) in layout_names and each_pins[1].get(pin) == nets)
+                if not like:
+                    fail(f"no start register shares {register}'s {pin} net")
+                connections[pin] = f"like:@{like[0]}/{pin}"
+        registers.append(f"add {register} {cell} " + " ".join(f"{pin}={net}" for pin, net in sorted(connections.items())))
+
+    # Start cells that only fed a cut pin stay where they are, with their outputs left open
+    loads = {net: list(pins) for net, pins in layout.loads.items()}
+    for name, pin in targets:
+        if name in new_registers:
+            continue
+        instance = layout_names[name]
+        old_net = layout.instances[instance][1][pin][0]
+        loads[old_net] = [load for load in loads.get(old_net, []) if load != (instance, pin)]
+    unused = []
+    queue = [layout.instances[layout_names[name]][1][pin][0] for name, pin in targets if name not in new_registers]
+    while queue:
+        net = queue.pop()
+        if loads.get(net) or net in layout.ports or net not in layout.driver:
+            continue
+        instance, _ = layout.driver[net]
+        if layout.sequential(instance) or instance in {each for each, _ in unused}:
+            continue
+        cell, pins = layout.instances[instance]
+        outputs = [each for pin, nets in pins.items() if cells[cell][1][pin] == "output" for each in nets]
+        if any(loads.get(each) for each in outputs):
+            continue
+        unused.append((instance, cell))
+        for pin, nets in pins.items():
+            if cells[cell][1][pin] == "input":
+                for each in nets:
+                    loads[each] = [load for load in loads.get(each, []) if load != (instance, pin)]
+                    queue.append(each)
+
+    lines = [
+        f"# Metal-only ECO patch: {arguments.title}",
+        "# Generated by scripts/eco_patch.py --metal (make eco-patch); do not edit.",
+        f"# new synthesis sha256 {checksum(arguments.new)}",
+        f"# start layout netlist sha256 {checksum(arguments.start_layout)}",
+        f"# nets avoided sha256 {checksum(arguments.avoid) if arguments.avoid else 'none'}",
+        "#",
+        "# cut NAME PIN NET: take the register pin off its net",
+        "# add NAME CELL PIN=NET..: a new gate or register; net:NAME is a start net that computes the same",
+        f"#   function of the cone's registers and ports, {arguments.prefix}_ new nets, clock the nearest leaf of the",
+        "#   clock tree, like:@REGISTER/PIN a net of the tree that feeds that pin in the start layout",
+        "# join NAME PIN NET: put the register pin on the net",
+        "# unused NAME CELL: a start cell that only fed a cut pin; it stays in place with its output open",
+        f"# {len(cuts)} register inputs changed, {len(registers)} registers and {len(additions)} gates added, "
+        f"{len(unused)} start cells unused, {len(net_names)} nets reused or new",
+    ]
+    lines += cuts + registers + additions + joins + [f"unused {clean(instance)} {cell}" for instance, cell in unused]
+    with open(arguments.out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"eco_patch: wrote {arguments.out}, {len(registers)} registers and {len(additions)} gates added, "
+          f"{len(unused)} start cells unused")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
@@ -224,6 +491,10 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--load-buffer", default="sg13g2_buf_2", help="buffer that takes a cone's loads")
     parser.add_argument("--title", required=True, help="the change, for the patch's first line")
+    parser.add_argument("--avoid", help="file of start nets on paths with little setup margin, not to be loaded")
+    parser.add_argument("--prefix", default="eco", help="first word of the new gates' and nets' names")
+    parser.add_argument("--metal", action="store_true",
+                        help="a metal-only patch: new registers allowed, start nets reused, start cells kept")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -257,6 +528,9 @@ def main():
         if (name, pin) not in new_inputs:
             fail(f"register {name} has no pin {pin}")
         print(f"eco_patch: changed {name} {pin}")
+    if arguments.metal:
+        metal_patch(arguments, new, layout, layout_names, changed, cells)
+        return
 
     # New cone of each changed input, named afresh
     copied = set()

@@ -25,9 +25,10 @@ TOP_COLOUR = 0xC49C94
 CLOCK_COLOUR = 0x000000
 ECO_COLOUR = 0xFF00FF
 SPARE_COLOUR = 0xFFE600
+USED_SPARE_COLOUR = 0xFF0000
 SHARED_COLOUR = 0xCCCCCC
 # Smallest side in pixels of a marked cell
-MARKED = {"ECO cells": 12, "spare cells": 8}
+MARKED = {"ECO cells": 12, "spare cells": 8, "spares used": 16}
 MACRO_COLOUR = 0xF2F2F2
 
 LANE_NAME = re.compile(r"^lane_bank\[(\d+)\]\.")
@@ -149,6 +150,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--eco-cells", help="file of ECO instance names, one a line")
     parser.add_argument("--spare-cells", help="file of spare instance names, one a line")
+    parser.add_argument("--used-spares", help="file of the spare instances that a metal-only ECO took, one a line")
     parser.add_argument("--eco-prefix", default="eco_")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--width", type=int, default=1600)
@@ -160,12 +162,16 @@ def main():
     print(f"placement picture: {len(components)} components and {len(nets)} nets in {arguments.design}")
     eco_names = read_names(arguments.eco_cells)
     spare_names = read_names(arguments.spare_cells)
+    used_names = read_names(arguments.used_spares)
 
     # Name the categories in legend order
     categories = [(f"lane {lane}", colour) for lane, colour in enumerate(LANE_COLOURS)]
     categories += [(label, colour) for _, label, colour in CENTRE_UNITS]
     categories += [("top level", TOP_COLOUR), ("clock tree", CLOCK_COLOUR), ("ECO cells", ECO_COLOUR),
-                   ("spare cells", SPARE_COLOUR), ("shared logic", SHARED_COLOUR)]
+                   ("spare cells", SPARE_COLOUR)]
+    if used_names:
+        categories += [("spares used", USED_SPARE_COLOUR)]
+    categories += [("shared logic", SHARED_COLOUR)]
     category_of_unit = {prefix: label for prefix, label, _ in CENTRE_UNITS}
 
     def unit_of_name(name):
@@ -194,7 +200,9 @@ def main():
             continue
         if FILL_CELL.match(master):
             continue
-        if name in eco_names or (arguments.eco_prefix and name.startswith(arguments.eco_prefix)):
+        if name in used_names:
+            label = "spares used"
+        elif name in eco_names or (arguments.eco_prefix and name.startswith(arguments.eco_prefix)):
             label = "ECO cells"
         elif name in spare_names or (arguments.spare_prefix and name.startswith(arguments.spare_prefix)):
             label = "spare cells"
@@ -208,7 +216,7 @@ def main():
         cell[name] = [label, master, origin, orient]
     if missing:
         fail(f"no LEF gives the size of {', '.join(sorted(missing))}")
-    for names, kind in ((eco_names, "ECO"), (spare_names, "spare")):
+    for names, kind in ((eco_names, "ECO"), (spare_names, "spare"), (used_names, "used spare")):
         absent = sorted(names - cell.keys())
         if absent:
             fail(f"{len(absent)} {kind} cells of the list are not in the DEF, {absent[0]} first")

@@ -1,57 +1,37 @@
-include = "signoff/edelweiss_mfd.limits.toml"
-design = "design.json"
+# Sign-off of release 1.2, the newest release
+include = ["signoff/edelweiss_mfd.limits.toml", "signoff/edelweiss_mfd.common.toml"]
+design = "build/release/1.2/design.json"
 
-# Routing folder of the layout under sign-off; make passes its own with -D route=DIR. The layout is release 1.0's
-# with the functional ECO of release 1.1, and files.synth is the synthesis of the changed RTL.
+# Release 1.2 is release 1.1's layout with a metal-only ECO on its spare cells, built in the release's copy of
+# the tree. files.synth is the synthesis of the changed RTL.
 [vars]
-route = "build/route"
+route = "build/release/1.2/build/route"
 
 [files]
-synth = "build/synth/edelweiss_mfd.v"
+synth = "build/release/1.2/build/synth/edelweiss_mfd.v"
 def = "$route/route.def"
 gds = "$route/edelweiss_mfd.gds"
 
-# The kit's extra DRC rules are left out above 10,000 cells, as at a release, because on this die they would take
-# over an hour on one core
-[decks]
-extra_rules = false
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[coverage.exclude]]
-module = "cov_sat_add"
-text = ["end else if (exact[32]) begin"]
-reason = "covariance saturation is unreachable from the ports: a word stays within 1,073,221,632 after 4,096 pixels (interface specification, Covariance pass); formal/cov_sat_add.sby proves both clamp branches"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
-reason = "the port is 16 bits wide for the stream, and pixel components and configuration words use bits 11:0 alone (interface specification, sections Configuration packet and Pixels)"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.release_first", "u_reset_sync.release_second"]
-reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer (specification, Clocks, resets and modes)"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and stitched by location after global placement, so the synthesized netlist has plain flip-flops and scan_in and scan_out unconnected"
-
-# Release 1.1 is made on release 1.0's routed layout, rebuilt from its commit by make base
 [frozen]
-start = "build/base/build/route/route.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_059510_", "spare_*_flop"]
-reason = "_059510_ held bit 29 of the result register at 0 and drives nothing once the flag's logic feeds that register, so the patch removes it; the spare scan flip-flops are new flip-flops off the clock tree, their clock pins tied low until a metal-only ECO uses one"
+start = "build/release/1.1/build/route/route.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_077_flop"]
+reason = "spare_077_flop is the spare flip-flop that release 1.2 takes for u_sequencer.error_cause, so its clock pin leaves its tie net for a leaf net of the clock tree and the tree gains one sink; the change is limited to Metal1 to Metal5 and their vias, so the layers above them are held with the base layers"
+
+# A metal-only ECO changes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
