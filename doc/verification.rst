@@ -11,13 +11,15 @@ Model and cases
 ---------------
 
 model/fp32_ops.py computes every FP32 operation exactly with integers and rounds once, and
-model/mfd_model.py runs a tile or a whole input stream. tests/test_model.py (12 tests, about 1 s) compares the
+model/mfd_model.py runs a tile or a whole input stream. tests/test_model.py (14 tests, about 2 s) compares the
 FP32 operations with the host's binary32 arithmetic on 20,000 random operands each where flush-to-zero cannot
 matter, checks 55 special cases, a worked tile, the centroid and tie rules, the weights of correlated classes
 against a double-precision solve, and the stream rules against the tile runs. It failed on copies of the model
 with ties rounded away from zero, a truncating instead of flooring covariance term, a back solve that read
 L(i, k) for L(k, i), and the misplaced-TLAST check removed. Its test of the score-clamped flag failed on copies
-that take the flag after the clamp and that flag the bounds themselves.
+that take the flag after the clamp and that flag the bounds themselves. Its tests of the error word, with
+0x50000000 after a configuration beat in a tile and 0x10000000 after the other four errors, failed on copies that
+set bit 30 on every error word, on none, and that keep the cause into the next tile.
 
 tests/cases/gen_cases.py writes every case file from fixed seeds, and CI checks that a fresh run gives the
 committed files.
@@ -39,11 +41,14 @@ tb/edelweiss_mfd_tb.sv runs as the ``signoff`` bench in Verilator, in the runs t
    * - ``test=random``, seeds 1, 2, 8
      - Random tiles and configurations, random gaps on the input and random ready on the output
    * - ``test=errors``
-     - Every tile and packet error with its recovery, pixels with no configuration, an error word right after
-       a clamped word
+     - Every tile and packet error with its recovery, a configuration beat in an iteration, covariance and
+       scoring pass, a pass too short right after such an error, pixels with no configuration, an error word
+       right after a clamped word; the two streams cut in the scoring pass run again at full input rate
    * - ``test=resets``, and from a random start state
      - Reset idle, in mid-traffic at a spread of beats of a packet and of a pixel, mid-pass, in the FP32 phase,
-       during results, at the minimum length, with a beat offered in the first cycle after reset
+       during results, at the minimum length, with a beat offered in the first cycle after reset, between a
+       configuration beat in a tile and its error word, and in the first cycle after an error word is taken,
+       each followed by an error word of another cause
    * - ``test=bist``
      - Every bank through both ports, masks, write-through, read latency and hold, requests before
        ``bist_ack``, ``bist_en`` at a spread of beats of a packet and of a tile and right after reset, pixels
@@ -75,6 +80,14 @@ rtl/score.sv: the high bound missed, the low bound missed, each bound itself fla
 register stuck at 0, no clear on an invalid class and the flag on the error word. A mutant that no run catches,
 or that cannot be built or run to a verdict, fails the target. All seven were caught; a mutant that changes
 nothing, given through ``--add``, was reported as a survivor with exit 1.
+
+The error cause in bit 30 is checked the same way, since the error words of the stream cases come from the
+model. Every word is also checked to have bit 31 clear and bit 30 clear outside an error word, and the reset
+steps build their own error words, 0x50000000 and 0x10000000. On release 1.1's RTL, which never sets bit 30,
+``test=errors`` and both ``test=resets`` runs fail. ``make cause-mutants`` (scripts/cause_mutants.py) runs
+``test=errors`` and both ``test=resets`` runs on six mutants in rtl/sequencer.sv and rtl/score.sv: the cause
+never captured, captured on every error, never cleared, bit 30 on result words, and bit 30 of the error word
+stuck at 0 and at 1. It follows the rules of ``make flag-mutants``, and ``--add`` takes the file as well.
 
 Unit benches and proof
 ----------------------
@@ -246,9 +259,15 @@ Layout checks
    * - Spare cells in flow/spares.tcl and scripts/spare_table.py
      - A spare moved onto another cell (the placement check fails), a stale committed table, a truncated DEF, a
        DEF without spares, an unplaced spare and a spare with an open input
-   * - Spare scan flip-flops in scripts/scan_chains.py
-     - A netlist copy with one input of ``spare_000_flop`` on a functional net (a scan flip-flop with Q open that
-       is not a tied spare)
+   * - Spare cells in the own checks (``make spare-faults``, scripts/break_spares.py and break_spares.tcl)
+     - Eleven copies of release 1.1's routed layout, each failing its check: a loaded net dropped from the SPEF and
+       a functional register's Q taken off its net (annotation), that register's clock pin tied, a spare
+       flip-flop with D on a functional net and one whose Q takes the register's loads (clock tree), the register
+       with Q open, the spare with D on a functional net and with SCE left out (chain trace), and the register's
+       clock pin tied, the spare's D on a functional net and the spare driving loads (constraint check). The old
+       exceptions let five of them pass. The intact layout passes all four checks.
+   * - Spare mapping inputs (flow/metal_eco.mk, before the metal-only stage)
+     - A copy of eco/release-1.2/spare_map.txt whose recorded hash of release 1.1's DEF has one digit changed
    * - scripts/pin_table.py (``make pin-table``, ``make check-pin-table``)
      - A truncated PINS section, ``clk`` moved inside the edge, a pin on a corner, a POLYGON shape, a pin
        count one too high, a LEF pin longer than the DEF's, a pin missing from the LEF, a missing DEF or
@@ -282,11 +301,13 @@ cell views that sign-off reads.
      - The scan shift through every chain of the routed netlist and the reset from an unknown state
 
 A session stops when its SPEF is missing, when the SPEF's capacitance unit is not that of the corner's RC, and
-when any driver is left without parasitics, but for inputs that reach no pin and outputs on no net (the spare
-cells' outputs), which are counted and printed. The clock check leaves out register clock pins on a tie cell's
-net (the spare flip-flops) and prints their number, and the chain trace puts a scan flip-flop with Q open on no
-chain only if every one of its inputs is on a tie cell's net. These exceptions of the clock and annotation
-checks were not seen to fail on a bad input of their own. The simulations run the kit's cell and SRAM models without timing,
+when any driver is left without parasitics, but for inputs that reach no pin, outputs on no net of spare cells
+(every input on a tie cell's net), and drivers that no pin loads (in release 1.2, the gate that the metal-only
+ECO left unused and the tie cell whose one load it took), which are counted and printed. The clock check leaves
+out a flip-flop only if its clock and every other input are on a tie cell's net and its outputs drive nothing
+(the free spare flip-flops), and prints their number. The chain trace puts a scan flip-flop with Q open on no
+chain only under the same rule, and the constraint check notes such a clock pin instead of failing on it. Each of
+these exceptions was seen to fail on a bad input (``make spare-faults``, above). The simulations run the kit's cell and SRAM models without timing,
 so they show connectivity and reset values, not races. The constraints set no slew limit on clock paths, so no
 own clock-slew check is needed; the sign-off holds clock-pin slew to 150 ps.
 
