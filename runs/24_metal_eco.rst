@@ -97,3 +97,7 @@ The own annotation check stopped on two drivers left without a loaded net (``_05
 now counts and prints drivers alone on their nets instead of failing. Then the four own checks passed: setup
 +0.322 / hold +0.056 ns, tightest stage 0.322 ns with 0 of 45 out of band, insertion 2.182 ns and skew 0.273 ns at the slow corner on max RC, 0.962 ns and 0.134 ns at
 the fast corner on min RC.
+
+``make spare-faults RELEASE=1.2`` ran on this layout in the working tree: the four checks pass on the intact
+layout, and each of the eleven faulty copies was seen to fail its check, with spare_000_flop, which release 1.2
+leaves free, as the spare that the faults misuse.
