@@ -76,7 +76,9 @@ packet rather than start a new one. The sequencer keeps the cause in one registe
 condition in every cycle of the idle and run states and held through the error states, and the score unit
 writes it into bit 30 of the error word. The registers of bit 30 were already in release 1.0, held at 0, so the
 change adds one register, taken from a spare flip-flop. Latency, tile time and the order of the words do not
-change. Release 1.2 is built on release 1.1's routed layout by a metal-only ECO (ECO for release 1.2).
+change. Release 1.2 is built on release 1.1's routed layout by a metal-only ECO (ECO for release 1.2). It is
+commit cb2f5c5, signed off by run 25 and released by ``signoff run --release`` from a clean checkout of that
+commit (runs/26).
 
 ECO for release 1.1
 -------------------
