@@ -70,3 +70,5 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 24_metal_eco,e783145 (working tree),signoff,0.322,0.000,0.056,0,0,1796247,metal-only ECO on 11 spares; first patch reused release 1.1 net names (loop and -2.816 ns); loading _000952_ cost 0.66 ns (+0.107 ns) until nets within 1.0 ns were avoided; frozen layers key corrected
 25_signoff,dffb275 (export without .git),signoff,0.322,0.000,0.056,0,0,1796247,SIGNOFF PASS 30 checks with --record; all three releases equal their hashes; frozen 0 added 0 removed 0 resized 0 moved 37 nets rerouted; own +0.322 / +0.056; insertion 2.182 skew 0.273; IR 0.42%; power 75.6 mW
 26_release,cb2f5c5 (layout of run 25),signoff,0.322,0.000,0.056,0,0,1796247,SIGNOFF PASS with --release from a clean clone: 31 checks with the record held; all three releases equal their hashes; make views check-pin-table check-spare-table check-eco-patch check-spare-map pass; .ci/run passed in 22.6 min
+27_record_1_1,dffb275 (export without .git),signoff,0.322,0.000,0.056,0,0,1796247,make signoff RELEASE=1.1 with --record: SIGNOFF PASS 30 checks; record rows of edelweiss_mfd_1_1 written
+28_record_1_0,dffb275 (export without .git),signoff,0.322,0.000,0.056,0,0,1779703,make signoff RELEASE=1.0 with --record: SIGNOFF PASS 29 checks (frozen not applicable); record rows of edelweiss_mfd_1_0 written

@@ -14,3 +14,33 @@ edelweiss_mfd,setup_slack_ns,0.321917
 edelweiss_mfd,synth_cells,54855
 edelweiss_mfd,timed_endpoints,33126
 edelweiss_mfd,wire_length_um,6.45808e+06
+edelweiss_mfd_1_0,bench_latency_cycles,17
+edelweiss_mfd_1_0,bench_tile_cycles,534212
+edelweiss_mfd_1_0,cell_area_um2,1.00957e+06
+edelweiss_mfd_1_0,core_area_um2,3.35684e+06
+edelweiss_mfd_1_0,die_area_um2,3.41997e+06
+edelweiss_mfd_1_0,excepted_endpoints,4
+edelweiss_mfd_1_0,exceptions,7
+edelweiss_mfd_1_0,hold_slack_ns,0.055917
+edelweiss_mfd_1_0,max_delays_ns,3.94
+edelweiss_mfd_1_0,period_ns,7.14
+edelweiss_mfd_1_0,power_mw,75.5812
+edelweiss_mfd_1_0,setup_slack_ns,0.321761
+edelweiss_mfd_1_0,synth_cells,54452
+edelweiss_mfd_1_0,timed_endpoints,33121
+edelweiss_mfd_1_0,wire_length_um,6.43741e+06
+edelweiss_mfd_1_1,bench_latency_cycles,17
+edelweiss_mfd_1_1,bench_tile_cycles,534212
+edelweiss_mfd_1_1,cell_area_um2,1.02611e+06
+edelweiss_mfd_1_1,core_area_um2,3.35684e+06
+edelweiss_mfd_1_1,die_area_um2,3.41997e+06
+edelweiss_mfd_1_1,excepted_endpoints,4
+edelweiss_mfd_1_1,exceptions,7
+edelweiss_mfd_1_1,hold_slack_ns,0.055787
+edelweiss_mfd_1_1,max_delays_ns,3.94
+edelweiss_mfd_1_1,period_ns,7.14
+edelweiss_mfd_1_1,power_mw,75.5941
+edelweiss_mfd_1_1,setup_slack_ns,0.321792
+edelweiss_mfd_1_1,synth_cells,54490
+edelweiss_mfd_1_1,timed_endpoints,33121
+edelweiss_mfd_1_1,wire_length_um,6.45478e+06
