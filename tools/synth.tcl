@@ -47,8 +47,13 @@ if {![llength $clock_gates]} {
 }
 set_dont_touch $clock_gates
 
-# Functional constraints; they read the port budget helper in /opt/signoff
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Functional constraints of the speed grade; they read the port budget helper in /opt/signoff and the shared
+# constraints in constraints/
+set func_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    set func_sdc $::env(FUNC_SDC)
+}
+read_sdc -read_dir /opt/signoff -read_dir constraints $func_sdc
 
 synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
 write_netlist $out_dir/$top.v

@@ -23,7 +23,7 @@ TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/edelweiss_mfd.v
-SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(SLOW_LIBS) $(TECH_LEF)
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIBS) $(TECH_LEF)
 
 $(SYNTH_DIR)/inputs.sum: FORCE
 	@mkdir -p $(@D)
