@@ -3,13 +3,20 @@
 BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+# Constraints of each mode, and the speed grade's own layout settings. A release copy of another speed grade is
+# given its own by flow/release.mk.
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+GRADE_SETTINGS ?=
+export FUNC_SDC SHIFT_SDC GRADE_SETTINGS
+MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
 
 # Releases, oldest first. The tree holds release 1.0, and each later release is a copy of the tree with the
-# patches under eco/ applied (flow/release.mk). RELEASE selects the release that the bench, sign-off, views, own
-# checks and pictures act on. make runs in a release's copy with RELEASE_SOURCE set to that release.
-RELEASES := 1.0 1.1 1.2
-RELEASE ?= $(lastword $(RELEASES))
+# patches under eco/ applied (flow/release.mk). Release 2.0 is the 150 MHz speed grade of release 1.2. RELEASE
+# selects the release that the bench, sign-off, views, own checks and pictures act on, release 1.2 by default.
+# make runs in a release's copy with RELEASE_SOURCE set to that release.
+RELEASES := 1.0 1.1 1.2 2.0
+RELEASE ?= 1.2
 ifdef RELEASE_SOURCE
 override RELEASE := $(RELEASE_SOURCE)
 endif
@@ -21,10 +28,13 @@ endif
 CONFIG_1.0 := signoff/edelweiss_mfd_1_0.toml
 CONFIG_1.1 := signoff/edelweiss_mfd_1_1.toml
 CONFIG_1.2 := signoff/edelweiss_mfd.toml
-TREE_CONFIG := $(CONFIG_1.0)
+CONFIG_2.0 := signoff/edelweiss_mfd_150.toml
+TREE_CONFIG := $(if $(filter 2.0,$(RELEASE_SOURCE)),$(CONFIG_2.0),$(CONFIG_1.0))
+# The grade's configuration names its copy's files from the project's root, and the copy's own from its root
+TREE_CONFIG_VARS := $(if $(filter 2.0,$(RELEASE_SOURCE)),-D tree=. -D design=design.json -D route=build/route)
 CONFIG := $(if $(RELEASE_SOURCE),$(TREE_CONFIG),$(CONFIG_$(RELEASE)))
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
-CONFIG_FILES = $(CONFIG) signoff/edelweiss_mfd.common.toml signoff/edelweiss_mfd.limits.toml $(wildcard signoff/pending)
+CONFIG_FILES = $(CONFIG) signoff/edelweiss_mfd.common.toml $(wildcard signoff/*.limits.toml signoff/pending)
 
 # The goals on a release's layout act on this tree's own build in a copy, and at the root for release 1.0. At the
 # root for a later release, flow/release.mk runs them in that release's copy.
@@ -96,11 +106,11 @@ early: $(EARLY_DIR)/pass
 
 $(EARLY_DIR)/inputs.sum: $(CHECKED_DESIGN) FORCE
 	@mkdir -p $(@D)
-	$(call content_sum,$(CHECKED_DESIGN) $(TREE_CONFIG) signoff/edelweiss_mfd.common.toml signoff/edelweiss_mfd.limits.toml design.json $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,$(shell $(SIGNOFF) --version 2>&1))
+	$(call content_sum,$(CHECKED_DESIGN) $(TREE_CONFIG) signoff/edelweiss_mfd.common.toml $(wildcard signoff/*.limits.toml) design.json $(wildcard constraints/*.sdc) $(MODE_SDCS) /opt/signoff/sdc.tcl,$(shell $(SIGNOFF) --version 2>&1) $(TREE_CONFIG_VARS))
 
 $(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sum
 	@rm -f $@
-	$(SIGNOFF) run $(TREE_CONFIG) --early $(CHECKED_DESIGN) --out $(EARLY_DIR)/signoff -j 4
+	$(SIGNOFF) run $(TREE_CONFIG) $(TREE_CONFIG_VARS) --early $(CHECKED_DESIGN) --out $(EARLY_DIR)/signoff -j 4
 	@touch $@
 
 # Testbench, coverage and mutants on the RTL of the selected release. A later release's bench runs from the root

@@ -107,6 +107,11 @@ foreach y $channel_ys {
   set node [add_trunk_buffer clock_band_${band}_node $trunk_cell $middle_net $centre_x $y]
   lappend band_nodes $node
   lappend nodes [list $node $centre_x $y 0.0]
+  # Add nodes beside it where the clock gates outnumber a node's fanout
+  for {set extra 1} {$extra < $trunk_nodes_per_band} {incr extra} {
+    set node [add_trunk_buffer clock_band_${band}_node_$extra $trunk_cell $middle_net $centre_x $y]
+    lappend nodes [list $node $centre_x $y 0.0]
+  }
   incr band
 }
 

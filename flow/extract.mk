@@ -27,7 +27,7 @@ PLACED_CONTROL := $(ROUTED_CHECK_DIR)/control_placed.tsv
 SIGNOFF_CELL_VIEWS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_,slow_1p08V_125C.lib \
   fast_1p32V_m40C.lib)
 ROUTED_CHECK_COMMON := flow/kit.tcl flow/rc_corners.tcl $(FLOW_KIT) $(SIGNOFF_CELL_VIEWS) \
-  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
+  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) $(MODE_SDCS)
 
 $(ROUTED_CHECK_DIR):
 	mkdir -p $@

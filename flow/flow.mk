@@ -9,7 +9,7 @@ endif
 
 PNR_DIR ?= build/pnr
 DESIGN_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/edelweiss_mfd.v)
-DESIGN_SDC ?= constraints/func.sdc
+DESIGN_SDC ?= $(or $(FUNC_SDC),constraints/func.sdc)
 OPENROAD ?= openroad
 PYTHON ?= python3
 export PNR_DIR DESIGN_NETLIST DESIGN_SDC
@@ -23,7 +23,7 @@ FLOW_KIT := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef 
   libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells)
-FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(FLOW_KIT)
+FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FLOW_KIT)
 PNR_SETTINGS := $(PNR) $(shell $(firstword $(PNR)) -version 2>/dev/null | tail -1) $(DESIGN_NETLIST) $(DESIGN_SDC)
 
 .PHONY: floorplan macros pins scan pdn place place-reports check-floorplan stage-slack layout-clean FORCE
@@ -76,7 +76,7 @@ $(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.sum
 	$(call run_stage,pdn)
 
 $(PNR_DIR)/place.sum: $(PNR_DIR)/pdn.odb FORCE
-	$(call content_sum,$< $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/endpoint_slack.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/endpoint_slack.tcl flow/spares.tcl flow/capture_at_pins.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/place.odb: $(PNR_DIR)/place.sum
 	$(call run_stage,place)
 
@@ -99,6 +99,16 @@ check-floorplan: $(PNR_DIR)/place.odb
 
 stage-slack: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/stage_slack.py $(PNR_DIR)/place_endpoints.tsv
+
+# Worst setup path of each class at placement: SRAM read capture, lane stages, FP32, control fan-out, ports and
+# clock gating
+.PHONY: path-classes
+path-classes: $(PNR_DIR)/place_classes.rpt
+$(PNR_DIR)/place_classes.rpt: $(PNR_DIR)/place.odb flow/path_classes.tcl flow/control_nets.tcl
+	@rm -f $@
+	@$(PNR) flow/path_classes.tcl < /dev/null > $(PNR_DIR)/path_classes.log 2>&1; status=$$?; \
+	  grep -E '^(Error|\[ERROR)' $(PNR_DIR)/path_classes.log; test $$status -eq 0 -a -s $@
+	@cat $@
 
 layout-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.sum $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.log $(PNR_DIR)/*.png

@@ -48,6 +48,11 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+if {$capture_at_pins} {
+  source $flow_dir/capture_at_pins.tcl
+  finish_step capture_at_pins
+}
+
 source $flow_dir/scan_stitch.tcl
 finish_step scan_stitch
 
@@ -105,6 +110,13 @@ global_connect
 detailed_placement
 check_placement -verbose -report_file_name $pnr_dir/place_check.rpt
 finish_step detailed_placement
+
+# Put the spare-cell clusters in the free sites that the legal placement leaves
+if {$place_spares} {
+  source $flow_dir/spares.tcl
+  check_placement -verbose -report_file_name $pnr_dir/place_check.rpt
+  finish_step spares
+}
 
 # Stop on any cell left off the supply nets
 set block [ord::get_db_block]

@@ -11,10 +11,12 @@ RELEASE_DIR := build/release
 RELEASE_COPIES := $(filter-out 1.0,$(RELEASES))
 RELEASE_PREVIOUS_1.1 := 1.0
 RELEASE_PREVIOUS_1.2 := 1.1
+RELEASE_PREVIOUS_2.0 := 1.2
 
 # Patches of each release, applied in name order on those of the releases before it
 RELEASE_PATCHES_1.1 := $(sort $(wildcard eco/release-1.1/*.patch))
 RELEASE_PATCHES_1.2 := $(RELEASE_PATCHES_1.1) $(sort $(wildcard eco/release-1.2/*.patch))
+RELEASE_PATCHES_2.0 := $(RELEASE_PATCHES_1.2) $(sort $(wildcard eco/release-2.0/*.patch))
 
 # ECO patch of each release's layout, derived from its RTL and the previous release's layout
 RELEASE_ECO_PATCH_1.1 := eco/release-1.1/clamp_flag.eco
@@ -31,6 +33,11 @@ RELEASE_SETTINGS_1.2 = LAYOUT=metal METAL_START_DB=$(CURDIR)/$(RELEASE_DIR)/1.1/
   ECO_PATCH=$(RELEASE_ECO_PATCH_1.2) ECO_TITLE="error cause in bit 30 of the error word" ECO_OPTIONS="--metal --prefix cause --avoid build/eco/critical_nets.txt" \
   ECO_START_NETLIST=$(CURDIR)/$(RELEASE_DIR)/1.1/build/route/route.v \
   ECO_START_RTL="$(addprefix $(CURDIR)/$(RELEASE_DIR)/1.1/src/,$(RTL_FILES))"
+
+# Release 2.0 is the 150 MHz grade of release 1.2, laid out anew in the same outline with the grade's
+# constraints and settings
+RELEASE_SETTINGS_2.0 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRADE_SETTINGS=flow/grade_150.tcl \
+  GRID_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def
 
 # Mutant runs of each release's own change, made in its copy
 RELEASE_MUTANTS_1.1 := flag-mutants
@@ -112,8 +119,9 @@ define make_layout
 	$(call check_layout,$(1),$(RELEASE_DIR)/$(1)/src)
 endef
 
-# Layouts: release 1.0 is the tree's own, and each later one starts from the one before
-release-layouts: release-$(lastword $(RELEASES))
+# Layouts: release 1.0 is the tree's own, and each later one of the 140 MHz grade starts from the one before.
+# Release 2.0 starts from its own placement.
+release-layouts: release-1.2 release-2.0
 
 release-1.0: $(ROUTED_DEF) $(ROUTED_NETLIST) $(GDS) $(PLACED_DB)
 	$(call check_layout,1.0,.)
@@ -124,12 +132,20 @@ release-1.1: release-1.0 $(RELEASE_DIR)/1.1/design.json
 release-1.2: release-1.1 $(RELEASE_DIR)/1.2/design.json
 	$(call make_layout,1.2)
 
+release-2.0: $(RELEASE_DIR)/2.0/design.json
+	$(call make_layout,2.0)
+
 # The selected release's layout with the netlist and abstract that sign-off reads
 ifeq ($(RELEASE),1.0)
 release-views: release-1.0 $(VIEWS_LAYOUT)
 else
 release-views: release-$(RELEASE)
 	@$(call release_make,$(RELEASE)) $(VIEWS_LAYOUT) < /dev/null
+endif
+
+# The grade's sign-off compares its outline, ports and pins with release 1.2's layout
+ifeq ($(RELEASE),2.0)
+release-views power-grid grid-faults own-checks: release-1.2
 endif
 
 # Any goal in the selected release's tree, with its settings: make release-make RELEASE=1.1 GOALS=check-cases
@@ -148,7 +164,7 @@ $(RELEASE_MUTANT_RUNS): release-mutants-%: $(RELEASE_DIR)/%/design.json
 # The goals on a later release's layout run in its copy. pin-table and spare-table write the tree's documents.
 ifeq ($(RELEASE_HERE),no)
 RELEASE_FORWARDED := views check-models own-checks pictures check-pin-table check-spare-table check-spare-map \
-  route-diff spare-faults
+  route-diff spare-faults power-grid grid-faults path-classes stage-slack
 
 $(RELEASE_FORWARDED): release-$(RELEASE)
 	@$(call release_make,$(RELEASE)) $@ < /dev/null

@@ -58,6 +58,8 @@ set sram_strap_offset 6.0
 set signal_layers Metal2-Metal5
 # The clock trunk, the nets of the tree that reach no register or SRAM, keeps to the two upper layers
 set clock_trunk_layers Metal4-Metal5
+# Trunk nodes at each band's channel level, each feeding at most eight taps and clock gates
+set trunk_nodes_per_band 1
 set place_density 0.45
 set scan_chains 8
 set scan_buffer sg13g2_buf_4
@@ -74,3 +76,14 @@ set route_overflow_limit 0
 # Timing ECO
 # Setup margin on the slow corner's RC
 set eco_setup_margin 0.3
+
+# Spare cells, placed with the design's own cells by a speed grade that carries them from placement on
+set place_spares 0
+# Bank read capture flops moved to their SRAM output pins after global placement
+set capture_at_pins 0
+
+# Speed grade
+# A speed grade's own settings follow, and override those above
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

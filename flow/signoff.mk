@@ -48,6 +48,23 @@ $(GDS): $(ROUTE_DIR)/gds.sum
 # Own checks of the routed design: timing and stage slack on the parasitics of each RC corner, the clock tree, and
 # the scan shift and reset simulations of the routed netlist. Each reports its own verdict, and all of them run.
 OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
+# The speed grade keeps release 1.2's power grid, which its own checks compare with release 1.2's routed DEF
+ifeq ($(RELEASE),2.0)
+OWN_CHECKS += power-grid
+endif
+GRID_REFERENCE_DEF ?=
+GRID_FAULTS_DIR := $(BUILD)/grid_faults
+
+.PHONY: power-grid grid-faults
+power-grid: $(ROUTED_DEF) | $(ROUTED_CHECK_DIR)
+	@test -s "$(GRID_REFERENCE_DEF)" || { echo "power grid: FAIL, no reference DEF ($(or $(GRID_REFERENCE_DEF),unset))"; exit 1; }
+	$(PYTHON) scripts/compare_grid.py --reference $(GRID_REFERENCE_DEF) --design $(ROUTED_DEF) \
+	  --report $(ROUTED_CHECK_DIR)/power_grid.rpt
+
+# The comparison on faulty copies of the reference, each of which it must fail
+grid-faults:
+	@test -s "$(GRID_REFERENCE_DEF)" || { echo "grid faults: FAIL, no reference DEF ($(or $(GRID_REFERENCE_DEF),unset))"; exit 1; }
+	$(PYTHON) tests/break_grid.py --def $(GRID_REFERENCE_DEF) --out $(GRID_FAULTS_DIR)
 
 OWN_CHECKS_RESULT := $(ROUTED_CHECK_DIR)/own_checks.txt
 

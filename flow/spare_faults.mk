@@ -8,7 +8,7 @@ endif
 SPARE_FAULTS_DB ?= $(ROUTE_DIR)/final.odb
 SPARE_FAULTS_DEF ?= $(ROUTE_DIR)/route.def
 SPARE_FAULTS_NETLIST ?= $(ROUTE_DIR)/route.v
-SPARE_FAULTS_SDC ?= constraints/func.sdc
+SPARE_FAULTS_SDC ?= $(FUNC_SDC)
 SPARE_FAULTS_FLOP ?= u_axis_in\.packet_active\$$
 SPARE_FAULTS_SPARE ?= spare_000_flop
 SPARE_FAULTS_DIR := $(BUILD)/spare_faults

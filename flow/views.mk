@@ -65,7 +65,7 @@ endif
 
 # Constraints of each mode and the timing model of each corner, on the parasitics of the RC corners
 VIEWS_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) flow/views.tcl $(FLOW_COMMON) \
-  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
+  $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) $(MODE_SDCS)
 VIEWS_SLOW_LIBS := $(filter %slow_1p08V_125C.lib,$(FLOW_KIT))
 VIEWS_FAST_LIBS := $(filter %fast_1p32V_m40C.lib %fast_1p32V_m55C.lib,$(FLOW_KIT))
 

@@ -7,6 +7,12 @@ set route_dir $::env(ROUTE_DIR)
 set views_dir $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 set constraints_dir [file join [file dirname $flow_dir] constraints]
+set mode_sdcs [dict create func $constraints_dir/func.sdc shift $constraints_dir/shift.sdc]
+foreach {mode variable} {func FUNC_SDC shift SHIFT_SDC} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    dict set mode_sdcs $mode $::env($variable)
+  }
+}
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # Sign-off times the slow corner on maximum RC and the fast one on minimum RC
 set corner_parasitics {slow max fast min}
@@ -62,7 +68,7 @@ if {$step eq "abstract"} {
 } elseif {$step in {func shift}} {
   # Write one mode's constraints with the port budgets resolved against the tree at both corners
   read_corner_libs
-  read_constraints $constraints_dir/$step.sdc {slow fast}
+  read_constraints [dict get $mode_sdcs $step] {slow fast}
   write_sdc -digits 4 $views_dir/${top}_$step.sdc.written
 
   # Name no library in the drivers, so that the file reads with either corner's cells
@@ -87,7 +93,7 @@ if {$step eq "abstract"} {
   # driving cell to every arc. The driver belongs to the design that uses the model.
   rename set_driving_cell views_set_driving_cell
   proc set_driving_cell {args} {}
-  read_constraints $constraints_dir/func.sdc $step
+  read_constraints [dict get $mode_sdcs func] $step
   rename set_driving_cell {}
   rename views_set_driving_cell set_driving_cell
   report_parasitic_annotation

@@ -17,7 +17,7 @@ proc setting {name default} {
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 2.7]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set design [setting CLOCK_TREE_DB ""]
-set sdc [setting CLOCK_TREE_SDC constraints/func.sdc]
+set sdc [setting CLOCK_TREE_SDC [setting FUNC_SDC constraints/func.sdc]]
 set report [setting CLOCK_TREE_REPORT ""]
 set corner [setting CLOCK_TREE_CORNER slow]
 set spef [setting CLOCK_TREE_SPEF ""]

@@ -113,7 +113,7 @@ if {$step eq "flat"} {
   read_db [need_file [setting ROUTE_DIR]/final.odb]
   read_spef $spef
   set ::clock_tree_built 1
-  read_sdc [need_file [setting MODEL_SDC constraints/func.sdc]]
+  read_sdc [need_file [setting MODEL_SDC [setting FUNC_SDC constraints/func.sdc]]]
   read_spef $spef
   set_propagated_clock [all_clocks]
   puts "model timing: flat $top at $corner with [file tail $spef]"

@@ -1,4 +1,4 @@
-# Settings shared by every release
+# Settings shared by every release and speed grade
 
 # The kit's extra DRC rules are left out above 10,000 cells, as at a release, because on this die they would take
 # over an hour on one core
@@ -7,14 +7,6 @@ extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[coverage.exclude]]
 module = "cov_sat_add"

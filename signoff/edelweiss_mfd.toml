@@ -1,9 +1,19 @@
-# Sign-off of release 1.2, the newest release
+# Sign-off of release 1.2, the newest release of the 140 MHz grade
 include = ["signoff/edelweiss_mfd.limits.toml", "signoff/edelweiss_mfd.common.toml"]
 design = "build/release/1.2/design.json"
 
 # Release 1.2 is release 1.1's layout with a metal-only ECO on its spare cells, built in the release's copy of
 # the tree. files.synth is the synthesis of the changed RTL.
+
+# Modes of the 140 MHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [vars]
 route = "build/release/1.2/build/route"
 

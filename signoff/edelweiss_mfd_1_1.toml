@@ -4,6 +4,16 @@ design = "build/release/1.1/design.json"
 
 # Release 1.1 is release 1.0's layout with the functional ECO of the score-clamped flag, built in the release's
 # copy of the tree. files.synth is the synthesis of the changed RTL.
+
+# Modes of the 140 MHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [vars]
 route = "build/release/1.1/build/route"
 
