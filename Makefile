@@ -120,15 +120,17 @@ BENCH_SOURCE := $(if $(filter yes,$(RELEASE_HERE)),,build/release/$(RELEASE)/src
 BENCH_DESIGN := $(if $(BENCH_SOURCE),build/release/$(RELEASE)/design.json,design.json)
 BENCH_INPUTS = $(BENCH_DESIGN) $(CONFIG_FILES) $(addprefix $(BENCH_SOURCE),$(RTL_FILES)) \
   $(sort $(shell find $(addprefix $(BENCH_SOURCE),tb tests/cases model) -type f 2>/dev/null))
+# BENCH_CHECKS=lock,design,bench runs the bench alone, as CI does for a release whose sources are frozen.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench: $(BENCH_DIR)/pass
 
 $(BENCH_DIR)/inputs.sum: $(BENCH_DESIGN) FORCE
 	@mkdir -p $(@D)
-	$(call content_sum,$(BENCH_INPUTS),$(shell $(SIGNOFF) --version 2>&1))
+	$(call content_sum,$(BENCH_INPUTS),$(shell $(SIGNOFF) --version 2>&1) $(BENCH_CHECKS))
 
 $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sum
 	@rm -f $@
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_DIR)/signoff -j 8
+	$(SIGNOFF) run $(CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_DIR)/signoff -j 8
 	@touch $@
 
 # Mutants of the score-clamped flag, each of which a bench run must catch. They need release 1.1's RTL or later.
@@ -150,6 +152,16 @@ cause-mutants:
 	$(PYTHON) scripts/cause_mutants.py --simulator "$(call rtl_sim,$(BENCH_TOP))" --models $(GATESIM_MODELS) \
 	  --out $(CAUSE_MUTANTS_DIR) $(CAUSE_MUTANTS_OPTIONS)
 
+# Mutants of the bank's read capture, each of which a unit bench or a bench run must catch. They need release 2.0's
+# RTL. The bench runs only on a mutant that the unit benches miss.
+CAPTURE_MUTANTS_DIR ?= $(BUILD)/capture_mutants
+CAPTURE_MUTANTS_OPTIONS ?= --unit-first --jobs 4
+
+.PHONY: capture-mutants
+capture-mutants:
+	$(PYTHON) scripts/capture_mutants.py --simulator "$(call rtl_sim,$(BENCH_TOP))" --models $(GATESIM_MODELS) \
+	  --out $(CAPTURE_MUTANTS_DIR) $(CAPTURE_MUTANTS_OPTIONS)
+
 # Generated cases equal a fresh run of their generator. It runs on a copy of the model and of the generator
 # alone, so that a case file it no longer writes is found too.
 CASES_CHECK_DIR := $(BUILD)/cases_check
@@ -166,8 +178,12 @@ check-cases:
 	@echo "check-cases: PASS, $$(ls tests/cases | wc -l) files equal a fresh run"
 
 # Continuous integration chain: the bench of the selected release, and the flow through placement of this tree
-ci: bench synth $(CI_LAYOUT) check-constraints equivalence early ci-gatesim
+.PHONY: ci-flow
+ci: bench ci-flow
 	@echo "ci: PASS"
+
+ci-flow: synth $(CI_LAYOUT) check-constraints equivalence early ci-gatesim
+	@echo "ci-flow: PASS"
 
 # Scan shift and reset simulations of the placed netlist, and their runs on faulty copies
 .PHONY: ci-gatesim

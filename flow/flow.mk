@@ -60,8 +60,11 @@ $(PNR_DIR)/macros.sum: $(PNR_DIR)/floorplan.odb FORCE
 $(PNR_DIR)/macros.odb: $(PNR_DIR)/macros.sum
 	$(call run_stage,macros)
 
+# A speed grade takes its pins from the layout whose place it takes, named by PIN_REFERENCE_DEF
+PIN_REFERENCE_DEF ?=
+export PIN_REFERENCE_DEF
 $(PNR_DIR)/pins.sum: $(PNR_DIR)/macros.odb FORCE
-	$(call content_sum,$< flow/pins.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< flow/pins.tcl $(PIN_REFERENCE_DEF) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/pins.odb: $(PNR_DIR)/pins.sum
 	$(call run_stage,pins)
 

@@ -37,11 +37,13 @@ RELEASE_SETTINGS_1.2 = LAYOUT=metal METAL_START_DB=$(CURDIR)/$(RELEASE_DIR)/1.1/
 # Release 2.0 is the 150 MHz grade of release 1.2, laid out anew in the same outline with the grade's
 # constraints and settings
 RELEASE_SETTINGS_2.0 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRADE_SETTINGS=flow/grade_150.tcl \
-  GRID_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def
+  GRID_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def \
+  PIN_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def
 
 # Mutant runs of each release's own change, made in its copy
 RELEASE_MUTANTS_1.1 := flag-mutants
 RELEASE_MUTANTS_1.2 := cause-mutants
+RELEASE_MUTANTS_2.0 := capture-mutants
 
 # Build folder of a release: $(call release_build,RELEASE)
 release_build = $(if $(filter 1.0,$(1)),build,$(RELEASE_DIR)/$(1)/build)
@@ -132,7 +134,8 @@ release-1.1: release-1.0 $(RELEASE_DIR)/1.1/design.json
 release-1.2: release-1.1 $(RELEASE_DIR)/1.2/design.json
 	$(call make_layout,1.2)
 
-release-2.0: $(RELEASE_DIR)/2.0/design.json
+# The grade takes its pins from release 1.2's layout
+release-2.0: release-1.2 $(RELEASE_DIR)/2.0/design.json
 	$(call make_layout,2.0)
 
 # The selected release's layout with the netlist and abstract that sign-off reads
