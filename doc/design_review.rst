@@ -273,3 +273,56 @@ same way, on placements and global routes of the changed plan.
      - It repairs setup only if it fails and hold only where it misses the margin; every net is routed again
        and held to no track over capacity.
      - Global route stage (runs/15)
+
+Speed grade review
+------------------
+
+The plan of the 150 MHz grade (release 2.0) and its locked limits were read once against the budgets and the
+limits before its first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets as shares of the period would shrink with it: 44.9% and 50.5% of 6.666 ns are 2.993 and
+       3.366 ns, against the 3.2 and 3.6 ns that the chip's side is given, so a chip input arriving at 3.2 ns
+       would fail at the pin after the swap.
+     - Serious
+     - The grade's functional budgets are fixed at 3.2 ns in and 3.6 ns out, as at 140 MHz
+       (constraints/grade_150/func.sdc and the locked limits), leaving 3.256 and 2.856 ns inside.
+     - Sign-off's ``sdc``, ``constrained`` and ``slack`` checks of the grade (runs/32)
+   * - G2
+     - Sign-off holds synthesized cells to 1.5 times the ``cells`` setting, so 64,000 admits 96,000.
+     - Moderate
+     - A locked goal holds ``logic_cells`` to 64,000.
+     - The ``goals`` check of every sign-off of the grade: 50,933 logic cells (runs/32)
+   * - G3
+     - Coverage and mutant scores were asked for, not held, and an extra bench does not count at a release: the
+       grade could sign off at 91% of lines, and a mutant that only an extra bench catches passes CI and fails
+       the release.
+     - Serious
+     - The locked limits hold the locked bench's coverage of the grade's RTL at 98.0% of lines and 97.0% of
+       branches; mutant bars stay at their defaults, and every survivor is listed with its cause. The capture
+       mutants, which the unit benches catch, are an own test and not a sign-off figure.
+     - Sign-off's ``coverage`` and ``mutants`` on the grade: 98.3% / 97.6%, 26 of 30 and 16 of 20 (runs/32);
+       ``make capture-mutants``
+   * - G4
+     - CI took 16.5 to 22.6 minutes; coverage and mutants on a second RTL and the grade's flow through placement
+       would take 35 minutes or more, and a longer FP32 pipeline would lengthen every bench run.
+     - Moderate
+     - Release 1.2's frozen sources run the bench alone, the grade's sources run in full, and the tree's flow step
+       runs last. The FP32 sequence kept its cycles, so the bench's runs are as long as release 1.2's.
+     - .ci/run's time in runs/33
+   * - G5
+     - A thinned grid could pass the 3% limit yet leave the chip less of the drop than the integration notes give
+       it.
+     - Moderate
+     - The grade keeps release 1.2's grid, shape for shape, so its drop changes with its power alone, and the
+       integration notes give the grade's drop and the chip's share.
+     - Own check ``power-grid`` against release 1.2's DEF, sign-off's ``ir`` check (runs/32), integration notes

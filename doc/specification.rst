@@ -2,12 +2,14 @@ Edelweiss-MFD implementation specification
 ==========================================
 
 Edelweiss-MFD is the cluster-based matched-filter detector of the hyperspectral payload processor. It is
-one flat hard macro in IHP SG13G2 that runs at 140 MHz. The pixel stream and the result stream are
+one flat hard macro in IHP SG13G2 that runs at 140 MHz in releases 1.0 to 1.2, and at 150 MHz in the speed grade
+of release 2.0, which drops into the same place in the chip (150 MHz grade). The pixel stream and the result stream are
 specified in the interface specification (doc/interface.rst). This document gives the implementation: the
 units, the pipeline, the memories, the clocking and the floorplan, with the sizes and margins derived from
 the specification's limits.
 
-The top module and the sign-off level are both ``edelweiss_mfd``. There is no hardened partition.
+The top module and the sign-off level are both ``edelweiss_mfd``; the 150 MHz grade is signed off as level
+``edelweiss_mfd_150`` with the same top module. There is no hardened partition.
 
 Targets
 -------
@@ -80,6 +82,14 @@ change. Release 1.2 is built on release 1.1's routed layout by a metal-only ECO 
 commit cb2f5c5, signed off by run 25 and released by ``signoff run --release`` from a clean checkout of that
 commit (runs/26).
 
+A third RTL change was made for the 150 MHz grade alone, whose function at the ports is release 1.2's. At
+placement of release 1.2's RTL at 6.666 ns the bank read capture was the tightest class with the accumulate and
+multiply stages, at +0.116 ns (``lane_bank[2].u_bank.u_sram/A_DOUT[1]`` to ``lr_a_data[1]``), and the SRAM output
+passed an enable gate and two inverters before its flop (runs/29). Each bank port's capture register is now
+clocked through a clock gate that opens in the cycle after a read of that port, and loads the SRAM output with no
+gate in between (150 MHz grade, Read capture). No other RTL changes, so the FP32 sequence, the latency and the
+tile time are release 1.2's.
+
 ECO for release 1.1
 -------------------
 
@@ -141,6 +151,142 @@ and after at the slow corner on max RC and the fast corner on min RC. ``make rou
 routed DEF with release 1.1's and lists the nets rerouted and the layers whose shapes changed. Sign-off's
 ``frozen`` check compares the result with release 1.1's DEF for ports, pins, pin order, outline, placement, base
 layers, clock tree and the layers above Metal5.
+
+150 MHz grade
+-------------
+
+Release 2.0 is a speed grade of release 1.2: the same function, ports and latency, closed at 150 MHz in release
+1.2's outline, pins, pin order and power grid, so that a chip can take one LEF for the other. It is laid out anew
+from its own synthesis, in a copy of the tree with release 1.2's patches and those of eco/release-2.0 applied
+(``make release-2.0``). ``RELEASE=2.0`` selects it for every make target, and ``make`` without it still acts on
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - 150 MHz grade
+   * - Clock
+     - ``clk``, 6.666 ns in mode ``func`` (constraints/grade_150/func.sdc), 40 ns in mode ``shift``
+       (constraints/shift.sdc, as for 140 MHz)
+   * - Uncertainty, derate, corners, port budgets
+     - as for 140 MHz: 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV, input delay 3.2 ns, output delay
+       3.6 ns
+   * - Layout settings
+     - flow/grade_150.tcl, read after flow/settings.tcl by the same layout scripts
+   * - Sign-off
+     - signoff/edelweiss_mfd_150.toml, level ``edelweiss_mfd_150``, with the locked limits of that name
+   * - Latency, cycles per pixel, tile time
+     - 17 cycles; 16, 33 and 18 cycles in the iteration, covariance and scoring passes; 534,212 cycles for the
+       workload tile, as release 1.2
+
+An input has 6.666 - 3.2 - 0.21 = 3.256 ns from the pin to its register, and an output 6.666 - 3.6 - 0.21 =
+2.856 ns from the clock at its register to the pin, both less 5% derate. The budgets are fixed times rather than
+shares of the period, because the chip's side of each port does not get faster with the macro.
+
+Read capture
+~~~~~~~~~~~~
+
+The SRAM's clock-to-output is 5.25 to 5.39 ns at the slow corner, and with 5% derate and the capture flop's setup
+of about 0.32 ns (a scan flip-flop) about 0.7 ns of the 6.666 ns cycle is left for the wire from DOUT and for clock
+skew. The capture is designed for that:
+
+- Each port's 32 capture flops load DOUT with nothing in front of them. The hold between reads, which release 1.2
+  made with an enable gate on every bit, is made by a clock gate per port that opens in the cycle after a read and
+  in reset, with ``scan_en`` as its test enable. The macro's datasheet does not promise its output after a cycle
+  without a read, so the register must not load in such a cycle.
+- After global placement each capture flop is moved to the row just outside its bank's halo, under its DOUT pin,
+  and each capture clock gate to the middle of its flops (flow/capture_at_pins.tcl). The flops keep two gcells
+  clear of the bank corners.
+- The SRAM clock pins hang on the ungated register tree beside the banks, as in release 1.2, and the capture flops
+  on short gated branches next to them. On the routed layout each bank's capture flops see the clock between
+  0.018 ns before and 0.093 ns after their SRAM, at the slow corner on max RC, so the skew takes nothing from the
+  capture in six banks and at most 18 ps in the other two.
+
+At placement the capture went from +0.116 to +0.576 ns (runs/30), and it is no longer among the tightest stages.
+The 16 capture gates join the nine of the lanes and the FP32 unit, which is more than one trunk node a band can
+feed at a fanout of eight, so the grade has two trunk nodes at each band's level.
+
+Stages
+~~~~~~
+
+The stages are release 1.2's. At placement of release 1.2's RTL at 6.666 ns the accumulate stage (+0.114 ns),
+the second multiply stage and the read capture (+0.116 ns) and the first FP32 multiply stage (+0.122 ns) were the
+tightest; the control copies met with 0.338 ns and the clock gate enables with 1.285 ns (runs/29). After the read
+capture change and with the pins of release 1.2, the accumulate stage is the tightest at placement and the lane
+operand stage on the routed layout. The control registers that every lane reads
+(band index, pass state, lane enable) were judged again from the placed timing: their per-lane copies meet with
+0.833 ns, so no copy was added. No FP32 stage needed another cycle, so the FP32 sequence keeps its cycles and the
+tile time its 534,212 cycles.
+
+.. list-table:: Setup slack of each stage, lowest to highest lane, slow corner (layout of commit 3cb1f4d)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Stage
+     - Placement, estimated wires, ideal clock
+     - Routed, max RC
+   * - ``lb_``
+     - 0.447 to 0.643 ns
+     - 0.280 to 0.789 ns
+   * - ``lm1_``
+     - 0.977 to 1.268 ns
+     - 1.112 to 1.321 ns
+   * - ``lm2_``
+     - 0.397 to 0.685 ns
+     - 0.863 to 1.009 ns
+   * - ``la_``
+     - 0.291 to 0.547 ns
+     - 0.438 to 0.760 ns
+   * - ``lr_``
+     - 0.571 to 0.579 ns
+     - 0.417 to 0.518 ns
+   * - ``fm1_``, ``fm2_``
+     - 0.341, 1.024 ns
+     - 0.743, 1.011 ns
+   * - ``fa1_``, ``fa2_``
+     - 0.402, 0.529 ns
+     - 0.690, 0.789 ns
+   * - ``fd_``
+     - 0.403 ns
+     - 0.620 ns
+
+Every stage lies within 1.5 ns of the tightest, at placement and routed.
+
+Floorplan and layout
+~~~~~~~~~~~~~~~~~~~~
+
+The outline, the banks, the passages, the rows and the power grid are release 1.2's, set by the same floorplan
+and grid scripts, and every signal pin is placed as in release 1.2's routed DEF (flow/pins.tcl with
+``PIN_REFERENCE_DEF``). Sign-off's ``frozen`` check holds ports, pins, pin order and outline to release 1.2's, and
+the own check ``power-grid`` compares every supply shape and via with release 1.2's (scripts/compare_grid.py).
+
+Four layout settings differ from release 1.2's, each for a reason that a run gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``capture_at_pins``
+     - 1
+     - the read capture (Read capture above, runs/30)
+   * - ``trunk_nodes_per_band``
+     - 2
+     - 25 clock gates, more than one node a band can feed (runs/30)
+   * - ``place_density``
+     - 0.40
+     - at 0.45 one to four gcell edges were over capacity at the inner bank corners and 4.8% of the die above the
+       router's capacity; at 0.40 none and 3.2% (runs/31)
+   * - ``place_spares``
+     - 1
+     - the spare clusters of release 1.1, placed with the design from placement on, for later metal fixes
+
+The grade carries 98 spare clusters of twelve cells, 1,176 cells, placed by the same script as release 1.1's in
+the free sites that legal placement leaves.
 
 Units
 -----

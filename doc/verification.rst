@@ -325,6 +325,41 @@ macro, timed without the credit of the shared clock path. A port timed on one si
 latest output must come before 0.8 of the slow one's, which catches a fast model written in a session with the
 slow corner loaded.
 
+150 MHz grade
+-------------
+
+The grade's function is judged by the locked bench alone, unchanged: tb/edelweiss_mfd_tb.sv with the cases of
+tests/cases and release 1.2's bench and case patches, on the grade's RTL in its copy, with every run at the
+grade's clock (``+period_ns=6.666``). It passes all nine runs bit-exact, with a latency of 17 cycles on every pixel
+and 534,212 cycles for the workload tile, as release 1.2. Its coverage of the grade's RTL is 98.3% of lines and
+97.6% of branches, against the locked 98.0% and 97.0%, and sign-off's mutants give 26 of 30 and 16 of 20 with the
+same survivors as release 1.2 but one. Survivor 17 is now ``bist_a_men`` of bank 3 stuck at 1 where it makes
+``a_read_issued``: the capture gate then opens on a BIST read request without the memory enable, and loads an
+output that the SRAM's model holds between reads, so nothing changes at the ports. The macro's datasheet does not
+promise that hold, so on silicon the register could take an undefined word. ``make capture-mutants`` runs the
+same fault (``bist_read_a``) on the unit benches, whose model output is scrambled after every cycle without a
+read, and catches it there.
+
+``make capture-mutants`` (scripts/capture_mutants.py, in the grade's copy by ``make release-mutants``) plants
+faults in the capture gates: a gate always open, not opened in reset, opened by the other port's read or by a
+request without its memory enable, port A loading port B's output, a gate's scan enable tied low, and a capture
+register without its clear. The unit benches run first, and the bench runs only on a mutant that they miss. The
+bank bench scrambles the SRAM model's output after every cycle without a read, so a gate that opens then is seen;
+it checks that the registers load in scan shift with no read, and, with the registers forced to a word at the
+start and the reset dropped between two edges, that they clear in reset. The unit benches catch all thirteen
+mutants in 106 s. The two read-request mutants first survived both the unit benches and the full-chip bench,
+because neither drove a read request with the memory enable low; the bank bench's random traffic now drives the
+other request pins of an idle port at random. The full-chip bench catches only the port swaps, because its SRAM
+model holds its output and it never drives ``scan_en``.
+
+The own check ``power-grid`` (scripts/compare_grid.py) compares every supply shape and via of the grade's routed
+DEF with release 1.2's, and the die. ``make grid-faults RELEASE=2.0`` (tests/break_grid.py) copies release 1.2's
+DEF with one fault at a time: a TopMetal1 strap moved by 1 um, a TopVia1 via removed, a Metal5 strap narrowed, a
+Metal5 strap deleted, a via definition changed by 10 nm, the die 1 um wider and an unknown shape type. Each made
+the comparison fail, and a copy with every stripe written from its other end passed. ``make check-pin-table
+RELEASE=2.0`` compares the grade's pins, layers, positions, supply pins and die with doc/pins.rst, leaving out the
+source lines and the antenna data, which follow each netlist; it failed on a table with one pin moved by 1 um.
+
 Known weaknesses
 ----------------
 

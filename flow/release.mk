@@ -167,7 +167,7 @@ $(RELEASE_MUTANT_RUNS): release-mutants-%: $(RELEASE_DIR)/%/design.json
 # The goals on a later release's layout run in its copy. pin-table and spare-table write the tree's documents.
 ifeq ($(RELEASE_HERE),no)
 RELEASE_FORWARDED := views check-models own-checks pictures check-pin-table check-spare-table check-spare-map \
-  route-diff spare-faults power-grid grid-faults path-classes stage-slack
+  route-diff spare-faults power-grid grid-faults
 
 $(RELEASE_FORWARDED): release-$(RELEASE)
 	@$(call release_make,$(RELEASE)) $@ < /dev/null

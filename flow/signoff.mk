@@ -56,6 +56,7 @@ GRID_REFERENCE_DEF ?=
 GRID_FAULTS_DIR := $(BUILD)/grid_faults
 
 .PHONY: power-grid grid-faults
+ifeq ($(RELEASE_HERE),yes)
 power-grid: $(ROUTED_DEF) | $(ROUTED_CHECK_DIR)
 	@test -s "$(GRID_REFERENCE_DEF)" || { echo "power grid: FAIL, no reference DEF ($(or $(GRID_REFERENCE_DEF),unset))"; exit 1; }
 	$(PYTHON) scripts/compare_grid.py --reference $(GRID_REFERENCE_DEF) --design $(ROUTED_DEF) \
@@ -65,6 +66,7 @@ power-grid: $(ROUTED_DEF) | $(ROUTED_CHECK_DIR)
 grid-faults:
 	@test -s "$(GRID_REFERENCE_DEF)" || { echo "grid faults: FAIL, no reference DEF ($(or $(GRID_REFERENCE_DEF),unset))"; exit 1; }
 	$(PYTHON) tests/break_grid.py --def $(GRID_REFERENCE_DEF) --out $(GRID_FAULTS_DIR)
+endif
 
 OWN_CHECKS_RESULT := $(ROUTED_CHECK_DIR)/own_checks.txt
 

@@ -29,6 +29,7 @@ B_SCAN = B_ENABLE + "    .scan_en(scan_en),\n"
 A_CAPTURE = "      lr_a_data <= sram_a_dout;\n"
 A_CLEAR = "  always_ff @(posedge a_capture_clk or negedge rst_n) begin\n"
 B_CLEAR = "  always_ff @(posedge b_capture_clk or negedge rst_n) begin\n"
+A_ISSUED = "      a_read_issued <= bist_mode ? (bist_a_men & bist_a_ren) : (a_men & a_ren);\n"
 
 MUTANTS = [
     ("open_a", "port A gate always open", BANK,
@@ -53,6 +54,10 @@ MUTANTS = [
      A_CLEAR, A_CLEAR.replace(" or negedge rst_n", "")),
     ("no_clear_b", "port B capture register without its asynchronous clear", BANK,
      B_CLEAR, B_CLEAR.replace(" or negedge rst_n", "")),
+    ("bist_read_a", "port A gate opened by a BIST read request without its memory enable", BANK,
+     A_ISSUED, A_ISSUED.replace("(bist_a_men & bist_a_ren)", "bist_a_ren")),
+    ("read_a", "port A gate opened by a read request without its memory enable", BANK,
+     A_ISSUED, A_ISSUED.replace("(a_men & a_ren)", "a_ren")),
 ]
 
 UNIT_SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

@@ -335,6 +335,18 @@ def check_stream_pins(design, columns, settings):
               f"{nearest[0] / dbu:.2f} to {nearest[1] / dbu:.2f} um nearest the die middle, within {span:.0f} um")
 
 
+def tied_spare(design, flop):
+    """A flop off the chains is a spare only if every input is on a tie cell's net and Q is open."""
+    nets = {pin: net for net, pins in design.net_pins.items() for inst, pin in pins if inst == flop}
+    if "Q" in nets:
+        return False
+    for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+        if pin not in nets or not any(design.components.get(inst, ("",))[0].startswith("sg13g2_tie")
+                                      for inst, _ in design.net_pins[nets[pin]]):
+            return False
+    return True
+
+
 def check_chains(design, chain_count):
     print("Scan chains")
     loads = defaultdict(list)
@@ -394,7 +406,9 @@ def check_chains(design, chain_count):
                   f"chain {chain}: scan_in[{chain}] through {len(members)} flops to scan_out[{chain}], ending on {last}")
     if len(lengths) == chain_count:
         check(max(lengths) - min(lengths) <= 1, f"chains balanced, {min(lengths)} to {max(lengths)} flops")
-        check(seen == flops, f"{len(seen)} of {len(flops)} scan flops in the chains")
+        spares = {flop for flop in flops - seen if tied_spare(design, flop)}
+        check(seen == flops - spares, f"{len(seen)} of {len(flops) - len(spares)} scan flops in the chains, "
+              f"{len(spares)} spare flops with every input tied and Q open on none")
 
 
 def check_layers(design, settings):

@@ -1,9 +1,10 @@
 # Release 2.0, unit benches: the bank and BIST port benches tie the bank's new scan enable low and build with
-# the clock gate and its cell model; the bank bench checks the capture in scan shift and the clear in reset, and
-# the unit script runs the benches that it is given after its build folder, all of them by default.
+# the clock gate and its cell model; the bank bench checks the capture in scan shift, the clear in reset and requests
+# without the memory enable, and the unit script runs the benches that it is given after its build folder, all of
+# them by default.
 diff -ruN a/tests/unit/bank_tb.sv b/tests/unit/bank_tb.sv
 --- a/tests/unit/bank_tb.sv	2026-12-25 02:47:15.807455111 +0000
-+++ b/tests/unit/bank_tb.sv	2026-12-25 02:47:15.819232398 +0000
++++ b/tests/unit/bank_tb.sv	2026-12-25 03:10:53.318644810 +0000
 @@ -6,6 +6,7 @@
  
    logic        clk = 1'b0;
@@ -53,7 +54,31 @@ diff -ruN a/tests/unit/bank_tb.sv b/tests/unit/bank_tb.sv
        end
        want_a[1] = want_a[0];
        want_b[1] = want_b[0];
-@@ -206,6 +216,8 @@
+@@ -182,6 +192,11 @@
+         if (a.wen == 1'b0 && written[a.addr] == 1'b0) begin
+           a.wen = 1'b1;
+         end
++      end else begin
++        // Drive the other request pins with the memory enable low, which must neither read nor write
++        a.ren = 1'($urandom_range(0, 1));
++        a.wen = 1'($urandom_range(0, 1));
++        a.addr = 8'($urandom_range(0, 15));
+       end
+       if ($urandom_range(0, 3) != 0) begin
+         b.men = 1'b1;
+@@ -193,6 +208,11 @@
+         if (b.wen == 1'b0 && written[b.addr] == 1'b0) begin
+           b.wen = 1'b1;
+         end
++      end else begin
++        // Drive the other request pins with the memory enable low, which must neither read nor write
++        b.ren = 1'($urandom_range(0, 1));
++        b.wen = 1'($urandom_range(0, 1));
++        b.addr = 8'($urandom_range(16, 31));
+       end
+       if (a.wen && a.bm != 32'hffff_ffff && !written[a.addr]) begin
+         a.bm = 32'hffff_ffff;
+@@ -206,6 +226,8 @@
  
    initial begin
      string violation;
@@ -62,7 +87,7 @@ diff -ruN a/tests/unit/bank_tb.sv b/tests/unit/bank_tb.sv
      for (int i = 0; i < 3; i++) begin
        want_a[i] = '0;
        want_b[i] = '0;
-@@ -214,11 +226,20 @@
+@@ -214,11 +236,20 @@
        violation = "";
      end
  
@@ -83,7 +108,7 @@ diff -ruN a/tests/unit/bank_tb.sv b/tests/unit/bank_tb.sv
  
      $display("bank_tb: write and read latency");
      cycle(write_request(8'd3, 32'hcafe_f00d, 32'hffff_ffff, 1'b0), write_request(8'd200, 32'h1234_5678, 32'hffff_ffff, 1'b0));
-@@ -246,6 +267,42 @@
+@@ -246,6 +277,42 @@
      idle(3);
      expect_word("port A held after an enable without read", lr_a_data, 32'hcafe_f0aa);
  
