@@ -72,3 +72,7 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26_release,cb2f5c5 (layout of run 25),signoff,0.322,0.000,0.056,0,0,1796247,SIGNOFF PASS with --release from a clean clone: 31 checks with the record held; all three releases equal their hashes; make views check-pin-table check-spare-table check-eco-patch check-spare-map pass; .ci/run passed in 22.6 min
 27_record_1_1,dffb275 (export without .git),signoff,0.322,0.000,0.056,0,0,1796247,make signoff RELEASE=1.1 with --record: SIGNOFF PASS 30 checks; record rows of edelweiss_mfd_1_1 written
 28_record_1_0,dffb275 (export without .git),signoff,0.322,0.000,0.056,0,0,1779703,make signoff RELEASE=1.0 with --record: SIGNOFF PASS 29 checks (frozen not applicable); record rows of edelweiss_mfd_1_0 written
+29_grade_first_placement,e8e78f0 + grade copy (working tree),place,0.114,0.000,0.099,1,-,-,release 1.2's RTL and floorplan at 6.666 ns; worst classes at placement la_ 0.114 lr_ 0.116 lm2_ 0.116 fm1_ 0.122; -0.039 setup and 1 gcell edge over at global route
+30_grade_read_capture,working tree before 159d3ad,place,0.209,0.000,0.097,1,-,-,capture flops clock-gated and loaded straight from DOUT at their pins; lr_ 0.116 -> 0.576 at placement; two trunk nodes a band for 25 clock gates; 1 to 3 gcell edges over at the bank corners
+31_grade_congestion,159d3ad,signoff,0.172,0.000,0.079,0,0,1801167,placement density 0.40 (keep-out at the corners left 1 edge over); routed own +0.171/+0.079; make signoff RELEASE=2.0 failed frozen on pins only
+32_grade_signoff,7bc2d90 (export without .git),signoff,0.280,0.000,0.074,0,0,1799244,SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150; pins from release 1.2's DEF; frozen ports/pins/pin_order/outline held; own +0.280/+0.074; insertion 2.211 skew 0.249; IR 0.414%; power 78.0 mW at 150 MHz

@@ -14,6 +14,21 @@ edelweiss_mfd,setup_slack_ns,0.321917
 edelweiss_mfd,synth_cells,54855
 edelweiss_mfd,timed_endpoints,33126
 edelweiss_mfd,wire_length_um,6.45808e+06
+edelweiss_mfd_150,bench_latency_cycles,17
+edelweiss_mfd_150,bench_tile_cycles,534212
+edelweiss_mfd_150,cell_area_um2,1.02911e+06
+edelweiss_mfd_150,core_area_um2,3.35684e+06
+edelweiss_mfd_150,die_area_um2,3.41997e+06
+edelweiss_mfd_150,excepted_endpoints,4
+edelweiss_mfd_150,exceptions,7
+edelweiss_mfd_150,hold_slack_ns,0.073948
+edelweiss_mfd_150,max_delays_ns,3.466
+edelweiss_mfd_150,period_ns,6.666
+edelweiss_mfd_150,power_mw,78.0349
+edelweiss_mfd_150,setup_slack_ns,0.279756
+edelweiss_mfd_150,synth_cells,53847
+edelweiss_mfd_150,timed_endpoints,33158
+edelweiss_mfd_150,wire_length_um,6.25933e+06
 edelweiss_mfd_1_0,bench_latency_cycles,17
 edelweiss_mfd_1_0,bench_tile_cycles,534212
 edelweiss_mfd_1_0,cell_area_um2,1.00957e+06
