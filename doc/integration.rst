@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-Edelweiss-MFD is delivered as one flat hard macro of 2,331.84 x 1,466.64 um in IHP SG13G2. It has one clock, one
-supply pair and 295 signal pins on its west, south and east edges, and it leaves TopMetal2 to the chip. This guide
-tells you how to place, supply, clock and time it in a chip. The behaviour at the ports is given in the interface
-specification.
+Edelweiss-MFD is delivered as one flat hard macro of 2,331.84 x 1,466.64 um in IHP SG13G2, at 140 MHz (releases
+1.0 to 1.2) or at 150 MHz (release 2.0, the speed grade). It has one clock, one supply pair and 295 signal pins on
+its west, south and east edges, and it leaves TopMetal2 to the chip. This guide tells you how to place, supply,
+clock and time it in a chip. The behaviour at the ports is given in the interface specification.
 
 Release 1.1 adds the score-clamped flag in bit 29 of the result word (interface specification, Result word and
 Score) and spare cells, by a functional ECO on release 1.0's layout that keeps its outline, pins and every placed
@@ -20,6 +20,59 @@ send the remaining 144 beats of that packet, and after 0x10000000 a whole packet
 Bit 30 is 0 on every result word. Release 1.2 is a metal-only ECO on release 1.1's layout (Spare cells): no cell,
 filler or layer below Metal1 or above Metal5 differs from release 1.1, so the abstract, pins and supply are
 unchanged. Its timing views are rebuilt from its layout.
+
+150 MHz grade
+-------------
+
+Release 2.0 is a speed grade of release 1.2 that runs at 150 MHz (6.666 ns). Its function, ports, latency and
+per-pass cycle counts are release 1.2's, and it drops into release 1.2's place: the die, the pins, their layers,
+positions and order, the supply pins and the power grid are the same, so you can swap one LEF for the other. The
+pin tables below hold for both, and ``make check-pin-table RELEASE=2.0`` compares the grade's routed DEF and LEF
+with them. Sign-off's ``frozen`` check holds its ports, pins, pin order and outline to release 1.2's, and the own
+check ``power-grid`` finds every supply shape and via of release 1.2 in the grade (run 32). What differs for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.2, 140 MHz
+     - Release 2.0, 150 MHz
+   * - ``clk`` period in ``func``
+     - 7.14 ns
+     - 6.666 ns; ``shift`` stays at 40 ns
+   * - Port budgets
+     - input 3.2 ns, output 3.6 ns from the mean clock arrival at the registers
+     - the same delays outside the macro, so your side of each port is unchanged
+   * - Clock arrival at the registers, slow corner on max RC (earliest, mean, latest)
+     - 1.908, 2.065, 2.180 ns (run 16)
+     - 1.962, 2.078, 2.211 ns (run 32)
+   * - Clock arrival, fast corner on min RC
+     - 0.827, 0.898, 0.961 ns
+     - 0.828, 0.909, 0.959 ns
+   * - Timing arcs
+     - release 1.2's Liberty views
+     - the grade's own Liberty views, built by ``make views RELEASE=2.0``; balance your tree against them
+   * - Antenna data of the pins
+     - release 1.2's LEF
+     - the grade's LEF, since each pin meets other gates in the grade's netlist
+   * - Power at the workload, typical corner
+     - 75.6 mW (run 25)
+     - 78.0 mW (run 32), about 65 mA on each rail
+   * - Static IR drop inside the macro, worst rail
+     - 5.0 mV (0.42%)
+     - 4.97 mV (0.414%)
+   * - Workload tile, 534,212 cycles
+     - 3.81 ms
+     - 3.56 ms
+   * - Spare cells
+     - 98 clusters added by release 1.1's ECO (doc/spares.rst)
+     - 98 clusters of the same cells, placed with the grade's own cells, at other places
+
+The power of the grade rises with its clock and falls a little with its placement: its switching and internal
+power are 21.5 and 56.6 mW. Its static drop leaves 2.586% of the 3% allowed, 31 mV on each rail, to your grid,
+package and TopMetal2 connection, as release 1.2's does within 0.01%, because the grade's grid is release 1.2's,
+shape for shape.
 
 Outline and keep-outs
 ---------------------
