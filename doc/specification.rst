@@ -458,7 +458,8 @@ Clocks, resets and modes
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``. ``test_mode`` selects ``rst_n``
 directly. Each lane and the FP32 unit have their own clock gate, whose test enable is ``scan_en``. The SRAMs,
-the banks' capture registers and the control logic run on the ungated clock. Full scan uses eight chains,
+the banks' capture registers and the control logic run on the ungated clock. In the 150 MHz grade each bank
+port's capture register has a clock gate of its own (150 MHz grade, Read capture). Full scan uses eight chains,
 swapped in after the floorplan and stitched by location after global placement.
 
 Clock tree budget
