@@ -88,7 +88,8 @@ multiply stages, at +0.116 ns (``lane_bank[2].u_bank.u_sram/A_DOUT[1]`` to ``lr_
 passed an enable gate and two inverters before its flop (runs/29). Each bank port's capture register is now
 clocked through a clock gate that opens in the cycle after a read of that port, and loads the SRAM output with no
 gate in between (150 MHz grade, Read capture). No other RTL changes, so the FP32 sequence, the latency and the
-tile time are release 1.2's.
+tile time are release 1.2's. Release 2.0 is commit ba93834, signed off by run 32 and released by
+``signoff run --release`` from a clean checkout of that commit (runs/33).
 
 ECO for release 1.1
 -------------------
