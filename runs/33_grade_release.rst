@@ -42,7 +42,8 @@ CI
 --
 
 .ci/run passed on commit 7e12c98 in a clean clone, 11 steps in 1,571 s (26.2 minutes), on a machine that ran the
-release sign-off above with eight jobs at the same time:
+release sign-off above with eight jobs at the same time. It passed again on commit 09e53b8, which changed documents
+alone, in 1,381 s (23.0 minutes) with nothing else running. The steps of the first run:
 
 .. list-table::
    :header-rows: 1
