@@ -77,3 +77,4 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 31_grade_congestion,159d3ad,signoff,0.172,0.000,0.079,0,0,1801167,placement density 0.40 (keep-out at the corners left 1 edge over); routed own +0.171/+0.079; make signoff RELEASE=2.0 failed frozen on pins only
 32_grade_signoff,7bc2d90 (export without .git),signoff,0.280,0.000,0.074,0,0,1799244,SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150; pins from release 1.2's DEF; frozen ports/pins/pin_order/outline held; own +0.280/+0.074; insertion 2.211 skew 0.249; IR 0.414%; power 78.0 mW at 150 MHz
 33_grade_release,ba93834 (layout of run 32),signoff,0.280,0.000,0.074,0,0,1799244,SIGNOFF PASS with --release for edelweiss_mfd_150 from a clean clone: 31 checks with the record held; all four releases equal their hashes; views check-pin-table power-grid grid-faults pass; release 1.2 signed off again in the same clone (SIGNOFF PASS 31 checks); .ci/run passed on 7e12c98 in 1571 s (loaded) and on 09e53b8 in 1381 s
+34_power_measurement,cfd389e (reads run 33),power,-,-,-,-,-,-,release 2.0 power by group/unit/register group from run 33 sign-off: clock 21.8 registers 38.3 comb 14.3 SRAMs 3.6 mW; centroids 13.2 mW of 1536 idle flops; about 3300 idle flops hold 28 mW
