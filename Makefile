@@ -12,10 +12,12 @@ export FUNC_SDC SHIFT_SDC GRADE_SETTINGS
 MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
 
 # Releases, oldest first. The tree holds release 1.0, and each later release is a copy of the tree with the
-# patches under eco/ applied (flow/release.mk). Release 2.0 is the 150 MHz speed grade of release 1.2. RELEASE
-# selects the release that the bench, sign-off, views, own checks and pictures act on, release 1.2 by default.
+# patches under eco/ applied (flow/release.mk). Release 2.0 is the 150 MHz speed grade of release 1.2, and
+# release 2.1 the same grade with register-level clock gating. RELEASE selects the release that the bench, sign-off, views, own checks and pictures act on, release 1.2 by default.
 # make runs in a release's copy with RELEASE_SOURCE set to that release.
-RELEASES := 1.0 1.1 1.2 2.0
+RELEASES := 1.0 1.1 1.2 2.0 2.1
+# Releases of the 150 MHz grade, laid out anew in release 1.2's outline
+GRADE_RELEASES := 2.0 2.1
 RELEASE ?= 1.2
 ifdef RELEASE_SOURCE
 override RELEASE := $(RELEASE_SOURCE)
@@ -29,9 +31,10 @@ CONFIG_1.0 := signoff/edelweiss_mfd_1_0.toml
 CONFIG_1.1 := signoff/edelweiss_mfd_1_1.toml
 CONFIG_1.2 := signoff/edelweiss_mfd.toml
 CONFIG_2.0 := signoff/edelweiss_mfd_150.toml
-TREE_CONFIG := $(if $(filter 2.0,$(RELEASE_SOURCE)),$(CONFIG_2.0),$(CONFIG_1.0))
+CONFIG_2.1 := signoff/edelweiss_mfd_150_lp.toml
+TREE_CONFIG := $(if $(filter $(GRADE_RELEASES),$(RELEASE_SOURCE)),$(CONFIG_$(RELEASE_SOURCE)),$(CONFIG_1.0))
 # The grade's configuration names its copy's files from the project's root, and the copy's own from its root
-TREE_CONFIG_VARS := $(if $(filter 2.0,$(RELEASE_SOURCE)),-D tree=. -D design=design.json -D route=build/route)
+TREE_CONFIG_VARS := $(if $(filter $(GRADE_RELEASES),$(RELEASE_SOURCE)),-D tree=. -D design=design.json -D route=build/route)
 CONFIG := $(if $(RELEASE_SOURCE),$(TREE_CONFIG),$(CONFIG_$(RELEASE)))
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 CONFIG_FILES = $(CONFIG) signoff/edelweiss_mfd.common.toml $(wildcard signoff/*.limits.toml signoff/pending)

@@ -121,14 +121,29 @@ foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 
+# Clock gates of whole units are fed from the trunk nodes. A register gate is a sink of its region's tap, in place
+# of a leaf buffer, and gets a tree of its own below it.
+proc trunk_gate {inst} {
+  foreach pattern $::trunk_gate_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sort the sinks by band and by part: the west or east lane channel, or a half of the centre strip.
-# Clock gates are left for the trunk nodes.
+# Unit clock gates are left for the trunk nodes.
 set regions [dict create]
 set gates {}
+set register_gates {}
 foreach iterm $sinks {
   if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gates [$iterm getInst]
-    continue
+    if {[trunk_gate [$iterm getInst]]} {
+      lappend gates [$iterm getInst]
+      continue
+    }
+    lappend register_gates [$iterm getInst]
   }
   lassign [$iterm getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
@@ -206,14 +221,25 @@ foreach gate $gates {
   puts [format "clock trunk: gate %s at (%.0f, %.0f) on %s" [$gate getName] $x $y [$net getName]]
 }
 
-# Build trees below the taps and below every clock gate
+# Build trees below the taps and below every clock gate. A register gate's net gets a tree where its registers
+# are more than a leaf net may drive.
 set tree_nets [lmap tap $taps {$tap getName}]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-lappend tree_options -clk_nets $tree_nets
+set register_gate_nets {}
+foreach gate $register_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] - 1 > $max_fanout} {
+    lappend register_gate_nets [$net getName]
+  }
+}
+if {[llength $register_gates]} {
+  puts "clock trunk: [llength $register_gates] register gates on the taps, [llength $register_gate_nets] with trees below"
+}
+lappend tree_options -clk_nets [concat $tree_nets $register_gate_nets]
 
-# Clock pins below a net of the tree, through the buffers and inverters of the tree
+# Clock pins below a net of the tree, through the buffers and inverters of the tree and the register gates
 proc tree_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -226,6 +252,8 @@ proc tree_sinks {net} {
       lappend pins {*}[tree_sinks [[$inst findITerm X] getNet]]
     } elseif {[string match sg13g2_inv_* $master]} {
       lappend pins {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match sg13g2_slgcp_* $master] && ![trunk_gate $inst]} {
+      lappend pins {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
     } else {
       lappend pins [$iterm getName]
     }

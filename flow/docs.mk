@@ -18,7 +18,7 @@ pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
 # Fail if the committed table is not that of the current layout. The speed grade's pins must be those of the table
 # of release 1.2, which the integration notes give for both.
 check-pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
-	$(PIN_TABLE_COMMAND) $(if $(filter 2.0,$(RELEASE)),--check-tables,--check)
+	$(PIN_TABLE_COMMAND) $(if $(filter $(GRADE_RELEASES),$(RELEASE)),--check-tables,--check)
 endif
 
 SPARE_TABLE ?= doc/spares.rst

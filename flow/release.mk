@@ -12,11 +12,13 @@ RELEASE_COPIES := $(filter-out 1.0,$(RELEASES))
 RELEASE_PREVIOUS_1.1 := 1.0
 RELEASE_PREVIOUS_1.2 := 1.1
 RELEASE_PREVIOUS_2.0 := 1.2
+RELEASE_PREVIOUS_2.1 := 2.0
 
 # Patches of each release, applied in name order on those of the releases before it
 RELEASE_PATCHES_1.1 := $(sort $(wildcard eco/release-1.1/*.patch))
 RELEASE_PATCHES_1.2 := $(RELEASE_PATCHES_1.1) $(sort $(wildcard eco/release-1.2/*.patch))
 RELEASE_PATCHES_2.0 := $(RELEASE_PATCHES_1.2) $(sort $(wildcard eco/release-2.0/*.patch))
+RELEASE_PATCHES_2.1 := $(RELEASE_PATCHES_2.0) $(sort $(wildcard eco/release-2.1/*.patch))
 
 # ECO patch of each release's layout, derived from its RTL and the previous release's layout
 RELEASE_ECO_PATCH_1.1 := eco/release-1.1/clamp_flag.eco
@@ -38,6 +40,13 @@ RELEASE_SETTINGS_1.2 = LAYOUT=metal METAL_START_DB=$(CURDIR)/$(RELEASE_DIR)/1.1/
 # constraints and settings
 RELEASE_SETTINGS_2.0 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRADE_SETTINGS=flow/grade_150.tcl \
   GRID_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def \
+  PIN_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def
+
+# Release 2.1 is release 2.0 with register-level clock gates, laid out anew with release 2.0's grid and pins.
+# Release 2.0's pins are release 1.2's, taken from its DEF, so the flow takes them from there too and needs no
+# release 2.0 layout before its placement. Sign-off's frozen check holds them to release 2.0's DEF.
+RELEASE_SETTINGS_2.1 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRADE_SETTINGS=flow/grade_150_lp.tcl \
+  GRID_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/2.0/build/route/route.def \
   PIN_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def
 
 # Mutant runs of each release's own change, made in its copy
@@ -122,8 +131,8 @@ define make_layout
 endef
 
 # Layouts: release 1.0 is the tree's own, and each later one of the 140 MHz grade starts from the one before.
-# Release 2.0 starts from its own placement.
-release-layouts: release-1.2 release-2.0
+# Releases 2.0 and 2.1 start from their own placement.
+release-layouts: release-1.2 release-2.0 release-2.1
 
 release-1.0: $(ROUTED_DEF) $(ROUTED_NETLIST) $(GDS) $(PLACED_DB)
 	$(call check_layout,1.0,.)
@@ -138,6 +147,10 @@ release-1.2: release-1.1 $(RELEASE_DIR)/1.2/design.json
 release-2.0: release-1.2 $(RELEASE_DIR)/2.0/design.json
 	$(call make_layout,2.0)
 
+# Release 2.1's grid is compared with release 2.0's layout
+release-2.1: release-2.0 $(RELEASE_DIR)/2.1/design.json
+	$(call make_layout,2.1)
+
 # The selected release's layout with the netlist and abstract that sign-off reads
 ifeq ($(RELEASE),1.0)
 release-views: release-1.0 $(VIEWS_LAYOUT)
@@ -146,9 +159,9 @@ release-views: release-$(RELEASE)
 	@$(call release_make,$(RELEASE)) $(VIEWS_LAYOUT) < /dev/null
 endif
 
-# The grade's sign-off compares its outline, ports and pins with release 1.2's layout
-ifeq ($(RELEASE),2.0)
-release-views power-grid grid-faults own-checks: release-1.2
+# A grade release's sign-off compares its outline, ports and pins with the previous release's layout
+ifneq ($(filter $(GRADE_RELEASES),$(RELEASE)),)
+release-views power-grid grid-faults own-checks: release-$(RELEASE_PREVIOUS_$(RELEASE))
 endif
 
 # Any goal in the selected release's tree, with its settings: make release-make RELEASE=1.1 GOALS=check-cases

@@ -60,6 +60,8 @@ set signal_layers Metal2-Metal5
 set clock_trunk_layers Metal4-Metal5
 # Trunk nodes at each band's channel level, each feeding at most eight taps and clock gates
 set trunk_nodes_per_band 1
+# Clock gates fed from the trunk nodes, by instance name; the others are register gates on the taps
+set trunk_gate_patterns {*}
 set place_density 0.45
 set scan_chains 8
 set scan_buffer sg13g2_buf_4

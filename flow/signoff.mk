@@ -48,8 +48,8 @@ $(GDS): $(ROUTE_DIR)/gds.sum
 # Own checks of the routed design: timing and stage slack on the parasitics of each RC corner, the clock tree, and
 # the scan shift and reset simulations of the routed netlist. Each reports its own verdict, and all of them run.
 OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
-# The speed grade keeps release 1.2's power grid, which its own checks compare with release 1.2's routed DEF
-ifeq ($(RELEASE),2.0)
+# The speed grade keeps release 1.2's power grid, which its own checks compare with the previous release's routed DEF
+ifneq ($(filter $(GRADE_RELEASES),$(RELEASE)),)
 OWN_CHECKS += power-grid
 endif
 GRID_REFERENCE_DEF ?=
