@@ -13,7 +13,8 @@ MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
 
 # Releases, oldest first. The tree holds release 1.0, and each later release is a copy of the tree with the
 # patches under eco/ applied (flow/release.mk). Release 2.0 is the 150 MHz speed grade of release 1.2, and
-# release 2.1 the same grade with register-level clock gating. RELEASE selects the release that the bench, sign-off, views, own checks and pictures act on, release 1.2 by default.
+# release 2.1 the same grade with register-level clock gating. RELEASE selects the release that the bench,
+# sign-off, views, own checks and pictures act on, release 1.2 by default.
 # make runs in a release's copy with RELEASE_SOURCE set to that release.
 RELEASES := 1.0 1.1 1.2 2.0 2.1
 # Releases of the 150 MHz grade, laid out anew in release 1.2's outline
