@@ -11,6 +11,8 @@ PICTURE_SPARE_CELLS ?=
 PICTURE_USED_SPARES ?= $(if $(filter metal,$(LAYOUT)),$(BUILD)/pictures/used_spares.txt)
 PICTURE_ECO_PREFIX ?= eco_
 PICTURE_SPARE_PREFIX ?= spare_
+# Clock gates marked apart from the tree, in a release with register gates
+PICTURE_CLOCK_GATES ?=
 PICTURES_DIR := $(BUILD)/pictures
 PICTURE_LEFS := $(filter %.lef,$(FLOW_KIT))
 PICTURE_TOOLS = $(shell $(OPENROAD) -version 2>/dev/null) klayout $(KLAYOUT_VERSION)
@@ -36,7 +38,8 @@ $(PICTURES_DIR)/placement.sum: $(PICTURE_DEF) $(PICTURE_USED_SPARES) FORCE
 	@mkdir -p $(@D)
 	$(call content_sum,$(PICTURE_DEF) $(PICTURE_ECO_CELLS) $(PICTURE_SPARE_CELLS) $(PICTURE_USED_SPARES) $(PICTURE_LEFS) \
 	  scripts/placement_picture.py,$(PICTURE_TOOLS) def=$(PICTURE_DEF) width=$(PICTURE_WIDTH) \
-	  eco=$(PICTURE_ECO_CELLS) $(PICTURE_ECO_PREFIX) spare=$(PICTURE_SPARE_CELLS) $(PICTURE_SPARE_PREFIX))
+	  eco=$(PICTURE_ECO_CELLS) $(PICTURE_ECO_PREFIX) spare=$(PICTURE_SPARE_CELLS) $(PICTURE_SPARE_PREFIX) \
+	  $(if $(PICTURE_CLOCK_GATES),gates))
 
 # Routed layout without the supply nets, drawn by OpenROAD
 $(PICTURES_DIR)/route.png: $(PICTURES_DIR)/route.sum
@@ -56,7 +59,7 @@ $(PICTURES_DIR)/placement.png: $(PICTURES_DIR)/placement.sum
 	@start=$$(date +%s); \
 	  $(PYTHON_EXE) scripts/placement_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
 	    $(addprefix --eco-cells ,$(PICTURE_ECO_CELLS)) $(addprefix --spare-cells ,$(PICTURE_SPARE_CELLS)) \
-	    $(addprefix --used-spares ,$(PICTURE_USED_SPARES)) \
+	    $(addprefix --used-spares ,$(PICTURE_USED_SPARES)) $(if $(PICTURE_CLOCK_GATES),--clock-gates) \
 	    --eco-prefix '$(PICTURE_ECO_PREFIX)' --spare-prefix '$(PICTURE_SPARE_PREFIX)' --width $(PICTURE_WIDTH) \
 	    --out $@ < /dev/null > $(PICTURES_DIR)/placement.log 2>&1; status=$$?; \
 	  grep -E '^(placement picture: [0-9]|placement picture: FAIL|Traceback)' $(PICTURES_DIR)/placement.log; \

@@ -26,9 +26,10 @@ CLOCK_COLOUR = 0x000000
 ECO_COLOUR = 0xFF00FF
 SPARE_COLOUR = 0xFFE600
 USED_SPARE_COLOUR = 0xFF0000
+CLOCK_GATE_COLOUR = 0xFF6600
 SHARED_COLOUR = 0xCCCCCC
 # Smallest side in pixels of a marked cell
-MARKED = {"ECO cells": 12, "spare cells": 8, "spares used": 16}
+MARKED = {"ECO cells": 12, "spare cells": 8, "spares used": 16, "clock gates": 8}
 MACRO_COLOUR = 0xF2F2F2
 
 LANE_NAME = re.compile(r"^lane_bank\[(\d+)\]\.")
@@ -153,6 +154,7 @@ def main():
     parser.add_argument("--used-spares", help="file of the spare instances that a metal-only ECO took, one a line")
     parser.add_argument("--eco-prefix", default="eco_")
     parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--clock-gates", action="store_true", help="mark the clock gates apart from the clock tree")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -171,6 +173,8 @@ def main():
                    ("spare cells", SPARE_COLOUR)]
     if used_names:
         categories += [("spares used", USED_SPARE_COLOUR)]
+    if arguments.clock_gates:
+        categories += [("clock gates", CLOCK_GATE_COLOUR)]
     categories += [("shared logic", SHARED_COLOUR)]
     category_of_unit = {prefix: label for prefix, label, _ in CENTRE_UNITS}
 
@@ -206,6 +210,8 @@ def main():
             label = "ECO cells"
         elif name in spare_names or (arguments.spare_prefix and name.startswith(arguments.spare_prefix)):
             label = "spare cells"
+        elif arguments.clock_gates and CLOCK_GATE_CELL.match(master):
+            label = "clock gates"
         elif CLOCK_NAME.match(name) or CLOCK_GATE_CELL.match(master):
             label = "clock tree"
         elif STORAGE_CELL.match(master):
