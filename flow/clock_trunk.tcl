@@ -64,6 +64,90 @@ proc add_trunk_buffer {name cell input x y} {
 }
 set trunk_nets {}
 
+# Clock gates of whole units are fed from the trunk nodes. A register gate is a sink of its region's tap, in place
+# of a leaf buffer, and gets a tree of its own below it.
+proc trunk_gate {inst} {
+  foreach pattern $::trunk_gate_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Split the registers of a gate into groups of at most a leaf's size, by halving the group across its longer side
+proc leaf_groups {iterms size} {
+  set count [llength $iterms]
+  if {$count <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set groups [expr {int(ceil(double($count) / $size))}]
+  set first [expr {int(round($count * ceil($groups / 2.0) / $groups))}]
+  set iterms [lmap point $sorted {lindex $point 0}]
+  return [concat [leaf_groups [lrange $iterms 0 $first-1] $size] [leaf_groups [lrange $iterms $first end] $size]]
+}
+
+# Give each group its own copy of the gate at the group's centre, so that every register gate drives a leaf net
+# as a leaf buffer would, and its registers need no tree below it
+proc place_at_centre {inst iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $inst setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+if {$gate_leaf_size > 0} {
+  set split_gates 0
+  set gate_copies 0
+  foreach iterm [[$block findNet clk] getITerms] {
+    set gate [$iterm getInst]
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]] || [trunk_gate $gate]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set groups [leaf_groups $loads $gate_leaf_size]
+    place_at_centre $gate [lindex $groups 0]
+    if {[llength $groups] == 1} {
+      continue
+    }
+    incr split_gates
+    set number 0
+    foreach group [lrange $groups 1 end] {
+      incr number
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf_$number"]
+      foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_leaf_$number"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach load $group {
+        $load disconnect
+        $load connect $net
+      }
+      place_at_centre $copy $group
+      incr gate_copies
+    }
+  }
+  puts "clock trunk: $split_gates register gates split into leaf groups of at most $gate_leaf_size, $gate_copies copies added"
+}
+
 # Take the sinks off the clock port before the trunk joins it
 set clock_net [$block findNet clk]
 set sinks [$clock_net getITerms]
@@ -119,17 +203,6 @@ foreach y $channel_ys {
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
-}
-
-# Clock gates of whole units are fed from the trunk nodes. A register gate is a sink of its region's tap, in place
-# of a leaf buffer, and gets a tree of its own below it.
-proc trunk_gate {inst} {
-  foreach pattern $::trunk_gate_patterns {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Sort the sinks by band and by part: the west or east lane channel, or a half of the centre strip.
@@ -221,8 +294,8 @@ foreach gate $gates {
   puts [format "clock trunk: gate %s at (%.0f, %.0f) on %s" [$gate getName] $x $y [$net getName]]
 }
 
-# Build trees below the taps and below every clock gate. A register gate's net gets a tree where its registers
-# are more than a leaf net may drive.
+# Build trees below the taps and below every unit clock gate. A register gate's net gets a tree where its
+# registers are more than a leaf net may drive.
 set tree_nets [lmap tap $taps {$tap getName}]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]

@@ -62,6 +62,8 @@ set clock_trunk_layers Metal4-Metal5
 set trunk_nodes_per_band 1
 # Clock gates fed from the trunk nodes, by instance name; the others are register gates on the taps
 set trunk_gate_patterns {*}
+# Registers of a register gate's copy, which stands where a leaf buffer would; 0 leaves the gates whole
+set gate_leaf_size 0
 set place_density 0.45
 set scan_chains 8
 set scan_buffer sg13g2_buf_4
