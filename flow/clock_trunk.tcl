@@ -114,6 +114,7 @@ proc place_at_centre {inst iterms} {
 if {$gate_leaf_size > 0} {
   set split_gates 0
   set gate_copies 0
+  set leaf_buffers 0
   foreach iterm [[$block findNet clk] getITerms] {
     set gate [$iterm getInst]
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]] || [trunk_gate $gate]} {
@@ -122,11 +123,10 @@ if {$gate_leaf_size > 0} {
     set output [[$gate findITerm GCLK] getNet]
     set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     set groups [leaf_groups $loads $gate_leaf_size]
-    place_at_centre $gate [lindex $groups 0]
-    if {[llength $groups] == 1} {
-      continue
+    set leaves [list [list $gate [lindex $groups 0]]]
+    if {[llength $groups] > 1} {
+      incr split_gates
     }
-    incr split_gates
     set number 0
     foreach group [lrange $groups 1 end] {
       incr number
@@ -141,11 +141,33 @@ if {$gate_leaf_size > 0} {
         $load disconnect
         $load connect $net
       }
-      place_at_centre $copy $group
+      lappend leaves [list $copy $group]
       incr gate_copies
     }
+
+    # The gate's drive of one is too weak for eight clock pins spread over the placed group, so a buffer beside
+    # it drives them. The buffer switches only while the gate is open.
+    foreach leaf $leaves {
+      lassign $leaf inst group
+      place_at_centre $inst $group
+      if {$gate_leaf_buffer eq ""} {
+        continue
+      }
+      set gated [[$inst findITerm GCLK] getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_buffer] "[$inst getName]_drive"]
+      set net [odb::dbNet_create $block "[$gated getName]_drive"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm X] connect $net
+      foreach load $group {
+        $load disconnect
+        $load connect $net
+      }
+      place_at_centre $buffer $group
+      incr leaf_buffers
+    }
   }
-  puts "clock trunk: $split_gates register gates split into leaf groups of at most $gate_leaf_size, $gate_copies copies added"
+  puts "clock trunk: $split_gates register gates split into leaf groups of at most $gate_leaf_size, $gate_copies copies added, $leaf_buffers leaf buffers"
 }
 
 # Take the sinks off the clock port before the trunk joins it

@@ -64,6 +64,8 @@ set trunk_nodes_per_band 1
 set trunk_gate_patterns {*}
 # Registers of a register gate's copy, which stands where a leaf buffer would; 0 leaves the gates whole
 set gate_leaf_size 0
+# Buffer between each register gate and its registers, none by default
+set gate_leaf_buffer ""
 set place_density 0.45
 set scan_chains 8
 set scan_buffer sg13g2_buf_4
