@@ -166,6 +166,23 @@ capture-mutants:
 	$(PYTHON) scripts/capture_mutants.py --simulator "$(call rtl_sim,$(BENCH_TOP))" --models $(GATESIM_MODELS) \
 	  --out $(CAPTURE_MUTANTS_DIR) $(CAPTURE_MUTANTS_OPTIONS)
 
+# Every clock gate's enable against its group's load condition in a bench run, and the same check on one gate at a
+# time with its enable stuck at 0 and at 1, each of which it must catch. They need release 2.1's RTL and unit
+# benches. make signoff plants faults in every gate, CI in a sample of each kind.
+GATES_DIR ?= $(BUILD)/gates
+GATE_JOBS ?= 8
+GATE_FAULTS_OPTIONS ?= --all
+
+.PHONY: gate-check gate-faults gate-sample
+gate-check:
+	bash tests/unit/run_gates.sh $(GATES_DIR) all $(GATE_JOBS)
+
+gate-faults:
+	$(PYTHON) scripts/gate_faults.py --build $(GATES_DIR) --jobs $(GATE_JOBS) $(GATE_FAULTS_OPTIONS)
+
+gate-sample:
+	$(PYTHON) scripts/gate_faults.py --build $(GATES_DIR) --jobs $(GATE_JOBS) --sample 2
+
 # Generated cases equal a fresh run of their generator. It runs on a copy of the model and of the generator
 # alone, so that a case file it no longer writes is found too.
 CASES_CHECK_DIR := $(BUILD)/cases_check

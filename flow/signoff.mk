@@ -52,6 +52,10 @@ OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
 ifneq ($(filter $(GRADE_RELEASES),$(RELEASE)),)
 OWN_CHECKS += power-grid
 endif
+# Release 2.1's clock gates, each checked against its load condition and with its enable stuck
+ifeq ($(RELEASE),2.1)
+OWN_CHECKS += gate-faults
+endif
 GRID_REFERENCE_DEF ?=
 GRID_FAULTS_DIR := $(BUILD)/grid_faults
 
