@@ -4,8 +4,8 @@
 # loading with no hold multiplexer; the lane's unit gate moves into the lane for its ungated rest. Applied on
 # release 2.0's patches.
 diff -ruN a/rtl/argmin.sv b/rtl/argmin.sv
---- a/rtl/argmin.sv	2026-12-25 06:32:57.277889441 +0000
-+++ b/rtl/argmin.sv	2026-12-25 06:32:57.286464150 +0000
+--- a/rtl/argmin.sv	2026-12-25 08:06:50.876131236 +0000
++++ b/rtl/argmin.sv	2026-12-25 08:06:50.882151158 +0000
 @@ -3,6 +3,7 @@
  module argmin (
    input  logic         clk,
@@ -65,8 +65,8 @@ diff -ruN a/rtl/argmin.sv b/rtl/argmin.sv
    end
  
 diff -ruN a/rtl/axis_in.sv b/rtl/axis_in.sv
---- a/rtl/axis_in.sv	2026-12-25 06:32:57.277935850 +0000
-+++ b/rtl/axis_in.sv	2026-12-25 06:32:57.286975597 +0000
+--- a/rtl/axis_in.sv	2026-12-25 08:06:50.876234533 +0000
++++ b/rtl/axis_in.sv	2026-12-25 08:06:50.883161957 +0000
 @@ -3,6 +3,7 @@
  module axis_in (
    input  logic         clk,
@@ -84,7 +84,7 @@ diff -ruN a/rtl/axis_in.sv b/rtl/axis_in.sv
  
    logic [7:0]  beat_index;
    logic        packet_beat;
-@@ -99,32 +102,58 @@
+@@ -99,32 +102,62 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        band <= '0;
@@ -122,8 +122,10 @@ diff -ruN a/rtl/axis_in.sv b/rtl/axis_in.sv
 -  always_ff @(posedge clk) begin
 -    if (pixel_process && band != 4'd15) begin
 -      buffer[band] <= head_data;
++  // Each band has a register of its own, since one array written under fifteen clocks reads as a memory
 +  for (genvar b = 0; b < 15; b++) begin : buffer_entry
-+    logic buffer_clk;
++    logic        buffer_clk;
++    logic [11:0] component;
 +
 +    clock_gate u_buffer_cg (
 +      .clk(clk),
@@ -133,8 +135,10 @@ diff -ruN a/rtl/axis_in.sv b/rtl/axis_in.sv
 +    );
 +
 +    always_ff @(posedge buffer_clk) begin
-+      buffer[b] <= head_data;
++      component <= head_data;
      end
++
++    assign buffer[b] = component;
    end
  
 -  always_ff @(posedge clk) begin
@@ -158,8 +162,8 @@ diff -ruN a/rtl/axis_in.sv b/rtl/axis_in.sv
    end
  
 diff -ruN a/rtl/axis_out.sv b/rtl/axis_out.sv
---- a/rtl/axis_out.sv	2026-12-25 06:32:57.277988007 +0000
-+++ b/rtl/axis_out.sv	2026-12-25 06:32:57.286692265 +0000
+--- a/rtl/axis_out.sv	2026-12-25 08:06:50.876372323 +0000
++++ b/rtl/axis_out.sv	2026-12-25 08:06:50.882632044 +0000
 @@ -3,6 +3,7 @@
  module axis_out (
    input  logic        clk,
@@ -243,8 +247,8 @@ diff -ruN a/rtl/axis_out.sv b/rtl/axis_out.sv
      end
    end
 diff -ruN a/rtl/divider.sv b/rtl/divider.sv
---- a/rtl/divider.sv	2026-12-25 06:32:57.278229857 +0000
-+++ b/rtl/divider.sv	2026-12-25 06:32:57.286326550 +0000
+--- a/rtl/divider.sv	2026-12-25 08:06:50.877154765 +0000
++++ b/rtl/divider.sv	2026-12-25 08:06:50.881844440 +0000
 @@ -3,6 +3,7 @@
  module divider (
    input  logic        clk,
@@ -391,8 +395,8 @@ diff -ruN a/rtl/divider.sv b/rtl/divider.sv
  
  endmodule
 diff -ruN a/rtl/edelweiss_mfd.sv b/rtl/edelweiss_mfd.sv
---- a/rtl/edelweiss_mfd.sv	2026-12-25 06:32:57.278033514 +0000
-+++ b/rtl/edelweiss_mfd.sv	2026-12-25 06:32:57.286734028 +0000
+--- a/rtl/edelweiss_mfd.sv	2026-12-25 08:06:50.876553616 +0000
++++ b/rtl/edelweiss_mfd.sv	2026-12-25 08:06:50.882741995 +0000
 @@ -177,6 +177,7 @@
    axis_in u_axis_in (
      .clk(clk),
@@ -478,7 +482,7 @@ diff -ruN a/rtl/edelweiss_mfd.sv b/rtl/edelweiss_mfd.sv
      .push_last(push_last),
 diff -ruN a/rtl/edelweiss_mfd.sv.orig b/rtl/edelweiss_mfd.sv.orig
 --- a/rtl/edelweiss_mfd.sv.orig	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/edelweiss_mfd.sv.orig	2026-12-25 06:32:57.287215731 +0000
++++ b/rtl/edelweiss_mfd.sv.orig	2026-12-25 08:06:50.883707916 +0000
 @@ -0,0 +1,527 @@
 +// Edelweiss-MFD matched-filter detector
 +
@@ -1008,8 +1012,8 @@ diff -ruN a/rtl/edelweiss_mfd.sv.orig b/rtl/edelweiss_mfd.sv.orig
 +
 +endmodule
 diff -ruN a/rtl/lane.sv b/rtl/lane.sv
---- a/rtl/lane.sv	2026-12-25 06:32:57.278608517 +0000
-+++ b/rtl/lane.sv	2026-12-25 06:32:57.287115463 +0000
+--- a/rtl/lane.sv	2026-12-25 08:06:50.878008243 +0000
++++ b/rtl/lane.sv	2026-12-25 08:06:50.883498385 +0000
 @@ -5,6 +5,8 @@
  ) (
    input  logic         clk,
@@ -1353,8 +1357,8 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 +
  endmodule
 diff -ruN a/rtl/score.sv b/rtl/score.sv
---- a/rtl/score.sv	2026-12-25 06:32:57.278281264 +0000
-+++ b/rtl/score.sv	2026-12-25 06:32:57.287270838 +0000
+--- a/rtl/score.sv	2026-12-25 08:06:50.877322215 +0000
++++ b/rtl/score.sv	2026-12-25 08:06:50.883806904 +0000
 @@ -3,6 +3,7 @@
  module score (
    input  logic         clk,
@@ -1474,8 +1478,8 @@ diff -ruN a/rtl/score.sv b/rtl/score.sv
    end
  
 diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
---- a/rtl/sequencer.sv	2026-12-25 06:32:57.278709555 +0000
-+++ b/rtl/sequencer.sv	2026-12-25 06:32:57.286634575 +0000
+--- a/rtl/sequencer.sv	2026-12-25 08:06:50.878235609 +0000
++++ b/rtl/sequencer.sv	2026-12-25 08:06:50.882531879 +0000
 @@ -3,6 +3,7 @@
  module sequencer (
    input  logic        clk,
