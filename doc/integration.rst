@@ -436,11 +436,12 @@ specification, ECO for release 1.2), and the steps below are the ones it took:
    the released DEF, whose keep list holds ``placement`` and ``base_layers``, and whose ``layers`` list holds
    TopVia1 to TopMetal2, so that a change to a cell, a filler or a layer above Metal5 fails. The flip-flop that
    joins the clock tree is named under ``except``.
-5. Regenerate doc/spares.rst, which marks used spares, and the hand-off views.
+5. Regenerate the release's spare table (``make spare-table RELEASE=N``, included by doc/spares.rst), which
+   marks used spares, and the hand-off views.
 
 Release 1.2 took 11 spares: five inverters, two nand2, one nor2, two a21o and one flip-flop
-(eco/release-1.2/spare_map.txt). The mapping of a later change starts from the spares that doc/spares.rst still
-lists as free.
+(eco/release-1.2/spare_map.txt). The mapping of a later change starts from the spares that the release's table in
+doc/spares.rst still lists as free.
 
 Metal fill and density
 ----------------------

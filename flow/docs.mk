@@ -21,7 +21,8 @@ check-pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
 	$(PIN_TABLE_COMMAND) $(if $(filter $(GRADE_RELEASES),$(RELEASE)),--check-tables,--check)
 endif
 
-SPARE_TABLE ?= doc/spares.rst
+# One table of each release's spare cells, which doc/spares.rst includes
+SPARE_TABLE ?= doc/spares_$(subst .,_,$(RELEASE)).rst
 SPARE_TABLE_LEFS := $(filter %.lef,$(FLOW_KIT))
 SPARE_TABLE_COMMAND = $(PYTHON) scripts/spare_table.py --def $(ROUTED_DEF) $(addprefix --lef ,$(SPARE_TABLE_LEFS)) \
   --out $(SPARE_TABLE)

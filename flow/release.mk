@@ -193,7 +193,7 @@ pin-table: release-$(RELEASE)
 	@$(call release_make,$(RELEASE)) $@ PIN_TABLE=$(CURDIR)/doc/pins.rst < /dev/null
 
 spare-table: release-$(RELEASE)
-	@$(call release_make,$(RELEASE)) $@ SPARE_TABLE=$(CURDIR)/doc/spares.rst < /dev/null
+	@$(call release_make,$(RELEASE)) $@ SPARE_TABLE=$(CURDIR)/doc/spares_$(subst .,_,$(RELEASE)).rst < /dev/null
 
 # The spare mapping is made in the copy from the committed patch and the previous release's layout
 spare-map: release-$(RELEASE_PREVIOUS_$(RELEASE)) $(RELEASE_DIR)/$(RELEASE)/design.json
