@@ -29,6 +29,21 @@ edelweiss_mfd_150,setup_slack_ns,0.279756
 edelweiss_mfd_150,synth_cells,53847
 edelweiss_mfd_150,timed_endpoints,33158
 edelweiss_mfd_150,wire_length_um,6.25933e+06
+edelweiss_mfd_150_lp,bench_latency_cycles,17
+edelweiss_mfd_150_lp,bench_tile_cycles,534212
+edelweiss_mfd_150_lp,cell_area_um2,995378
+edelweiss_mfd_150_lp,core_area_um2,3.35684e+06
+edelweiss_mfd_150_lp,die_area_um2,3.41997e+06
+edelweiss_mfd_150_lp,excepted_endpoints,4
+edelweiss_mfd_150_lp,exceptions,7
+edelweiss_mfd_150_lp,hold_slack_ns,0.059017
+edelweiss_mfd_150_lp,max_delays_ns,3.466
+edelweiss_mfd_150_lp,period_ns,6.666
+edelweiss_mfd_150_lp,power_mw,56.4273
+edelweiss_mfd_150_lp,setup_slack_ns,0.305037
+edelweiss_mfd_150_lp,synth_cells,45948
+edelweiss_mfd_150_lp,timed_endpoints,34826
+edelweiss_mfd_150_lp,wire_length_um,6.17162e+06
 edelweiss_mfd_1_0,bench_latency_cycles,17
 edelweiss_mfd_1_0,bench_tile_cycles,534212
 edelweiss_mfd_1_0,cell_area_um2,1.00957e+06
