@@ -78,3 +78,6 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 32_grade_signoff,7bc2d90 (export without .git),signoff,0.280,0.000,0.074,0,0,1799244,SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150; pins from release 1.2's DEF; frozen ports/pins/pin_order/outline held; own +0.280/+0.074; insertion 2.211 skew 0.249; IR 0.414%; power 78.0 mW at 150 MHz
 33_grade_release,ba93834 (layout of run 32),signoff,0.280,0.000,0.074,0,0,1799244,SIGNOFF PASS with --release for edelweiss_mfd_150 from a clean clone: 31 checks with the record held; all four releases equal their hashes; views check-pin-table power-grid grid-faults pass; release 1.2 signed off again in the same clone (SIGNOFF PASS 31 checks); .ci/run passed on 7e12c98 in 1571 s (loaded) and on 09e53b8 in 1381 s
 34_power_measurement,cfd389e (reads run 33),power,-,-,-,-,-,-,release 2.0 power by group/unit/register group from run 33 sign-off: clock 21.8 registers 38.3 comb 14.3 SRAMs 3.6 mW; centroids 13.2 mW of 1536 idle flops; about 3300 idle flops hold 28 mW
+35_lp_first_layout,f178da1 (RTL) and 178b2d1 (flow),route,0.291,0.000,0.060,0,-,-,release 2.1 first layout: 215 register gates; whole gates with trees below gave insertion 2.567 and skew 1.280 after the tree; split into 561 leaf copies of at most 8 registers: routed own +0.291/+0.060 insertion 2.269 skew 0.344; power 57.9 mW (sign-off power check alone)
+36_lp_signoff_fixes,ba93485 (leaf buffers) and 990b1d0 (RTL),signoff,0.305,0.000,0.059,0,0,995378,first sign-off failed clock slew 355 ps (1238 pins over 150); a buf_4 below each gate copy and Metal2 cut 0.15; second sign-off 29 checks passed power 56.4 mW insertion 2.122 skew 0.246; rtl failed on the band buffers read as a memory (fixed) and record not yet written
+37_lp_signoff,edbac36 (export without .git),signoff,0.305,0.000,0.059,0,0,995378,SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150_lp; every own check passed (gate-faults 480/480); insertion 2.122 skew 0.246; IR 0.314%; power 56.4 mW (78.0 in release 2.0); 44187 logic cells; mutants 27/30 17/20; rtl 72 of 23676 points on random cycles
