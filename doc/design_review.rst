@@ -326,3 +326,58 @@ limits before its first run.
      - The grade keeps release 1.2's grid, shape for shape, so its drop changes with its power alone, and the
        integration notes give the grade's drop and the chip's share.
      - Own check ``power-grid`` against release 1.2's DEF, sign-off's ``ir`` check (runs/32), integration notes
+
+Power recovery at 150 MHz
+-------------------------
+
+The plan of release 2.1, register clock gating on the 150 MHz grade, and its locked limits were read once against
+the budgets and the limits before its first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Release 2.0 catches 26 of 30 mutants, the least that passes. A gate whose registers keep a hold multiplexer
+       behind it adds an enable that no port can see when stuck at 1, so one such mutant in the draw fails the
+       release, and an extra bench does not count at a release.
+     - Serious
+     - A gated register loads on every edge of its gated clock, with no hold multiplexer, so an open gate changes
+       what it holds. Sign-off's mutants ran on the patched RTL before the layout. Eleven groups are always
+       reloaded before they are read, so an open gate there does not show at the ports; the gate check covers
+       them.
+     - Sign-off's ``mutants`` on release 2.1's RTL: 27 of 30 and 17 of 20 (runs/35); ``make gate-faults``
+   * - P2
+     - A register gate under the lane or FP32 gate adds 0.55 to 0.7 ns to 2.211 ns of insertion, and the gate's
+       drive of one serves about eight clock pins, so a wide group needs a tree below it.
+     - Serious
+     - Register gates take the free clock and fold in their unit's enable. The clock trunk splits each into
+       copies of eight registers at the tree's leaves, each with one buffer, and the budget is derived again in
+       the specification. Whole gates with trees below gave 1.28 ns of skew (runs/35).
+     - Insertion, skew and the ``lb_`` stage after the tree and on the routed layout (runs/35, runs/37); own
+       check ``routed-clock-tree``
+   * - P3
+     - Registers with a clear behind a gate that opens only on their load see no edge when a run starts with the
+       reset low, so the output's valid flag could keep a random value.
+     - Serious
+     - Every gate whose registers have a clear opens in reset; the output slot 0, the valid flags and the counts
+       stay on the free clock.
+     - The locked bench's reset runs (``test=resets``, with random start values), sign-off's gate simulation from
+       random and all-ones starts, the gate check from random start values
+   * - P4
+     - Checking 240 gates by fault runs at about 12 s each does not fit CI's 25 minutes.
+     - Moderate
+     - One run of the gate check compares every gate's clock with its group's load condition edge by edge, and
+       faults are planted at run time in one build: all 480 in ``make signoff``, two gates of each kind in CI.
+     - ``make gate-faults`` (own check of release 2.1), ``make gate-sample`` in CI, .ci/run's time (runs/38)
+   * - P5
+     - Gating the BIST port's input registers would make their clock 0.15 to 0.19 ns later at the fast corner and
+       leave about 150 inputs short of hold.
+     - Moderate
+     - The BIST port's registers, the output slot and the stream flags stay on the free clock.
+     - The fast-corner hold of every sign-off of release 2.1, and the hold cell count beside the power (runs/37)

@@ -2,9 +2,9 @@ Integration notes
 =================
 
 Edelweiss-MFD is delivered as one flat hard macro of 2,331.84 x 1,466.64 um in IHP SG13G2, at 140 MHz (releases
-1.0 to 1.2) or at 150 MHz (release 2.0, the speed grade). It has one clock, one supply pair and 295 signal pins on
-its west, south and east edges, and it leaves TopMetal2 to the chip. This guide tells you how to place, supply,
-clock and time it in a chip. The behaviour at the ports is given in the interface specification.
+1.0 to 1.2) or at 150 MHz (release 2.0, the speed grade, and release 2.1, the same grade at lower power). It has
+one clock, one supply pair and 295 signal pins on its west, south and east edges, and it leaves TopMetal2 to the
+chip. This guide tells you how to place, supply, clock and time it in a chip. The behaviour at the ports is given in the interface specification.
 
 Release 1.1 adds the score-clamped flag in bit 29 of the result word (interface specification, Result word and
 Score) and spare cells, by a functional ECO on release 1.0's layout that keeps its outline, pins and every placed
@@ -73,6 +73,52 @@ The power of the grade rises with its clock and falls a little with its placemen
 power are 21.5 and 56.6 mW. Its static drop leaves 2.586% of the 3% allowed, 31 mV on each rail, to your grid,
 package and TopMetal2 connection, as release 1.2's does within 0.01%, because the grade's grid is release 1.2's,
 shape for shape.
+
+Release 2.1, power recovered
+----------------------------
+
+Release 2.1 is release 2.0 with register-level clock gating. It runs at 150 MHz with release 2.0's function,
+latency, ports, pins, pin order, die, supply pins and power grid, so it drops into release 2.0's place, and into
+release 1.2's, with the same LEF footprint. ``make check-pin-table RELEASE=2.1`` compares its routed DEF and LEF
+with doc/pins.rst, sign-off's ``frozen`` check holds its ports, pins, pin order and outline to release 2.0's
+routed DEF, and the own check ``power-grid`` finds every supply shape and via of release 2.0 in it (run 37). What
+differs for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Power at the workload, typical corner, 150 MHz
+     - 78.0 mW (run 32), about 65 mA on each rail
+     - 56.4 mW (run 37), about 47 mA on each rail
+   * - Static IR drop inside the macro, worst rail
+     - 4.97 mV (0.414%)
+     - 3.77 mV (0.314%)
+   * - Clock arrival at the registers, slow corner on max RC (earliest, mean, latest)
+     - 1.962, 2.078, 2.211 ns
+     - 1.876, 1.981, 2.122 ns (latest at an SRAM clock pin)
+   * - Clock arrival, fast corner on min RC
+     - 0.828, 0.909, 0.959 ns
+     - 0.822, 0.885, 0.949 ns
+   * - Timing arcs
+     - release 2.0's Liberty views
+     - its own Liberty views, built by ``make views RELEASE=2.1``; the port budgets and the arcs' form are
+       release 2.0's, their delays its own
+   * - Antenna data of the pins
+     - release 2.0's LEF
+     - its own LEF, since each pin meets other gates in its netlist
+   * - Spare cells
+     - 98 clusters placed with the grade's cells
+     - 98 clusters of the same cells at other places (doc/spares.rst)
+
+The power falls by 21.6 mW, almost all of it in the clock network and the flip-flops: registers that hold their
+value, such as the lanes' centroids, no longer see a clock edge. The supply current falls with it, and the drop
+inside the macro leaves 3% - 0.314% = 2.686% of the supply, about 32 mV on each rail, to your grid, package and
+TopMetal2 connection, more than release 2.0 left, on the same grid. The clock reaches the registers a little
+earlier than in release 2.0, so balance your tree against release 2.1's views.
 
 Outline and keep-outs
 ---------------------

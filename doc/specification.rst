@@ -91,6 +91,16 @@ gate in between (150 MHz grade, Read capture). No other RTL changes, so the FP32
 tile time are release 1.2's. Release 2.0 is commit ba93834, signed off by run 32 and released by
 ``signoff run --release`` from a clean checkout of that commit (runs/33).
 
+A fourth RTL change makes release 2.1, release 2.0 with its power recovered. Release 2.0's power table (runs/34)
+showed 60 of its 78.0 mW in the clock network and flip-flops, most of it in groups that load once per pixel, pass or
+iteration. Each row of that table with a low load share got register clock gates, with no hold multiplexer behind
+them (Release 2.1: register clock gating): the centroids (13.2 mW), the lanes' write data, mask and addresses
+(5.6 mW), partial sums and distances (4.7 mW), centered differences (1.7 mW), the input stream's pixel buffers
+(4.0 mW), the result slots behind the output slot, the divider and the small score, sequencer and argmin groups.
+The lane's unit gate moved into the lane, and each lane stages the central centroid write for a cycle, because the
+band gates' enables were too late otherwise. The function at the ports, the latency and the tile time are
+release 2.0's; the locked bench passes unchanged.
+
 ECO for release 1.1
 -------------------
 
@@ -288,6 +298,181 @@ Four layout settings differ from release 1.2's, each for a reason that a run gav
 
 The grade carries 98 spare clusters of twelve cells, 1,176 cells, placed by the same script as release 1.1's in
 the free sites that legal placement leaves.
+
+Release 2.1: register clock gating
+----------------------------------
+
+Release 2.1 is release 2.0 with its power at the workload brought down from 78.0 mW to at most 62.0 mW by
+register-level clock gating. Its function at the ports, cycle for cycle, its latency, tile time, ports, pins, pin
+order, outline and power grid are release 2.0's, and it closes at the same 6.666 ns with the same targets. It is
+laid out anew in a copy of the tree with release 2.0's patches and those of eco/release-2.1 applied
+(``make release-2.1``), with flow/grade_150_lp.tcl read after the grade's settings, and is signed off by
+signoff/edelweiss_mfd_150_lp.toml (level ``edelweiss_mfd_150_lp``). ``RELEASE=2.1`` selects it.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed netlist, with the workload's activity, spends 21.8 mW in the clock network, 38.3 mW in
+flip-flops, 14.3 mW in other logic and 3.6 mW in the SRAMs (runs/34, from ``scripts/power_table.py``). About 6,900
+flip-flops see a clock edge in almost every cycle, and a flip-flop that holds its value still costs about 5.7 uW
+of its own and 2.9 uW of the tree. The groups below load far less often than that, so each got a clock gate of its
+own. The load share is the share of cycles with a clock edge at the group's flip-flops in release 2.1, which is
+its gate's enable.
+
+.. list-table:: Gated register groups, power at the workload before and after (their flip-flops and their share of the clock network, mW; runs 33 and 37)
+   :header-rows: 1
+   :widths: 30 8 28 10 12 12
+
+   * - Group
+     - Flops
+     - Loads on
+     - Load share
+     - Release 2.0
+     - Release 2.1
+   * - Centroids, one gate per lane and band
+     - 1,536
+     - the staged centroid write of its class and band
+     - 0.000
+     - 13.17
+     - 2.27
+   * - Centroid write staging (new, on the lane's gate)
+     - 136
+     - every cycle that the lane is clocked
+     - 0.903
+     - none
+     - 1.34
+   * - Lane write data and mask
+     - 512
+     - a band sum, a covariance write or a central write
+     - 0.193
+     - 4.47
+     - 1.85
+   * - Score partial sums
+     - 240
+     - a score product at the last multiply stage
+     - 0.015
+     - 2.12
+     - 1.01
+   * - Distances
+     - 224
+     - a distance product at the last multiply stage
+     - 0.736
+     - 2.55
+     - 2.59
+   * - Centered differences
+     - 208
+     - the covariance pass's centre step
+     - 0.008
+     - 1.69
+     - 0.54
+   * - Lane read and write addresses
+     - 128
+     - a classified pixel, a covariance step or a central request
+     - 0.181, 0.239
+     - 1.07
+     - 0.50
+   * - Input stream, pixel buffers and copy
+     - 384
+     - the band of the pixel being taken in
+     - 0.046 to 0.164
+     - 3.97
+     - 1.32
+   * - Result slots (slot 0, at the port, ungated)
+     - 132
+     - a push that fills the slot, or a pop
+     - 0.254
+     - 1.27
+     - 0.52
+   * - Divider
+     - 214
+     - a count, the start of a division or a divide step
+     - 0.001 to 0.007
+     - 1.98
+     - 0.38
+   * - Score, sequencer and argmin registers
+     - 186
+     - a classified pixel, the score sum or push, a copy or the first pass
+     - 0.000 to 0.123
+     - 1.79
+     - 0.39
+
+The groups went from 34.0 to 12.7 mW. The whole macro went from 78.0 to 56.4 mW: the clock network from 21.8 to
+16.9 mW, the flip-flops from 38.3 to 21.9 mW, other logic from 14.3 to 13.9 mW and the SRAMs stayed at 3.6 mW
+(runs/37). A gated group's share of the clock network now includes its gate copies, which see every clock edge:
+the centroids' 256 copies and their buffers take 2.20 of the centroids' 2.27 mW. The distances load in every
+cycle of the iteration pass, so their gate saves nothing; it stays, since the locked bench catches its faults and
+it costs 0.04 mW.
+
+Each gated register loads its new value on every edge of its gated clock, with no hold multiplexer, so a gate
+left open changes what the register holds. In release 2.1 that shows at the ports for every gate whose register
+is read after it has held its value for some cycles; for eleven groups that are always reloaded before they are
+read (the divider's working registers, score's sum and push word, the sequencer's copy word and tag, argmin's
+class index, the third result slot, the input's last pixel copy) an open gate does not show, and the gate check
+below covers them. The BIST port's registers, the result stream's output slot and the stream's valid flags stay on
+the free clock, so that no port register moves its clock (review finding P5). Every gate whose registers have an
+asynchronous clear opens in reset, so that they clear when a run starts with the reset low (P3).
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+The RTL has 240 clock gates: each lane's unit gate for its ungated rest (now inside the lane, enabled as before by
+``lanes_on`` or a central request to it in this cycle or the one before, or reset), 22 register gates in each
+lane, 39 in the other units, the FP32 unit's gate and the 16 capture gates. A register gate takes the free clock
+and folds its unit's enable into its own, so no clock passes two gates (review finding P2). Every gate's test
+enable is ``scan_en``, so scan shift clocks every flip-flop.
+
+A gate's enable must settle before the gate's clock edge, which comes before its registers' edges. The central
+centroid write passes through the input stream and the sequencer and reached the lanes about 5.8 ns into the
+cycle, so each lane stages it for a cycle (``centroid_load``, band and value) and each band's gate decodes those
+registers. The write then lands a cycle later, and the prefetched centroid is stale for two cycles instead of
+one, which the lane's assertions hold against the beats: the sequencer leaves at least the 16-cycle clear, or the
+reset and BIST states, between the last write and the next beat. At placement the enables are the least tight
+class, at +1.054 ns (runs/35).
+
+Clock tree with the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit gates hang on the trunk nodes as in release 2.0. A register gate is a sink of its region's tap, and the
+clock trunk splits it into copies of at most eight registers each, grouped by place, with a buffer (``buf_4``)
+beside each copy that drives the eight registers. A copy stands where a leaf buffer would, so the gated branches
+are one cell deeper than the ungated ones, and the tree builder balances them as sinks with an insertion delay of
+their own. The gate's drive of one is enough for one buffer input but not for eight clock pins spread over a
+placed group, whose slew reached 355 ps at the typical corner without the buffer (runs/36).
+
+The budget follows from release 2.0's. Its trunk, taps and two to three tree levels gave 2.211 ns of insertion on
+the routed layout. A gate copy (about 0.30 ns at the slow corner into a buffer's input) and its buffer (about
+0.12 ns into eight flip-flops) take the place of a leaf buffer (about 0.14 ns), so a gated register should see the
+clock about 0.28 ns later than in release 2.0 if nothing else moved, 2.5 ns against the limit of 2.7 ns. The tree
+builder instead starts the gated branches earlier and balances them, and the routed layout measures
+2.122 ns of insertion and 0.246 ns of skew at the slow corner on max RC (runs/37). With the gates left whole,
+the wide groups got trees of their own below the gate and the latest register came 0.52 ns later than in release
+2.0, with 1.28 ns of skew (runs/35).
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+Three settings of flow/grade_150_lp.tcl differ from the 150 MHz grade's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``trunk_gate_patterns``
+     - the lane, FP32 and capture gates
+     - the 215 register gates are too many for the trunk nodes, and stand at the leaves instead (runs/35)
+   * - ``gate_leaf_size``, ``gate_leaf_buffer``
+     - 8, ``sg13g2_buf_4``
+     - one gate level at the leaves and the clock slew limit (runs/35, runs/36)
+   * - ``route_adjustments``
+     - Metal2 0.15
+     - one vertical gcell edge in an inner passage at a bank corner came one track over capacity; the passage
+       holds no cells, so the Metal2 tracks kept for pin access there are free (runs/36)
+
+The stages are release 2.0's, every one within 1.5 ns of the tightest at placement and routed (runs/35, runs/37).
+The power at the workload is 56.4 mW at the typical corner and 150 MHz (runs/37).
 
 Units
 -----

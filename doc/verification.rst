@@ -360,6 +360,52 @@ the comparison fail, and a copy with every stripe written from its other end pas
 RELEASE=2.0`` compares the grade's pins, layers, positions, supply pins and die with doc/pins.rst, leaving out the
 source lines and the antenna data, which follow each netlist; it failed on a table with one pin moved by 1 um.
 
+Release 2.1
+-----------
+
+Release 2.1's function is judged by the same locked bench, unchanged, on its RTL in its copy at
+``+period_ns=6.666``. It passes all nine runs bit-exact with a latency of 17 cycles and 534,212 cycles for the
+workload tile. Coverage is 98.3% of lines and 97.6% of branches. Sign-off's mutants give 27 of 30 over all
+modules and 17 of 20 in control logic, against release 2.0's 26 and 16, and were run on the gated RTL before its
+layout (runs/35). The survivors are release 2.0's FP32 ``write_previous`` without reset, bank 3's ``bist_a_men``
+stuck at 1 (150 MHz grade above), the divide's special-infinity condition and the FP32 class base, and two new
+draws in old logic. ``u_sequencer.tile_start`` stuck at 0 in ``first_of_tile`` changes nothing, because the band
+count is always 0 at a tile start. ``lb_enable`` of lane 0 without its reset loads ``beat_enable``, which is 0
+in reset, on the two edges that the reset synchronizer always gives, so the missing clear never shows. The
+second was drawn now because its block moved to the lane's own gated clock, whose text the draw follows. Sign-off
+tried no survivor for equivalence, because its prover cannot model the SRAM macros.
+
+The bench's runs take 85 to 90 s together, against 37 s for release 2.0, because the simulator runs each of the
+240 gate cells, 128 of them in the lanes' centroids, as a latch. Sign-off notes the time, and its mutant and gate
+simulations take longer with it (495 s for the mutants with eight jobs).
+
+Each gated register loads on every edge of its gated clock, so a gate stuck open changes what it holds. For 11
+gates that does not show at the ports, because their registers are always loaded again before they are read:
+the divider's held sum and count, divisor, remainder and quotient, score's pixel registers, sum and push word,
+the sequencer's copy tag and copy word, argmin's class index and the third result slot. For the lanes' write data
+and addresses an open gate changes only the SRAM's pins while the port is idle. These are covered by the gate
+check:
+
+``make gate-faults`` (own check of release 2.1 in ``make signoff``) builds ``gates_tb``, which runs the locked
+bench's reset test (``+test=resets`` with random start values, resets in the middle of beats, copies and
+divides) and binds a probe to every clock gate. For each of the 240 gates, tests/unit/gate_conditions.svh states
+the cycles in which its group must load, from the design's timing: the sequencer's cycle count after a pixel's
+last band and the pass kind for the lanes' work, the staged centroid write of the gate's class and band, the
+divider's steps counted from the sequencer's update read, the output slots from the bench's own count of words
+held. In every cycle the gate's clock must pulse exactly when its condition holds, or in reset, or in scan
+shift. The run fails on a mismatch, on a gate with no row or a row with no gate, and on a gate that the run never
+opens or never closes. ``scripts/gate_faults.py`` then forces each gate's enable to 0 and to 1 in turn, in the same
+build, and each of the 480 faults must make the check fail on that gate; all are caught in 38 s after a
+three-minute build. A centroid row stated one band off made the clean run fail at edge 213. CI plants two gates
+of each of six kinds (``make gate-sample``).
+
+The check is only as independent as its rows. Ten rows state the condition with the same signals that the gate's
+enable uses (the sequencer's copy tag, last pixel and argmin gates, score's sum, push and pixel gates, the
+divider's class counts), and the lane and FP32 unit gates with ``lanes_on`` and the FP32 phase. Faults that hold
+an enable at 0 or 1 are caught as soon as the run opens and closes the gate, so they show that every gate is
+reached and named rather than that every row is right. The runs never raise ``scan_en``, so the scan term is
+not exercised here; the scan shift simulation of the routed netlist clocks every register through the gates.
+
 Known weaknesses
 ----------------
 
