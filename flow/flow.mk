@@ -98,7 +98,7 @@ $(PNR_DIR)/place_congestion.log: $(PNR_DIR)/place.odb flow/congestion.tcl
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --derivation $(PNR_DIR)/floorplan.json \
-	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/settings.tcl
+	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/settings.tcl $(if $(OUTLINE_FROM),--outline-from $(OUTLINE_FROM))
 
 stage-slack: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/stage_slack.py $(PNR_DIR)/place_endpoints.tsv

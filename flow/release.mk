@@ -47,7 +47,8 @@ RELEASE_SETTINGS_2.0 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRAD
 # release 2.0 layout before its placement. Sign-off's frozen check holds them to release 2.0's DEF.
 RELEASE_SETTINGS_2.1 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRADE_SETTINGS=flow/grade_150_lp.tcl \
   GRID_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/2.0/build/route/route.def \
-  PIN_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def PICTURE_CLOCK_GATES=1
+  PIN_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def PICTURE_CLOCK_GATES=1 \
+  OUTLINE_FROM=2.0
 
 # Mutant runs of each release's own change, made in its copy
 RELEASE_MUTANTS_1.1 := flag-mutants

@@ -126,7 +126,7 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_floorplan(design, derivation, settings, sizes):
+def check_floorplan(design, derivation, settings, sizes, outline_from=None):
     dbu = design.dbu
     core_width = float(settings["core_width"])
     core_height = float(settings["core_height"])
@@ -151,9 +151,15 @@ def check_floorplan(design, derivation, settings, sizes):
     core_area = core_width * core_height
     planned = sum(derivation[key] for key in
                   ("cell_area_um2", "scan_growth_um2", "tree_repair_um2", "hold_pad_um2", "sram_area_um2"))
-    check(abs(100 * planned / core_area - TARGET_UTILIZATION) < 1.0,
-          f"utilization that the netlist gives at sign-off inside the frozen core {100 * planned / core_area:.1f} % "
-          f"(target {TARGET_UTILIZATION} %, aspect {core_width / core_height:.3f})")
+    if outline_from:
+        # A release that keeps an earlier release's outline must fit in it, and may fill less of it
+        check(100 * planned / core_area < TARGET_UTILIZATION + 1.0,
+              f"utilization that the netlist gives at sign-off inside release {outline_from}'s core "
+              f"{100 * planned / core_area:.1f} % (below {TARGET_UTILIZATION + 1.0} %, aspect {core_width / core_height:.3f})")
+    else:
+        check(abs(100 * planned / core_area - TARGET_UTILIZATION) < 1.0,
+              f"utilization that the netlist gives at sign-off inside the frozen core {100 * planned / core_area:.1f} % "
+              f"(target {TARGET_UTILIZATION} %, aspect {core_width / core_height:.3f})")
     cells = macros = 0.0
     for cell, *_ in design.components.values():
         if cell not in sizes:
@@ -428,6 +434,7 @@ def main():
     parser.add_argument("--derivation", required=True, help="floorplan.json of the floorplan stage")
     parser.add_argument("--settings", required=True, help="flow/settings.tcl")
     parser.add_argument("--chains", help="scan_chains.txt of the placement stage, for a count check")
+    parser.add_argument("--outline-from", help="release whose outline this one keeps, which its netlist must fit")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -438,7 +445,7 @@ def main():
     print(f"checking {args.def_path}")
     design = Def(args.def_path)
 
-    core = check_floorplan(design, derivation, settings, sizes)
+    core = check_floorplan(design, derivation, settings, sizes, args.outline_from)
     columns = check_macros(design, core, settings, sizes)
     check_pins(design, settings)
     check_stream_pins(design, columns, settings)
