@@ -369,15 +369,24 @@ workload tile. Coverage is 98.3% of lines and 97.6% of branches. Sign-off's muta
 modules and 17 of 20 in control logic, against release 2.0's 26 and 16, and were run on the gated RTL before its
 layout (runs/35). The survivors are release 2.0's FP32 ``write_previous`` without reset, bank 3's ``bist_a_men``
 stuck at 1 (150 MHz grade above), the divide's special-infinity condition and the FP32 class base, and two new
-draws in old logic. ``u_sequencer.tile_start`` stuck at 0 in ``first_of_tile`` changes nothing, because the band
-count is always 0 at a tile start. ``lb_enable`` of lane 0 without its reset loads ``beat_enable``, which is 0
-in reset, on the two edges that the reset synchronizer always gives, so the missing clear never shows. The
-second was drawn now because its block moved to the lane's own gated clock, whose text the draw follows. Sign-off
-tried no survivor for equivalence, because its prover cannot model the SRAM macros.
+draws in old logic. ``u_sequencer.tile_start`` stuck at 0 in ``first_of_tile`` changes nothing, which
+``make proofs`` proves (``first_of_tile``). ``lb_enable`` of lane 0 without its reset loads ``beat_enable``, which
+is 0 in reset, on the two edges that the reset synchronizer always gives, so the missing clear never shows. The
+second was drawn now because its block moved to the lane's own gated clock, whose text the draw follows. Sign-off's
+own proofs settled none of the six survivors (runs/37).
+
+The unit benches of the gated units (result stream, score, divider) drive the new ``scan_en`` inputs low and
+pass unchanged otherwise. The proofs that read gated units (``push_into_free``, ``fill_kept``, ``first_of_tile``)
+read a model of the clock gate, a latch open while the clock is low and an AND, and run with SBY's multiclock
+option and ``scan_en`` held at 0 (eco/release-2.1/formal.patch). ``make proofs`` passes in release 2.1's copy, and
+the two mutant proofs whose lines moved still refuse their faults. Four of release 2.1's sign-off survivors are
+proved invisible there as before: ``first_of_tile`` (survivor 92), the FP32 ``write_previous`` (4) and class base
+(101), and the divide's special infinity (27) on its stated assumption.
 
 The bench's runs take 85 to 90 s together, against 37 s for release 2.0, because the simulator runs each of the
 240 gate cells, 128 of them in the lanes' centroids, as a latch. Sign-off notes the time, and its mutant and gate
-simulations take longer with it (495 s for the mutants with eight jobs).
+simulations take longer with it (495 s for the mutants with eight jobs on a quiet machine, 1,535 s in run 37
+beside other runs).
 
 Each gated register loads on every edge of its gated clock, so a gate stuck open changes what it holds. For 11
 gates that does not show at the ports, because their registers are always loaded again before they are read:
