@@ -440,11 +440,12 @@ their own. The gate's drive of one is enough for one buffer input but not for ei
 placed group, whose slew reached 355 ps at the typical corner without the buffer (runs/36).
 
 The budget follows from release 2.0's. Its trunk, taps and two to three tree levels gave 2.211 ns of insertion on
-the routed layout. A gate copy (about 0.30 ns at the slow corner into a buffer's input) and its buffer (about
-0.12 ns into eight flip-flops) take the place of a leaf buffer (about 0.14 ns), so a gated register should see the
-clock about 0.28 ns later than in release 2.0 if nothing else moved, 2.5 ns against the limit of 2.7 ns. The tree
-builder instead starts the gated branches earlier and balances them, and the routed layout measures
-2.122 ns of insertion and 0.246 ns of skew at the slow corner on max RC (runs/37). With the gates left whole,
+the routed layout. A gate copy (0.30 ns at the slow corner into eight clock pins in run 35, less into one
+buffer input) and its buffer (about 0.12 ns into eight flip-flops) take the place of a leaf buffer (about 0.14 ns),
+so a gated register should see the clock at most about 0.28 ns later than in release 2.0 if nothing else moved,
+2.5 ns against the limit of 2.7 ns. The routed layout measures 2.122 ns of insertion and 0.246 ns of skew at the
+slow corner on max RC (runs/37), so the tree builder balanced the gated branches inside the taps' trees rather
+than adding their delay on top. With the gates left whole,
 the wide groups got trees of their own below the gate and the latest register came 0.52 ns later than in release
 2.0, with 1.28 ns of skew (runs/35).
 
