@@ -31,7 +31,12 @@ CI
 .ci/run on commit 3e29b69 failed at ``formal`` (the proofs read the gated units without a clock gate model) and at
 ``flow_2.1`` (the floorplan check held release 2.1's smaller netlist to 54% of the frozen core). Both were fixed
 (a43dd8a, 8f835d7). On 8f835d7 it passed all 12 steps in 3,211 s while the three sign-offs above ran on the same
-machine; the bench of release 2.1 with coverage and mutants took 1,002 s of that.
+machine; the bench of release 2.1 with coverage and mutants took 1,002 s of that. On the same commit, with
+the machine otherwise idle, it passed all 12 steps in 1,775 s (29.6 minutes): sources 2 s, model 2 s, cases 14 s,
+proofs 213 s, unit benches 71 s, FP32 units 75 s, gate check with its sample of faults 141 s, capture mutants
+150 s, release 2.1's bench with coverage and mutants 476 s, release 2.0's bench 59 s, release 1.2's layouts 312 s,
+release 2.1's flow through placement 260 s. That is over the 25 minutes that CI should take, and is listed as
+open.
 
 Not run: the older releases' own mutant targets (``make release-mutants``) and ``make proof-faults`` beyond the
 two moved proofs, which are not in CI either.

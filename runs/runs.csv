@@ -81,4 +81,4 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35_lp_first_layout,f178da1 (RTL) and 178b2d1 (flow),route,0.291,0.000,0.060,0,-,-,release 2.1 first layout: 215 register gates; whole gates with trees below gave insertion 2.567 and skew 1.280 after the tree; split into 561 leaf copies of at most 8 registers: routed own +0.291/+0.060 insertion 2.269 skew 0.344; power 57.9 mW (sign-off power check alone)
 36_lp_signoff_fixes,ba93485 (leaf buffers) and 990b1d0 (RTL),signoff,0.305,0.000,0.059,0,0,995378,first sign-off failed clock slew 355 ps (1238 pins over 150); a buf_4 below each gate copy and Metal2 cut 0.15; second sign-off 29 checks passed power 56.4 mW insertion 2.122 skew 0.246; rtl failed on the band buffers read as a memory (fixed) and record not yet written
 37_lp_signoff,edbac36 (export without .git),signoff,0.305,0.000,0.059,0,0,995378,SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150_lp; every own check passed (gate-faults 480/480); insertion 2.122 skew 0.246; IR 0.314%; power 56.4 mW (78.0 in release 2.0); 44187 logic cells; mutants 27/30 17/20; rtl 72 of 23676 points on random cycles
-38_lp_release,a43dd8a (clean clone),signoff,0.305,0.000,0.059,0,0,995378,SIGNOFF PASS with --release for edelweiss_mfd_150_lp: 31 checks record 17/17 held; all five releases equal their hashes; every own check passed; release 2.0 and release 1.2 signed off in the same clone (SIGNOFF PASS 31 checks records held); views check-pin-table grid-faults check-spare-table passed there; CI passed on 8f835d7 in 3211 s loaded
+38_lp_release,a43dd8a (clean clone),signoff,0.305,0.000,0.059,0,0,995378,SIGNOFF PASS with --release for edelweiss_mfd_150_lp: 31 checks record 17/17 held; all five releases equal their hashes; every own check passed; release 2.0 and release 1.2 signed off in the same clone (SIGNOFF PASS 31 checks records held); views check-pin-table grid-faults check-spare-table passed there; CI passed on 8f835d7 in 3211 s loaded and 1775 s idle
