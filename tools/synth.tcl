@@ -55,7 +55,12 @@ if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
 }
 read_sdc -read_dir /opt/signoff -read_dir constraints $func_sdc
 
-synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
+# Effort of the build; a release may ask for more, for a smaller netlist at the same constraints
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages -removed $out_dir/removed.txt
 write_netlist $out_dir/$top.v
 
 # Reports

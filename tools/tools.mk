@@ -25,9 +25,15 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/edelweiss_mfd.v
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIBS) $(TECH_LEF)
 
+# Synthesis effort: the default, medium, for every release but 3.0, whose area recovery builds at high effort
+# (about 1% less cell area at the same constraints)
+SYNTH_EFFORT_3.0 := high
+SYNTH_EFFORT ?= $(SYNTH_EFFORT_$(RELEASE_SOURCE))
+export SYNTH_EFFORT
+
 $(SYNTH_DIR)/inputs.sum: FORCE
 	@mkdir -p $(@D)
-	$(call content_sum,$(SYNTH_INPUTS),$(SYNTH_VERSION) threads=$(SYNTH_THREADS))
+	$(call content_sum,$(SYNTH_INPUTS),$(SYNTH_VERSION) threads=$(SYNTH_THREADS)$(if $(SYNTH_EFFORT), effort=$(SYNTH_EFFORT)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	@rm -f $@ $(SYNTH_DIR)/cells.txt
