@@ -30,6 +30,10 @@ finish_step extract
 
 # Make room for new cells, repair, and place them
 remove_fillers
+if {$downsize_slack > 0} {
+  source $flow_dir/downsize.tcl
+  finish_step downsize
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement

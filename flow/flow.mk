@@ -60,11 +60,13 @@ $(PNR_DIR)/macros.sum: $(PNR_DIR)/floorplan.odb FORCE
 $(PNR_DIR)/macros.odb: $(PNR_DIR)/macros.sum
 	$(call run_stage,macros)
 
-# A speed grade takes its pins from the layout whose place it takes, named by PIN_REFERENCE_DEF
+# A speed grade takes its pins from the layout whose place it takes, named by PIN_REFERENCE_DEF. A layout in an
+# outline of its own maps them onto it from the order file named by PIN_ORDER.
 PIN_REFERENCE_DEF ?=
-export PIN_REFERENCE_DEF
+PIN_ORDER ?=
+export PIN_REFERENCE_DEF PIN_ORDER
 $(PNR_DIR)/pins.sum: $(PNR_DIR)/macros.odb FORCE
-	$(call content_sum,$< flow/pins.tcl $(PIN_REFERENCE_DEF) $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< flow/pins.tcl $(PIN_REFERENCE_DEF) $(PIN_ORDER) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/pins.odb: $(PNR_DIR)/pins.sum
 	$(call run_stage,pins)
 
@@ -79,7 +81,7 @@ $(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.sum
 	$(call run_stage,pdn)
 
 $(PNR_DIR)/place.sum: $(PNR_DIR)/pdn.odb FORCE
-	$(call content_sum,$< $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/endpoint_slack.tcl flow/spares.tcl flow/capture_at_pins.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/endpoint_slack.tcl flow/spares.tcl flow/ties.tcl flow/scan_enable_tree.tcl flow/capture_at_pins.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/place.odb: $(PNR_DIR)/place.sum
 	$(call run_stage,place)
 
@@ -98,7 +100,7 @@ $(PNR_DIR)/place_congestion.log: $(PNR_DIR)/place.odb flow/congestion.tcl
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --derivation $(PNR_DIR)/floorplan.json \
-	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/settings.tcl $(if $(OUTLINE_FROM),--outline-from $(OUTLINE_FROM))
+	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/settings.tcl $(GRADE_SETTINGS) $(if $(OUTLINE_FROM),--outline-from $(OUTLINE_FROM))
 
 stage-slack: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/stage_slack.py $(PNR_DIR)/place_endpoints.tsv

@@ -36,7 +36,7 @@ source $flow_dir/lane_regions.tcl
 finish_step lane_regions
 
 # Place the cells for timing
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow $place_keep_repair
 finish_step global_placement
 
 # Drop the lane regions once the lanes are placed, so that repair and clock buffers may stand anywhere and the
@@ -55,6 +55,11 @@ if {$capture_at_pins} {
 
 source $flow_dir/scan_stitch.tcl
 finish_step scan_stitch
+
+if {$tie_group_size > 0} {
+  source $flow_dir/ties.tcl
+  finish_step ties
+}
 
 # Put a buffer at every input and output port, so that no port meets logic directly
 buffer_ports -inputs -outputs
@@ -88,6 +93,11 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $moved placed at their pins"
 finish_step buffer_ports
 
+if {$scan_enable_tree} {
+  source $flow_dir/scan_enable_tree.tcl
+  finish_step scan_enable_tree
+}
+
 # Repair slew, load and fanout, the scan enable included
 estimate_parasitics -placement
 repair_design -case_ports
@@ -102,9 +112,11 @@ finish_step repair_timing
 
 # Pad hold at both corners, the SRAM inputs most of all. Delay cells, which synthesis never uses, are allowed
 # here. The clock is still ideal, so the repair after the clock tree settles what its skew and slew move.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $place_hold_margin
-finish_step repair_hold
+if {$place_hold_repair} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $place_hold_margin
+  finish_step repair_hold
+}
 
 global_connect
 detailed_placement

@@ -67,7 +67,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 SHIFT_SDC ?= constraints/shift.sdc
 export SHIFT_SDC
 $(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb FORCE
-	$(call content_sum,$< flow/eco.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
+	$(call content_sum,$< flow/eco.tcl flow/downsize.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 	$(call run_route_stage,eco,$(PNR_ROUTE))
 

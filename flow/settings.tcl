@@ -60,6 +60,8 @@ set signal_layers Metal2-Metal5
 set clock_trunk_layers Metal4-Metal5
 # Trunk nodes at each band's channel level, each feeding at most eight taps and clock gates
 set trunk_nodes_per_band 1
+# Buffers that the tree builder may use below the taps; empty leaves the choice to it
+set tree_buffers {}
 # Clock gates fed from the trunk nodes, by instance name; the others are register gates on the taps
 set trunk_gate_patterns {*}
 # Registers of a register gate's copy, which stands where a leaf buffer would; 0 leaves the gates whole
@@ -67,8 +69,21 @@ set gate_leaf_size 0
 # Buffer between each register gate and its registers, none by default
 set gate_leaf_buffer ""
 set place_density 0.45
+# Share of placement overflow at or under which the timing-driven placement's own repair passes are kept; 0 keeps
+# none, and repair after placement buffers and sizes on the placed wires instead
+set place_keep_repair 1.0
+# Tie cells shared by at most this many neighbouring loads along rows of tie_row um; 0 leaves the ties to repair
+set tie_group_size 0
+set tie_row 30.0
+# Hold repair with the ideal clock at placement, ahead of the repair behind the clock tree
+set place_hold_repair 1
 set scan_chains 8
 set scan_buffer sg13g2_buf_4
+# Scan enable tree built by place, from rows of scan_enable_row um up; 0 leaves the scan enable to repair
+set scan_enable_tree 0
+set scan_enable_row 30.0
+set scan_enable_leaf_buffer sg13g2_buf_1
+set scan_enable_buffer sg13g2_buf_2
 # Hold margin beyond the 0.05 ns uncertainty. The ideal clock has no slew, and the SRAM's hold time rises with
 # the slew at its clock pin, by 0.09 ns on address and enables for 0.1 ns of slew at the slow corner.
 set place_hold_margin 0.10
@@ -82,9 +97,20 @@ set route_overflow_limit 0
 # Timing ECO
 # Setup margin on the slow corner's RC
 set eco_setup_margin 0.3
+# Cells with at least this setup slack at their output are tried one drive smaller ahead of the ECO's repair, and
+# kept where setup stays at the margin and hold at the hold margin; 0 tries none
+set downsize_slack 0.0
+set downsize_margin 0.3
 
 # Spare cells, placed with the design's own cells by a speed grade that carries them from placement on
 set place_spares 0
+# Number of spare clusters, shared out over the unit areas; 0 gives one a square of the pitch
+set spare_clusters 0
+# SRAM clock pins ahead of their lane's registers by this much at the slow corner, 0 for the same depth; a buffer
+# stage is taken as sram_clock_stage, and an early net is looked for within sram_clock_reach um
+set sram_clock_advance 0.0
+set sram_clock_stage 0.10
+set sram_clock_reach 300.0
 # Bank read capture flops moved to their SRAM output pins after global placement
 set capture_at_pins 0
 

@@ -211,8 +211,31 @@ proc take_room {unit x y width} {
   return [list $left $row]
 }
 
-# Lay a grid over each unit area, with about one cluster per square of the pitch
+# Lay a grid over each unit area, with about one cluster per square of the pitch. Where the settings fix the number
+# of clusters (spare_clusters), it is shared out over the unit areas by their placeable area, largest remainders
+# first, so that a smaller outline keeps the same spares.
 set spare_pitch 150.0
+set spare_count {}
+if {[info exists ::spare_clusters] && $::spare_clusters > 0} {
+  set shares {}
+  foreach unit [lsort -dictionary [dict keys $unit_area]] {
+    set exact [expr {double($::spare_clusters) * [dict get $unit_area $unit] / $placeable_area}]
+    dict set spare_count $unit [expr {max(1, int(floor($exact)))}]
+    lappend shares [list $unit [expr {$exact - floor($exact)}]]
+  }
+  set shares [lsort -real -decreasing -index 1 $shares]
+  set left [expr {$::spare_clusters - [tcl::mathop::+ {*}[dict values $spare_count]]}]
+  foreach share $shares {
+    if {$left <= 0} {
+      break
+    }
+    dict incr spare_count [lindex $share 0]
+    incr left -1
+  }
+  if {$left != 0} {
+    error "spares: $::spare_clusters clusters cannot be shared out over [dict size $unit_area] unit areas"
+  }
+}
 set cluster_points {}
 set units [lsort -dictionary [dict keys $unit_pieces]]
 set units [concat [lsearch -all -inline -not -exact $units "centre strip"] [list "centre strip"]]
@@ -230,12 +253,23 @@ foreach unit $units {
   }
   set width [expr {double($x1 - $x0) / $dbu}]
   set height [expr {double($y1 - $y0) / $dbu}]
-  set count [expr {max(1, round([dict get $unit_area $unit] / $spare_pitch / $spare_pitch))}]
-  set rows [expr {max(1, round(sqrt($count * $height / $width)))}]
-  set columns [expr {max(1, round(double($count) / $rows))}]
+  if {$spare_count eq {}} {
+    set count [expr {max(1, round([dict get $unit_area $unit] / $spare_pitch / $spare_pitch))}]
+    set rows [expr {max(1, round(sqrt($count * $height / $width)))}]
+    set columns [expr {max(1, round(double($count) / $rows))}]
+    set last $columns
+  } else {
+    # A fixed number of clusters: whole rows of the grid, and the rest spread over a last row
+    set count [dict get $spare_count $unit]
+    set rows [expr {max(1, round(sqrt($count * $height / $width)))}]
+    set columns [expr {int(ceil(double($count) / $rows))}]
+    set rows [expr {int(ceil(double($count) / $columns))}]
+    set last [expr {$count - ($rows - 1) * $columns}]
+  }
   for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
-    for {set column 0} {$column < $columns} {incr column} {
-      lappend cluster_points [list $unit [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}] \
+    set in_row [expr {$row == 0 ? $last : $columns}]
+    for {set column 0} {$column < $in_row} {incr column} {
+      lappend cluster_points [list $unit [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $in_row)}] \
         [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]]
     }
   }
@@ -325,4 +359,7 @@ puts [format "spares: %d clusters of %d cells, %d cells, over %.0f um2 of placea
   $cluster [expr {[llength $spare_content] / 3}] $spare_cells $placeable_area $spare_pitch]
 if {$skipped} {
   puts "spares: $skipped clusters left out for lack of room"
+  if {$spare_count ne {}} {
+    error "spares: $cluster clusters placed, the settings ask for $::spare_clusters"
+  }
 }

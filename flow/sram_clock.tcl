@@ -51,6 +51,62 @@ foreach net [$block getNets] {
 }
 puts "SRAM clock: [llength $leaf_buffers] leaf buffers on the ungated register tree"
 
+# Clock an SRAM earlier than the registers of its lane by sram_clock_advance at the slow corner, so that its input
+# hold needs less padding, from the net of the ungated tree near it whose arrival suits best and that has room for
+# one more load. A buffer stage is taken as sram_clock_stage.
+if {$sram_clock_advance > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set lane_arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^lane_bank\\?\[(\d+)\\?\]\.} [$inst getName] -> lane] &&
+        [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      dict lappend lane_arrivals $lane [get_property [get_pins [[$inst findITerm CLK] getName]] arrival_max_rise]
+    }
+  }
+  set early_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 8 || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![on_ungated_tree $inst] ||
+        ([info exists ::trunk_nets] && [$net getName] in $::trunk_nets)} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend early_nets [list $net $x $y [get_property [get_pins [[$inst findITerm X] getName]] arrival_max_rise]]
+  }
+  puts "SRAM clock: [llength $early_nets] nets of the ungated tree with room, to clock the SRAMs early"
+}
+proc early_net {name pin_x pin_y fallback} {
+  regexp {lane_bank\\?\[(\d+)\\?\]} $name -> lane
+  set arrivals [dict get $::lane_arrivals $lane]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$mean - $::sram_clock_advance - $::sram_clock_stage}]
+  set best {}
+  foreach candidate $::early_nets {
+    lassign $candidate net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    if {$distance > $::sram_clock_reach || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq {} || $miss < [lindex $best 0] - 1e-6} {
+      set best [list $miss $net $arrival $distance]
+    }
+  }
+  if {$best eq {}} {
+    puts "SRAM clock: $name has no early net within $::sram_clock_reach um, parent net kept"
+    return $fallback
+  }
+  lassign $best miss net arrival distance
+  puts [format "SRAM clock: %s lane registers at %.3f ns, early net %s at %.3f ns, %.0f um away" $name $mean \
+    [$net getName] $arrival $distance]
+  return $net
+}
+
 set pins_by_sram [dict create]
 foreach iterm $sram_clock_pins {
   dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
@@ -99,6 +155,9 @@ dict for {name iterms} $pins_by_sram {
   lassign [lindex $parents 0] distance leaf
   set parent [[$leaf findITerm A] getNet]
   set master [$leaf getMaster]
+  if {$sram_clock_advance > 0} {
+    set parent [early_net $name $pin_x $pin_y $parent]
+  }
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$count"]
   set net [odb::dbNet_create $block "sram_clock_$count"]
   $net setSigType CLOCK
