@@ -4,7 +4,8 @@ ifndef ROUTED_DEF
 $(error flow/signoff.mk must be included before this file)
 endif
 
-PIN_TABLE ?= doc/pins.rst
+# A release in an outline of its own has a pin table of its own
+PIN_TABLE ?= $(if $(filter $(OUTLINE_RELEASES),$(RELEASE)),doc/pins_$(subst .,_,$(RELEASE)).rst,doc/pins.rst)
 PIN_TABLE_LEF := $(VIEWS_DIR)/$(TOP_CELL).lef
 PIN_TABLE_COMMAND = $(PYTHON) scripts/pin_table.py --def $(ROUTED_DEF) --lef $(PIN_TABLE_LEF) --out $(PIN_TABLE)
 
@@ -15,10 +16,11 @@ ifeq ($(RELEASE_HERE),yes)
 pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
 	$(PIN_TABLE_COMMAND)
 
-# Fail if the committed table is not that of the current layout. The speed grade's pins must be those of the table
-# of release 1.2, which the integration notes give for both.
+# Fail if the committed table is not that of the current layout. A speed grade in release 1.2's outline must have
+# the pins of release 1.2's table, which the integration notes give for both. A release in an outline of its own is
+# compared with its own table.
 check-pin-table: $(ROUTED_DEF) $(PIN_TABLE_LEF)
-	$(PIN_TABLE_COMMAND) $(if $(filter $(GRADE_RELEASES),$(RELEASE)),--check-tables,--check)
+	$(PIN_TABLE_COMMAND) $(if $(filter $(filter-out $(OUTLINE_RELEASES),$(GRADE_RELEASES)),$(RELEASE)),--check-tables,--check)
 endif
 
 # One table of each release's spare cells, which doc/spares.rst includes
