@@ -13,12 +13,14 @@ RELEASE_PREVIOUS_1.1 := 1.0
 RELEASE_PREVIOUS_1.2 := 1.1
 RELEASE_PREVIOUS_2.0 := 1.2
 RELEASE_PREVIOUS_2.1 := 2.0
+RELEASE_PREVIOUS_3.0 := 2.1
 
 # Patches of each release, applied in name order on those of the releases before it
 RELEASE_PATCHES_1.1 := $(sort $(wildcard eco/release-1.1/*.patch))
 RELEASE_PATCHES_1.2 := $(RELEASE_PATCHES_1.1) $(sort $(wildcard eco/release-1.2/*.patch))
 RELEASE_PATCHES_2.0 := $(RELEASE_PATCHES_1.2) $(sort $(wildcard eco/release-2.0/*.patch))
 RELEASE_PATCHES_2.1 := $(RELEASE_PATCHES_2.0) $(sort $(wildcard eco/release-2.1/*.patch))
+RELEASE_PATCHES_3.0 := $(RELEASE_PATCHES_2.1) $(sort $(wildcard eco/release-3.0/*.patch))
 
 # ECO patch of each release's layout, derived from its RTL and the previous release's layout
 RELEASE_ECO_PATCH_1.1 := eco/release-1.1/clamp_flag.eco
@@ -49,6 +51,13 @@ RELEASE_SETTINGS_2.1 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRAD
   GRID_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/2.0/build/route/route.def \
   PIN_REFERENCE_DEF=$(CURDIR)/$(RELEASE_DIR)/1.2/build/route/route.def PICTURE_CLOCK_GATES=1 \
   OUTLINE_FROM=2.0
+
+# Release 3.0 is release 2.1 with its standard-cell area recovered, laid out anew in a smaller outline of its own.
+# Its pins keep release 2.1's edges, order and layers, read from a committed list and mapped onto the new outline,
+# so its flow needs no earlier release's layout. Sign-off's frozen check holds its ports and pin order to release
+# 2.1's DEF.
+RELEASE_SETTINGS_3.0 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRADE_SETTINGS=flow/grade_150_compact.tcl \
+  PIN_ORDER=eco/release-3.0/pin_order.txt PICTURE_CLOCK_GATES=1
 
 # Mutant runs of each release's own change, made in its copy
 RELEASE_MUTANTS_1.1 := flag-mutants
@@ -132,8 +141,8 @@ define make_layout
 endef
 
 # Layouts: release 1.0 is the tree's own, and each later one of the 140 MHz grade starts from the one before.
-# Releases 2.0 and 2.1 start from their own placement.
-release-layouts: release-1.2 release-2.0 release-2.1
+# Releases 2.0, 2.1 and 3.0 start from their own placement.
+release-layouts: release-1.2 release-2.0 release-2.1 release-3.0
 
 release-1.0: $(ROUTED_DEF) $(ROUTED_NETLIST) $(GDS) $(PLACED_DB)
 	$(call check_layout,1.0,.)
@@ -151,6 +160,10 @@ release-2.0: release-1.2 $(RELEASE_DIR)/2.0/design.json
 # Release 2.1's grid is compared with release 2.0's layout
 release-2.1: release-2.0 $(RELEASE_DIR)/2.1/design.json
 	$(call make_layout,2.1)
+
+# Release 3.0 needs no earlier layout; its sign-off compares its ports and pin order with release 2.1's
+release-3.0: $(RELEASE_DIR)/3.0/design.json
+	$(call make_layout,3.0)
 
 # The selected release's layout with the netlist and abstract that sign-off reads
 ifeq ($(RELEASE),1.0)
@@ -181,7 +194,7 @@ $(RELEASE_MUTANT_RUNS): release-mutants-%: $(RELEASE_DIR)/%/design.json
 # The goals on a later release's layout run in its copy. pin-table and spare-table write the tree's documents.
 ifeq ($(RELEASE_HERE),no)
 RELEASE_FORWARDED := views check-models own-checks pictures check-pin-table check-spare-table check-spare-map \
-  route-diff spare-faults power-grid grid-faults
+  route-diff spare-faults power-grid grid-faults utilization utilization-faults pin-order pin-order-faults area-table
 
 $(RELEASE_FORWARDED): release-$(RELEASE)
 	@$(call release_make,$(RELEASE)) $@ < /dev/null
@@ -191,7 +204,7 @@ check-netlist: release-$(RELEASE)
 	  < /dev/null
 
 pin-table: release-$(RELEASE)
-	@$(call release_make,$(RELEASE)) $@ PIN_TABLE=$(CURDIR)/doc/pins.rst < /dev/null
+	@$(call release_make,$(RELEASE)) $@ PIN_TABLE=$(abspath $(PIN_TABLE)) < /dev/null
 
 spare-table: release-$(RELEASE)
 	@$(call release_make,$(RELEASE)) $@ SPARE_TABLE=$(CURDIR)/doc/spares_$(subst .,_,$(RELEASE)).rst < /dev/null

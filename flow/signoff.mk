@@ -48,12 +48,17 @@ $(GDS): $(ROUTE_DIR)/gds.sum
 # Own checks of the routed design: timing and stage slack on the parasitics of each RC corner, the clock tree, and
 # the scan shift and reset simulations of the routed netlist. Each reports its own verdict, and all of them run.
 OWN_CHECKS := routed-timing routed-clock-tree scan-shift reset-x
-# The speed grade keeps release 1.2's power grid, which its own checks compare with the previous release's routed DEF
-ifneq ($(filter $(GRADE_RELEASES),$(RELEASE)),)
+# A speed grade in release 1.2's outline keeps its power grid, which its own checks compare with the previous
+# release's routed DEF. A release in an outline of its own derives its grid anew, so that comparison does not apply;
+# its routed utilization and its pin order are checked instead.
+ifneq ($(filter $(filter-out $(OUTLINE_RELEASES),$(GRADE_RELEASES)),$(RELEASE)),)
 OWN_CHECKS += power-grid
 endif
-# Release 2.1's clock gates, each checked against its load condition and with its enable stuck
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter $(OUTLINE_RELEASES),$(RELEASE)),)
+OWN_CHECKS += utilization pin-order
+endif
+# The clock gates of releases 2.1 and 3.0, each checked against its load condition and with its enable stuck
+ifneq ($(filter 2.1 3.0,$(RELEASE)),)
 OWN_CHECKS += gate-faults
 endif
 GRID_REFERENCE_DEF ?=
@@ -70,6 +75,61 @@ power-grid: $(ROUTED_DEF) | $(ROUTED_CHECK_DIR)
 grid-faults:
 	@test -s "$(GRID_REFERENCE_DEF)" || { echo "grid faults: FAIL, no reference DEF ($(or $(GRID_REFERENCE_DEF),unset))"; exit 1; }
 	$(PYTHON) tests/break_grid.py --def $(GRID_REFERENCE_DEF) --out $(GRID_FAULTS_DIR)
+endif
+
+# Pin order of a layout in an outline of its own, against the order file that its pins were mapped from. The fault
+# run swaps two neighbouring pins of one edge in a copy of the routed DEF, which the check must fail.
+PIN_ORDER_SWAP ?= s_axis_tlast,s_axis_tready
+PIN_ORDER_FAULTS_DIR := $(BUILD)/pin_order_faults
+
+.PHONY: pin-order pin-order-faults
+ifeq ($(RELEASE_HERE),yes)
+pin-order: $(ROUTED_DEF)
+	@test -s "$(PIN_ORDER)" || { echo "pin order: FAIL, no order file (PIN_ORDER $(or $(PIN_ORDER),unset))"; exit 1; }
+	$(PYTHON) scripts/pin_order.py --check --order $(PIN_ORDER) --def $(ROUTED_DEF)
+
+pin-order-faults: $(ROUTED_DEF)
+	@test -s "$(PIN_ORDER)" || { echo "pin order faults: FAIL, no order file (PIN_ORDER $(or $(PIN_ORDER),unset))"; exit 1; }
+	@mkdir -p $(PIN_ORDER_FAULTS_DIR)
+	$(PYTHON) scripts/pin_order.py --def $(ROUTED_DEF) --swap '$(PIN_ORDER_SWAP)' --out $(PIN_ORDER_FAULTS_DIR)/swapped.def
+	@$(PYTHON) scripts/pin_order.py --check --order $(PIN_ORDER) --def $(ROUTED_DEF); intact=$$?; \
+	  swapped=$$($(PYTHON) scripts/pin_order.py --check --order $(PIN_ORDER) --def $(PIN_ORDER_FAULTS_DIR)/swapped.def); \
+	  echo "$$swapped"; \
+	  echo "pin order faults: $(ROUTED_DEF) $$(test $$intact -eq 0 && echo PASS || echo FAIL)," \
+	    "swapped copy $$(echo "$$swapped" | grep -q '^pin order: PASS' && echo PASS || echo FAIL)"; \
+	  if [ $$intact -eq 0 ] && echo "$$swapped" | grep -qE '^pin order: FAIL, [a-z]+ edge, pin [0-9]+:'; then \
+	    echo "pin order faults: PASS, the check fails on the swapped pair ($(PIN_ORDER_SWAP))"; \
+	  else echo "pin order faults: FAIL, the check must pass on $(ROUTED_DEF) and fail on the swapped copy"; exit 1; fi
+endif
+
+# Utilization of the routed design, standard cells and SRAMs over the core, and the die's aspect, against the
+# specification's bands for a release in an outline of its own
+UTILIZATION_BAND := 53.5 54.5
+ASPECT_BAND := 1.55 1.65
+AREA_LEFS := $(filter %stdcell.lef,$(FLOW_KIT)) $(filter %bist.lef,$(FLOW_KIT))
+AREA_FAULTS_DIR := $(BUILD)/area_faults
+
+.PHONY: utilization utilization-faults area-table
+ifeq ($(RELEASE_HERE),yes)
+utilization: $(ROUTED_DEF) | $(ROUTED_CHECK_DIR)
+	$(PYTHON) scripts/area_table.py --def $(ROUTED_DEF) --lef $(AREA_LEFS) --utilization $(UTILIZATION_BAND) \
+	  --aspect $(ASPECT_BAND) > $(ROUTED_CHECK_DIR)/area_table.rpt; status=$$?; \
+	  grep -E '^(utilization|aspect|area table):' $(ROUTED_CHECK_DIR)/area_table.rpt; exit $$status
+
+# The check on faulty copies of the routed DEF, each of which it must fail
+utilization-faults: $(ROUTED_DEF)
+	$(PYTHON) tests/break_area.py --def $(ROUTED_DEF) --out $(AREA_FAULTS_DIR)
+	@for fault in $(AREA_FAULTS_DIR)/*.def; do \
+	  if $(PYTHON) scripts/area_table.py --def $$fault --lef $(AREA_LEFS) --utilization $(UTILIZATION_BAND) \
+	    --aspect $(ASPECT_BAND) > $$fault.rpt; then \
+	    echo "utilization faults: FAIL, the check passed $$fault"; exit 1; \
+	  fi; \
+	  echo "utilization faults: $$(basename $$fault) failed the check as it must: $$(grep FAIL $$fault.rpt | tr '\n' ' ')"; \
+	done
+
+# Area of the routed design by class
+area-table: $(ROUTED_DEF)
+	$(PYTHON) scripts/area_table.py --def $(ROUTED_DEF) --lef $(AREA_LEFS)
 endif
 
 OWN_CHECKS_RESULT := $(ROUTED_CHECK_DIR)/own_checks.txt

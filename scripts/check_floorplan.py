@@ -29,13 +29,19 @@ def check(ok, message):
     (passes if ok else failures).append(message)
 
 
-def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            value = match.group(2).strip("{}").split()
-            settings[match.group(1)] = value[0] if len(value) == 1 else value
+def read_settings(paths, settings=None):
+    # Later files override earlier ones, and a file that sources another beside it reads that one first
+    settings = {} if settings is None else settings
+    for path in paths:
+        for line in open(path):
+            sourced = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$", line)
+            if sourced:
+                read_settings([os.path.join(os.path.dirname(path), sourced.group(1))], settings)
+                continue
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                value = match.group(2).strip("{}").split()
+                settings[match.group(1)] = value[0] if len(value) == 1 else value
     return settings
 
 
@@ -432,7 +438,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--derivation", required=True, help="floorplan.json of the floorplan stage")
-    parser.add_argument("--settings", required=True, help="flow/settings.tcl")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="flow/settings.tcl, then the speed grade's settings that override it")
     parser.add_argument("--chains", help="scan_chains.txt of the placement stage, for a count check")
     parser.add_argument("--outline-from", help="release whose outline this one keeps, which its netlist must fit")
     args = parser.parse_args()

@@ -1,0 +1,54 @@
+# Layout settings of the 150 MHz grade with register clock gating, in a smaller outline (release 3.0)
+
+source [file join [file dirname [info script]] grade_150_lp.tcl]
+
+# Floorplan
+# The outline is derived from the recovered netlist's measured area at 54 % utilization and about 1.6:1, as a whole
+# number of sites and rows: 4,706 sites of 0.48 um by 373 rows of 3.78 um (see the specification's release 3.0
+# section). The columns, halos and passages keep their widths, so the centre strip is what the outline leaves.
+set core_width 2258.88
+set core_height 1409.94
+set centre_strip 670.0
+
+# Spare cells: the same 98 clusters as release 2.1, shared out over the smaller unit areas
+set spare_clusters 98
+
+# Placement
+# The timing-driven placement's own repair passes, kept, buffered and sized for wires of a half-spread placement
+# (about 76,000 um2 in release 2.1's); none is kept, and repair after placement works on the placed wires.
+set place_keep_repair 0
+# The flops without a reset held their reset pin high through one tie net, which became a buffer tree or a tie
+# cell for every few loads; neighbours now share a tie cell, eight at most.
+set tie_group_size 8
+# The scan enable's buffers are built as a tree of squares, eight pins a buffer, rather than by repair, which gave
+# it 1,473 buffers for some 7,300 pins
+set scan_enable_tree 1
+# Hold is padded once, behind the clock tree, on propagated clocks and the earlier SRAM clock, rather than also
+# with the ideal clock and its wider margin at placement
+set place_hold_repair 0
+
+# Clock tree
+# A leaf of the tree drives at most eight clock gate copies and registers in one cluster, for which a buf_16 is
+# far more than needed; the tree builder chose it for 138 leaves
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Each SRAM is clocked 0.25 ns ahead of its lane's registers at the slow corner, so that its input hold needs less
+# padding. The read capture gains as much, and the SRAM input setup paths, with several ns to spare, lose it. The
+# skew over every register and SRAM clock pin (0.246 ns in release 2.1) stays within its limit of 0.6 ns.
+set sram_clock_advance 0.25
+
+# Global routing
+# In the smaller outline the inner passage below the bottom banks, where the lanes' and the BIST port's wires turn
+# up past the bank corners, carried one or two wires over its capacity on the vertical layers. The passage holds
+# no cells, so the Metal2 tracks kept for pin access go unused there, and a smaller cut on Metal2 and Metal4 leaves
+# the router the tracks that it needs.
+set route_adjustments {Metal2 0.10 Metal3 0.2 Metal4 0.0 Metal5 0.05}
+
+# Timing ECO
+# The ECO's setup margin of 0.3 ns on the slow corner's RC stood in for the difference from sign-off's extraction,
+# which releases 2.0 and 2.1 showed to be under 0.01 ns (runs 32 and 37): its repair bought 0.3 ns of slack with
+# 1,155 buffers (12,000 um2) in the trial. A margin of 0.1 ns is kept.
+set eco_setup_margin 0.1
+# Cells on paths with 0.3 ns of setup slack or more are sized down on the routed design, where setup stays at the
+# ECO's margin around them
+set downsize_slack 0.3
+set downsize_margin 0.1
