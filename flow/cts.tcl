@@ -40,9 +40,6 @@ if {[llength $sram_clock_pins] != 32} {
 # The tree builder builds below the trunk's taps and the clock gates; CLOCK_TRUNK=0 leaves the whole tree to it.
 set trunk [expr {![info exists ::env(CLOCK_TRUNK)] || $::env(CLOCK_TRUNK) ne "0"}]
 set tree_options [list -sink_clustering_size 8 -max_skew 0.25 -no_inverters]
-if {[llength $tree_buffers]} {
-  lappend tree_options -buf_list $tree_buffers
-}
 if {$trunk} {
   source $flow_dir/clock_trunk.tcl
   finish_step trunk
@@ -57,7 +54,7 @@ finish_step sram_clock
 
 if {$trunk} {
   set_propagated_clock [all_clocks]
-  balance_trees $tree_nets sg13g2_buf_8 12
+  balance_trees $tree_nets $balance_buffer 12
   finish_step balance
 }
 

@@ -28,32 +28,39 @@ extract_wires $route_dir/eco_routed.spef
 report_corner_slack
 finish_step extract
 
-# Make room for new cells, repair, and place them
-remove_fillers
+# Make room for new cells, downsize, repair and place them, and route the changed nets again. A further round
+# repairs what the routes of the round before left under the margin, at most eco_rounds in all.
 if {$downsize_slack > 0} {
+  remove_fillers
   source $flow_dir/downsize.tcl
   finish_step downsize
 }
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-detailed_placement
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose -report_file_name $route_dir/eco_check.rpt
-finish_step repair
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1 && [worst_slack -max] >= $eco_round_margin && [worst_slack -min] >= 0.0} {
+    break
+  }
+  remove_fillers
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose -report_file_name $route_dir/eco_check.rpt
+  finish_step repair
 
-# Route the changed nets again
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -output_drc $route_dir/eco_violations.rpt -verbose 1
-check_antennas -report_file $route_dir/eco_antenna.rpt
-drt::check_drc -output_file $route_dir/eco_drc.rpt
-finish_step route
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $route_dir/eco_violations.rpt -verbose 1
+  check_antennas -report_file $route_dir/eco_antenna.rpt
+  drt::check_drc -output_file $route_dir/eco_drc.rpt
+  finish_step route
 
-extract_wires $route_dir/eco_final.spef
-report_design_area
-report_corner_slack
-report_tns -digits 3
+  extract_wires $route_dir/eco_final.spef
+  report_design_area
+  report_corner_slack
+  report_tns -digits 3
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
+}
 
 write_db $route_dir/eco.odb
 finish_step eco

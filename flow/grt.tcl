@@ -70,7 +70,7 @@ finish_step global_route
 estimate_parasitics -global_routing
 report_corner_slack
 global_route -start_incremental
-if {[worst_slack -max] < 0.0} {
+if {$grt_setup_repair && [worst_slack -max] < 0.0} {
   repair_timing -setup
 }
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only

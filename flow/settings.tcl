@@ -60,8 +60,8 @@ set signal_layers Metal2-Metal5
 set clock_trunk_layers Metal4-Metal5
 # Trunk nodes at each band's channel level, each feeding at most eight taps and clock gates
 set trunk_nodes_per_band 1
-# Buffers that the tree builder may use below the taps; empty leaves the choice to it
-set tree_buffers {}
+# Buffer put at the root of a tree that is early, one a round, to delay it to the latest
+set balance_buffer sg13g2_buf_8
 # Clock gates fed from the trunk nodes, by instance name; the others are register gates on the taps
 set trunk_gate_patterns {*}
 # Registers of a register gate's copy, which stands where a leaf buffer would; 0 leaves the gates whole
@@ -93,14 +93,23 @@ set place_hold_margin 0.10
 set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 # Tracks over capacity, summed over the gcell edges, that the detailed router is left to resolve
 set route_overflow_limit 0
+# Setup repair on the global routes where setup misses; 0 leaves it to the ECO on the extracted wires
+set grt_setup_repair 1
 
 # Timing ECO
 # Setup margin on the slow corner's RC
 set eco_setup_margin 0.3
+# Rounds of repair and routing; a round after the first runs only while setup is under eco_round_margin or hold
+# misses
+set eco_rounds 1
+set eco_round_margin 0.05
 # Cells with at least this setup slack at their output are tried one drive smaller ahead of the ECO's repair, and
 # kept where setup stays at the margin and hold at the hold margin; 0 tries none
 set downsize_slack 0.0
 set downsize_margin 0.3
+set downsize_passes 1
+# Edge at an SRAM input that downsizing keeps to: 60% of the SRAM's limit of 0.595 ns at the slow corner, as repair
+set downsize_sram_slew 0.357
 
 # Spare cells, placed with the design's own cells by a speed grade that carries them from placement on
 set place_spares 0

@@ -13,7 +13,8 @@ by its cell and by the name that the stage which made it gives it:
   clock gates     sg13g2_slgcp_*, sg13g2_lgcp_*, their leaf copies included
   clock tree      buffers of the trunk, the tree builder, the balancing, the SRAM clock and the gates' leaves
   hold            hold* (hold repair), by the kind of pin that each chain of them pads
-  repair          rebuffer*, load_slew*, fanout*, max_cap*, split*, wire*, remap* (timing and design repair)
+  repair          rebuffer*, load_slew*, fanout*, max_cap*, split*, wire*, remap* (timing and design repair), and
+                  scan_enable_* (the scan enable tree built at placement)
   port buffers    input*, output* on a port's net, scan_in_buffer_*
   flip-flops      sg13g2_sdf*, by cell
   logic           every other cell, by unit
@@ -112,6 +113,8 @@ def classify(name, cell):
         return "hold", None
     if REPAIR.match(name):
         return "repair", REPAIR.match(name).group(1)
+    if name.startswith("scan_enable_"):
+        return "repair", "scan enable tree"
     if PORT_BUFFER.match(name):
         return "port buffers", None
     if cell.startswith("sg13g2_sdf") or cell.startswith("sg13g2_df"):
