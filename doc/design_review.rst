@@ -381,3 +381,60 @@ the budgets and the limits before its first run.
      - Moderate
      - The BIST port's registers, the output slot and the stream flags stay on the free clock.
      - The fast-corner hold of every sign-off of release 2.1, and the hold cell count beside the power (runs/37)
+
+Area recovery in a smaller outline
+----------------------------------
+
+The plan of release 3.0, release 2.1 in a smaller outline with its standard-cell area recovered, and its locked
+limits were read once against release 2.1's figures and the floorplan script before the first script. The
+findings and where each is covered:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A core of 2,259 x 1,412 um with the fixed die margins gives a die of 3,251,265 um2, over the goal, and is
+       no whole number of sites and rows, which the floorplan script refuses.
+     - Serious
+     - The core is 4,706 sites by 373 rows (2,258.88 x 1,409.94 um, die 3,246,401 um2); the standard cells must
+       come to at most 965,600 um2 at 54.5%, 3.0% below release 2.1's.
+     - The area table by class of release 2.1 (runs/39), the trials in the planned core (runs/40), the
+       floorplan check and sign-off's ``die_area_um2`` goal
+   * - A2
+     - The floorplan check estimates the utilization from the synthesized netlist with fixed allowances, which
+       the recovery after placement does not move.
+     - Serious
+     - An own check of the routed DEF holds the standard-cell and SRAM area over the core between 53.5% and
+       54.5%, and the die's aspect between 1.55 and 1.65.
+     - Own check ``utilization`` at ``make signoff RELEASE=3.0``; ``make utilization-faults`` fails it on a wider
+       die and on 15% more logic cells
+   * - A3
+     - Pins placed again by the same script lose release 2.1's order, and pins taken from release 1.2's DEF stand
+       outside the new die.
+     - Serious
+     - A committed order file (eco/release-3.0/pin_order.txt) with each pin's edge, layer and offset from an
+       anchor found by query; the pins stage maps them onto the new outline, and the flow needs no earlier
+       layout. The grid comparison with release 2.1 does not apply to this release.
+     - Own check ``pin-order``, ``make pin-order-faults`` (a swapped pair fails it), sign-off's ``frozen`` on
+       ports and pin order against release 2.1's DEF
+   * - A4
+     - A later SRAM clock adds hold padding and cuts the read capture, and the hold class, about 20,300 um2, is
+       too small to carry the recovery.
+     - Serious
+     - The SRAM clock is taken 0.25 ns ahead of its lane's registers at the slow corner, within the skew limit,
+       and the rest comes from repair buffers, ties, the scan enable tree, synthesis and downsizing.
+     - Trials 6 and 7 of runs/40 (6,450 um2 of hold padding with and without the advance), the own check
+       ``routed-clock-tree``
+   * - A5
+     - With the columns, halos and passages fixed, the whole cut falls on placeable area, where release 2.0 and
+       2.1 needed a lower density and a Metal2 cut to clear the inner bank corners.
+     - Moderate
+     - Release 2.1's netlist was placed and globally routed in the planned core first. The inner passage below
+       the bottom banks came one or two tracks over; a Metal2 cut of 0.10 and no Metal4 cut cleared it.
+     - Trials 4 to 9 of runs/40, the global route of every release 3.0 layout (no edge over capacity)

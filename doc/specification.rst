@@ -475,6 +475,238 @@ Three settings of flow/grade_150_lp.tcl differ from the 150 MHz grade's:
 The stages are release 2.0's, every one within 1.5 ns of the tightest at placement and routed (runs/35, runs/37).
 The power at the workload is 56.4 mW at the typical corner and 150 MHz (runs/37).
 
+Release 3.0: area recovery in a smaller outline
+-----------------------------------------------
+
+Release 3.0 is release 2.1 in a smaller outline of its own, for a chip whose floorplan has less room. Its function
+at the ports, cycle for cycle, its latency, tile time, ports, clock, targets and power limit are release 2.1's, and
+its pins keep release 2.1's edges, order and layers, while the footprint and the LEF change. Its standard-cell
+area was recovered so that the die comes down from 3,419,970 um2 to 3,246,401 um2, under the goal of 3.25 mm2. It
+is laid out anew in a copy of the tree with the patches of releases 1.1 to 2.1 (``make release-3.0``), with
+flow/grade_150_compact.tcl read after the grade's settings, and is signed off by
+signoff/edelweiss_mfd_150_compact.toml (level ``edelweiss_mfd_150_compact``). ``RELEASE=3.0`` selects it. Its flow
+needs no earlier release's layout.
+
+No RTL change was made. The area table (runs/39) calls for none: the registers are set by the function, scan and
+the per-lane copies of the control registers, and the recovery lies in the cells that synthesis, repair, hold
+padding and the clock tree add.
+
+Area by class
+~~~~~~~~~~~~~
+
+Standard-cell area of the routed layouts by class, without fill (``scripts/area_table.py``, ``make area-table``).
+Release 2.1's figures come from its routed DEF (runs/39), release 3.0's from the layout that run 41 signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 2.1 (um2)
+     - Release 3.0 (um2)
+     - Change (um2)
+   * - Flip-flops
+     - 447,507
+     - 447,153
+     - -354
+   * - Clock gates and their copies
+     - 18,075
+     - 18,075
+     - 0
+   * - Clock tree, with the gate copies' buffers
+     - 32,966
+     - 31,436
+     - -1,530
+   * - Hold padding
+     - 23,894
+     - 15,125
+     - -8,769
+   * - Repair buffers and rebuilt logic, with the scan enable tree
+     - 119,188
+     - 98,714
+     - -20,474
+   * - Port buffers
+     - 2,225
+     - 2,642
+     - +417
+   * - Spare cells
+     - 12,625
+     - 12,625
+     - 0
+   * - Tie cells
+     - 6,750
+     - 8,310
+     - +1,560
+   * - Logic
+     - 332,150
+     - 327,410
+     - -4,740
+   * - Standard cells
+     - 995,378
+     - 961,490
+     - -33,888 (-3.4%)
+
+The tie class of release 2.1 leaves out the 1,048 buffers (7,033 um2) of its tie tree, which are counted as
+repair. The recovery came from these changes, each judged at placement, clock tree or global route in the
+planned core (runs/40):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What it gives back and why
+   * - No repair kept from the timing-driven placement
+     - The placement's own repair passes sized and buffered at overflows of 0.3 and 0.18, on a half-spread
+       placement that missed the clock by 1.7 to 4.3 ns, and added 75,795 um2 in release 2.1. Repair now works on
+       the legal placement's wires: rebuffers fell from 77,230 to 26,900 um2, while slew and fanout buffers
+       rose from 16,734 to 32,031 um2.
+   * - Shared tie cells
+     - The 6,014 tied pins, mostly the reset pins of the 5,535 flops without a reset, share a tie cell eight at a
+       time along rows of 30 um: 753 tie cells, against a tree of 1,048 buffers and 536 ties.
+   * - Scan enable tree
+     - Eight pins a buffer along rows of 30 um, and eight buffers a buffer above: 1,041 buffers at placement,
+       against 1,804 that repair built.
+   * - Hold padded once, behind the tree, and an earlier SRAM clock
+     - Placement no longer pads with the ideal clock and its margin of 0.10 ns. Each SRAM's clock is taken from
+       the net of the ungated tree whose arrival lies 0.35 ns ahead of its lane's registers at the slow corner
+       (a buffer stage taken as 0.10 ns). The SRAM's own hold time, up to 0.99 ns on the bit mask at the slow
+       corner, keeps most of the rest.
+   * - Synthesis at high effort
+     - 7,684 um2 less synthesized area at the same constraints.
+   * - Balancing buffers of ``buf_4``
+     - A balancing buffer drives one tree root beside it; about 160 of them.
+   * - ECO with a setup margin of 0.1 ns, downsizing, and a second round
+     - The ECO's margin of 0.3 ns on the slow corner's RC bought slack that sign-off did not need (release 2.1's
+       ECO read +0.300 ns and sign-off +0.305 ns, run 37), with 1,155 buffers in trial 9. Before the repair,
+       every cell with 0.15 ns of setup slack at its output is tried one step smaller (a smaller drive, or a
+       shorter delay cell down to the smallest buffer), in up to three passes, and kept only where every input on
+       its nets meets setup with 0.1 ns and hold with the hold margin, no slew or load limit breaks, and every
+       SRAM input keeps an edge of at most 0.357 ns (``flow/downsize.tcl``). A second round repairs what the
+       routes of the first leave under 0.05 ns.
+
+Outline
+~~~~~~~
+
+The outline is derived from the recovered netlist's routed area. With 961,490 um2 of standard cells and 770,133
+um2 of SRAM, 54.0% needs a core of 3,206,700 um2, whose die at 1.6:1 would be about 3.27 mm2, over the goal. The
+largest core whose die keeps to the goal at about 1.6:1 is 373 rows of 3.78 um: a row more makes the die
+3,255,012 um2. The planned core of 4,706 sites of 0.48 um by 373 rows, 2,258.88 x 1,409.94 um, holds the
+recovered netlist at 54.37%, inside the band of 53.5% to 54.5% that the own check ``utilization`` holds on the
+routed DEF, and was fixed as that:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+   * - Core
+     - 2,312.64 x 1,451.52 um
+     - 2,258.88 x 1,409.94 um (4,706 sites, 373 rows)
+   * - Die, with margins of 9.60 and 7.56 um
+     - 2,331.84 x 1,466.64 um, 3,419,970 um2
+     - 2,278.08 x 1,425.06 um, 3,246,401 um2
+   * - Die aspect
+     - 1.590:1
+     - 1.599:1
+   * - Utilization, standard cells and SRAMs over the core
+     - 52.59%
+     - 54.37%
+
+The die is 5.1% smaller. The utilization lies above the band's middle: 54.0% is not reached, because the flip-flops,
+clock gates, spares and the SRAM inputs' hold padding, about half the cells, do not shrink, and the BIST port's
+164 nets to all eight banks keep about 20,000 um2 of buffers for the SRAM inputs' edges.
+
+Floorplan, grid and clock tree in the new outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan keeps its topology, found by query from the outline by the same scripts. The columns, halos and
+passages keep their widths, so the whole cut falls on placeable area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - Release 2.1
+     - Release 3.0
+   * - Columns (x of the banks' west edges)
+     - 54.24 and 1,574.88 um
+     - 54.24 and 1,524.48 um
+   * - Centre strip between the inner passages
+     - 727.81 um
+     - 677.41 um (the floorplan's minimum set to 670 um)
+   * - Bands, lane channels inside the halos
+     - 362.88 um, 205.91 um
+     - 352.49 um, 195.52 um
+   * - Spare clusters
+     - 98, one a square of 150 um
+     - 98, shared out over the unit areas by their placeable area
+   * - TopMetal1 supply pairs
+     - 8, 302.4 um apart
+     - 8, 302.4 um apart, placed again from the passages
+
+The pins are mapped from release 2.1's order (Pins in the integration notes): the stream pins stay centred on the
+lane channel nearest the middle of each side edge, clk, rst_n and the scan pins keep their x at the southwest,
+and the 219 BIST pins, which spanned 663 um, are packed under the narrower centre strip with their offsets scaled
+by 0.9906. The clock trunk, its taps and the lane regions are found from the new outline as before; the tree
+builder's trees are balanced with ``buf_4`` and the SRAMs are clocked 0.35 ns ahead of their lanes. Global
+routing of every trial in the planned core left one or two vertical edges over capacity in the inner passage below
+the bottom banks, where the lanes' and the BIST port's wires turn up past the bank corners, until the Metal2 cut
+came down to 0.10 and the Metal4 cut to 0; the passage holds no cells, so the Metal2 tracks kept for pin access are
+free there.
+
+Layout settings of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/grade_150_compact.tcl reads release 2.1's settings and changes these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 26 42
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``core_width``, ``core_height``, ``centre_strip``
+     - 2,258.88, 1,409.94, 670 um
+     - the outline above
+   * - ``spare_clusters``
+     - 98
+     - the spares keep their number and kinds
+   * - ``place_keep_repair``
+     - 0
+     - no repair kept from the placement's own passes
+   * - ``tie_group_size``
+     - 8
+     - shared tie cells
+   * - ``scan_enable_tree``
+     - 1
+     - the scan enable tree
+   * - ``place_hold_repair``
+     - 0
+     - hold padded once, behind the tree
+   * - ``balance_buffer``
+     - ``sg13g2_buf_4``
+     - balancing buffers
+   * - ``sram_clock_advance``
+     - 0.35 ns
+     - earlier SRAM clock
+   * - ``route_adjustments``
+     - Metal2 0.10, Metal4 0
+     - the inner passage below the bottom banks
+   * - ``grt_setup_repair``
+     - 0
+     - setup is repaired on the extracted wires; the global routes read a miss of 0.05 ns that the tree's
+       estimate had not shown, and their repair added 1,124 buffers
+   * - ``eco_setup_margin``, ``downsize_slack``, ``downsize_margin``, ``downsize_passes``, ``eco_rounds``
+     - 0.1 ns, 0.15 ns, 0.1 ns, 3, 2
+     - the ECO above
+
+Synthesis runs at high effort for this release (tools/README.rst).
+
 Units
 -----
 

@@ -28,13 +28,13 @@ set scan_enable_tree 1
 set place_hold_repair 0
 
 # Clock tree
-# A leaf of the tree drives at most eight clock gate copies and registers in one cluster, for which a buf_16 is
-# far more than needed; the tree builder chose it for 138 leaves
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-# Each SRAM is clocked 0.25 ns ahead of its lane's registers at the slow corner, so that its input hold needs less
+# A balancing buffer drives only the root of its tree beside it; a buf_4 delays it as a buf_8 does, in 62% of the
+# area (about 160 of them)
+set balance_buffer sg13g2_buf_4
+# Each SRAM is clocked 0.35 ns ahead of its lane's registers at the slow corner, so that its input hold needs less
 # padding. The read capture gains as much, and the SRAM input setup paths, with several ns to spare, lose it. The
 # skew over every register and SRAM clock pin (0.246 ns in release 2.1) stays within its limit of 0.6 ns.
-set sram_clock_advance 0.25
+set sram_clock_advance 0.35
 
 # Global routing
 # In the smaller outline the inner passage below the bottom banks, where the lanes' and the BIST port's wires turn
@@ -43,12 +43,20 @@ set sram_clock_advance 0.25
 # the router the tracks that it needs.
 set route_adjustments {Metal2 0.10 Metal3 0.2 Metal4 0.0 Metal5 0.05}
 
+# Setup is not repaired on the global routes but in the ECO on the extracted wires: the global routes read a
+# miss of 0.05 ns that the tree's estimate had not shown, and its repair added 1,124 buffers
+set grt_setup_repair 0
+
 # Timing ECO
 # The ECO's setup margin of 0.3 ns on the slow corner's RC stood in for the difference from sign-off's extraction,
 # which releases 2.0 and 2.1 showed to be under 0.01 ns (runs 32 and 37): its repair bought 0.3 ns of slack with
 # 1,155 buffers (12,000 um2) in the trial. A margin of 0.1 ns is kept.
 set eco_setup_margin 0.1
-# Cells on paths with 0.3 ns of setup slack or more are sized down on the routed design, where setup stays at the
-# ECO's margin around them
-set downsize_slack 0.3
+# Cells on paths with 0.15 ns of setup slack or more are tried one size smaller on the routed design, where setup
+# stays at the ECO's margin around them
+set downsize_slack 0.15
 set downsize_margin 0.1
+set downsize_passes 3
+# Downsizing before the repair leaves setup a little short once the changed nets are routed again, so a second
+# round repairs what is left under 0.05 ns
+set eco_rounds 2
