@@ -40,6 +40,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   remove_fillers
+  if {$eco_cap_margin > 0} {
+    repair_design -cap_margin $eco_cap_margin
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement

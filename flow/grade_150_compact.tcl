@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] grade_150_lp.tcl]
 set core_width 2258.88
 set core_height 1409.94
 set centre_strip 670.0
+# A bank's pin edge is lowered to a line of the routing grid, which leaves the channels below banks 1 and 5 at
+# 168.11 um in this outline; the lane regions make up their area in the centre strip
+set lane_channel 165.0
 
 # Spare cells: the same 98 clusters as release 2.1, shared out over the smaller unit areas
 set spare_clusters 98
@@ -60,3 +63,6 @@ set downsize_passes 3
 # Downsizing before the repair leaves setup a little short once the changed nets are routed again, so a second
 # round repairs what is left under 0.05 ns
 set eco_rounds 2
+# Sign-off read one net 2 fF over the load limit of 300 fF that the ECO's stand-in extraction read under it, so the
+# ECO keeps 5% of every load limit in hand
+set eco_cap_margin 5

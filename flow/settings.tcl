@@ -103,6 +103,8 @@ set eco_setup_margin 0.3
 # misses
 set eco_rounds 1
 set eco_round_margin 0.05
+# Share of each load limit, in percent, that the ECO's repair keeps in hand on the extracted wires; 0 repairs none
+set eco_cap_margin 0
 # Cells with at least this setup slack at their output are tried one drive smaller ahead of the ECO's repair, and
 # kept where setup stays at the margin and hold at the hold margin; 0 tries none
 set downsize_slack 0.0

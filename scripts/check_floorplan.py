@@ -241,9 +241,11 @@ def check_macros(design, core, settings, sizes):
     west_x, east_x = columns[0][0][0], columns[1][0][0]
     aligned = all(box[0] == column[0][0] for column in columns for box in column)
     passages = [(west_x - core[0]) / dbu, (core[2] - east_x - width) / dbu]
-    check(aligned and all(abs(p - float(settings["outer_passage"])) < design.site_width / dbu for p in passages),
-          f"outer passages {passages[0]:.2f} um west and {passages[1]:.2f} um east, planned "
-          f"{settings['outer_passage']} um")
+    # A column stands outward of its planned passage by less than a gcell, to align its inner edge to the grid
+    outer_um = float(settings["outer_passage"])
+    check(aligned and all(outer_um - gcell / dbu < p < outer_um + design.site_width / dbu for p in passages),
+          f"outer passages {passages[0]:.2f} um west and {passages[1]:.2f} um east, planned {outer_um} um, "
+          f"less by under a gcell")
     centre = (east_x - west_x - width) / dbu - 2 * float(settings["inner_passage"])
     check(centre >= float(settings["centre_strip"]),
           f"centre strip {centre:.2f} um between the inner passages, at least {settings['centre_strip']} um")
