@@ -495,7 +495,7 @@ Area by class
 ~~~~~~~~~~~~~
 
 Standard-cell area of the routed layouts by class, without fill (``scripts/area_table.py``, ``make area-table``).
-Release 2.1's figures come from its routed DEF (runs/39), release 3.0's from the layout that run 41 signed off.
+Release 2.1's figures come from its routed DEF (runs/39), release 3.0's from the layout that run 42 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +507,8 @@ Release 2.1's figures come from its routed DEF (runs/39), release 3.0's from the
      - Change (um2)
    * - Flip-flops
      - 447,507
-     - 447,153
-     - -354
+     - 447,152
+     - -355
    * - Clock gates and their copies
      - 18,075
      - 18,075
@@ -519,12 +519,12 @@ Release 2.1's figures come from its routed DEF (runs/39), release 3.0's from the
      - -1,530
    * - Hold padding
      - 23,894
-     - 15,125
-     - -8,769
+     - 15,150
+     - -8,744
    * - Repair buffers and rebuilt logic, with the scan enable tree
      - 119,188
-     - 98,714
-     - -20,474
+     - 99,400
+     - -19,788
    * - Port buffers
      - 2,225
      - 2,642
@@ -539,12 +539,12 @@ Release 2.1's figures come from its routed DEF (runs/39), release 3.0's from the
      - +1,560
    * - Logic
      - 332,150
-     - 327,410
-     - -4,740
+     - 327,428
+     - -4,722
    * - Standard cells
      - 995,378
-     - 961,490
-     - -33,888 (-3.4%)
+     - 962,218
+     - -33,160 (-3.3%)
 
 The tie class of release 2.1 leaves out the 1,048 buffers (7,033 um2) of its tie tree, which are counted as
 repair. The recovery came from these changes, each judged at placement, clock tree or global route in the
@@ -559,8 +559,8 @@ planned core (runs/40):
    * - No repair kept from the timing-driven placement
      - The placement's own repair passes sized and buffered at overflows of 0.3 and 0.18, on a half-spread
        placement that missed the clock by 1.7 to 4.3 ns, and added 75,795 um2 in release 2.1. Repair now works on
-       the legal placement's wires: rebuffers fell from 77,230 to 26,900 um2, while slew and fanout buffers
-       rose from 16,734 to 32,031 um2.
+       the legal placement's wires: rebuffers fell from 77,230 to 27,056 um2, while slew and fanout buffers
+       rose from 16,734 to 32,507 um2.
    * - Shared tie cells
      - The 6,014 tied pins, mostly the reset pins of the 5,535 flops without a reset, share a tie cell eight at a
        time along rows of 30 um: 753 tie cells, against a tree of 1,048 buffers and 536 ties.
@@ -582,17 +582,20 @@ planned core (runs/40):
        every cell with 0.15 ns of setup slack at its output is tried one step smaller (a smaller drive, or a
        shorter delay cell down to the smallest buffer), in up to three passes, and kept only where every input on
        its nets meets setup with 0.1 ns and hold with the hold margin, no slew or load limit breaks, and every
-       SRAM input keeps an edge of at most 0.357 ns (``flow/downsize.tcl``). A second round repairs what the
-       routes of the first leave under 0.05 ns.
+       SRAM input keeps an edge of at most 0.357 ns (``flow/downsize.tcl``). The repair keeps 5% of every load
+       limit in hand, since sign-off read one net 2 fF over its limit of 300 fF that the ECO's stand-in
+       extraction read under it (run 41). A second round repairs what the routes of the first leave under 0.05 ns
+       of setup, short of hold or over a slew or load limit: in the release's layout one net that the first
+       round's routes took to 310 fF.
 
 Outline
 ~~~~~~~
 
-The outline is derived from the recovered netlist's routed area. With 961,490 um2 of standard cells and 770,133
-um2 of SRAM, 54.0% needs a core of 3,206,700 um2, whose die at 1.6:1 would be about 3.27 mm2, over the goal. The
+The outline is derived from the recovered netlist's routed area. With 962,218 um2 of standard cells and 770,133
+um2 of SRAM, 54.0% needs a core of 3,208,000 um2, whose die at 1.6:1 would be about 3.27 mm2, over the goal. The
 largest core whose die keeps to the goal at about 1.6:1 is 373 rows of 3.78 um: a row more makes the die
 3,255,012 um2. The planned core of 4,706 sites of 0.48 um by 373 rows, 2,258.88 x 1,409.94 um, holds the
-recovered netlist at 54.37%, inside the band of 53.5% to 54.5% that the own check ``utilization`` holds on the
+recovered netlist at 54.39%, inside the band of 53.5% to 54.5% that the own check ``utilization`` holds on the
 routed DEF, and was fixed as that:
 
 .. list-table::
@@ -613,7 +616,7 @@ routed DEF, and was fixed as that:
      - 1.599:1
    * - Utilization, standard cells and SRAMs over the core
      - 52.59%
-     - 54.37%
+     - 54.39%
 
 The die is 5.1% smaller. The utilization lies above the band's middle: 54.0% is not reached, because the flip-flops,
 clock gates, spares and the SRAM inputs' hold padding, about half the cells, do not shrink, and the BIST port's
@@ -639,8 +642,8 @@ passages keep their widths, so the whole cut falls on placeable area:
      - 727.81 um
      - 677.41 um (the floorplan's minimum set to 670 um)
    * - Bands, lane channels inside the halos
-     - 362.88 um, 205.91 um
-     - 352.49 um, 195.52 um
+     - 362.88 um, 205.91 um before the banks are aligned to the routing grid
+     - 352.49 um, 195.52 um before, 168.11 to 217.25 um after the alignment
    * - Spare clusters
      - 98, one a square of 150 um
      - 98, shared out over the unit areas by their placeable area
@@ -701,9 +704,14 @@ flow/grade_150_compact.tcl reads release 2.1's settings and changes these:
      - 0
      - setup is repaired on the extracted wires; the global routes read a miss of 0.05 ns that the tree's
        estimate had not shown, and their repair added 1,124 buffers
-   * - ``eco_setup_margin``, ``downsize_slack``, ``downsize_margin``, ``downsize_passes``, ``eco_rounds``
-     - 0.1 ns, 0.15 ns, 0.1 ns, 3, 2
+   * - ``eco_setup_margin``, ``eco_cap_margin``, ``downsize_slack``, ``downsize_margin``, ``downsize_passes``,
+       ``eco_rounds``
+     - 0.1 ns, 5%, 0.15 ns, 0.1 ns, 3, 2
      - the ECO above
+   * - ``lane_channel``
+     - 165 um
+     - the floorplan's minimum channel: lowering the banks' pin edges to the routing grid leaves 168.11 um below
+       banks 1 and 5
 
 Synthesis runs at high effort for this release (tools/README.rst).
 

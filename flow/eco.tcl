@@ -29,14 +29,16 @@ report_corner_slack
 finish_step extract
 
 # Make room for new cells, downsize, repair and place them, and route the changed nets again. A further round
-# repairs what the routes of the round before left under the margin, at most eco_rounds in all.
+# repairs what the routes of the round before left under the margin or over a slew or load limit, at most
+# eco_rounds in all.
 if {$downsize_slack > 0} {
   remove_fillers
   source $flow_dir/downsize.tcl
   finish_step downsize
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$round > 1 && [worst_slack -max] >= $eco_round_margin && [worst_slack -min] >= 0.0} {
+  if {$round > 1 && [worst_slack -max] >= $eco_round_margin && [worst_slack -min] >= 0.0 &&
+      [sta::max_capacitance_violation_count] == 0 && [sta::max_slew_violation_count] == 0} {
     break
   }
   remove_fillers
@@ -62,7 +64,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   report_design_area
   report_corner_slack
   report_tns -digits 3
-  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d load and %d slew limits broken" $round \
+    [worst_slack -max] [worst_slack -min] [sta::max_capacitance_violation_count] [sta::max_slew_violation_count]]
 }
 
 write_db $route_dir/eco.odb

@@ -99,8 +99,8 @@ set grt_setup_repair 1
 # Timing ECO
 # Setup margin on the slow corner's RC
 set eco_setup_margin 0.3
-# Rounds of repair and routing; a round after the first runs only while setup is under eco_round_margin or hold
-# misses
+# Rounds of repair and routing; a round after the first runs only while setup is under eco_round_margin, hold
+# misses, or a slew or load limit is broken
 set eco_rounds 1
 set eco_round_margin 0.05
 # Share of each load limit, in percent, that the ECO's repair keeps in hand on the extracted wires; 0 repairs none
