@@ -120,6 +120,68 @@ inside the macro leaves 3% - 0.314% = 2.686% of the supply, about 32 mV on each 
 TopMetal2 connection, more than release 2.0 left, on the same grid. The clock reaches the registers a little
 earlier than in release 2.0, so balance your tree against release 2.1's views.
 
+Release 3.0, smaller outline
+----------------------------
+
+Release 3.0 is release 2.1 in a smaller outline, for a floorplan with less room. It runs at 150 MHz with release
+2.1's function, latency, ports, port budgets and supply pin layers, and its pins stand on the same edges, in the
+same order and on the same layers. It is not a drop-in: the footprint and the LEF change, so your floorplan, your
+supply straps to its TopMetal1 pins and your routes to its pins must be made again for the new outline. Sign-off's
+``frozen`` check holds its ports and pin order to release 2.1's routed DEF, and the own check ``pin-order``
+compares every edge's order and layers with eco/release-3.0/pin_order.txt, which was written from release 2.1's
+layout. What differs for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - Die, origin at the southwest corner
+     - 2,331.84 x 1,466.64 um (3,419,970 um2)
+     - 2,278.08 x 1,425.06 um (3,246,401 um2), 5.1% smaller
+   * - Core, margins
+     - 2,312.64 x 1,451.52 um, 9.60 um (west, east) and 7.56 um (south, north)
+     - 2,258.88 x 1,409.94 um, the same margins
+   * - Stream pins, west and east edges (Metal3)
+     - y 751.80 to 930.72 (west), 751.80 to 870.24 (east)
+     - y 716.10 to 895.02 (west), 716.10 to 834.54 (east), beside the middle lane channel, 35.7 um lower
+   * - ``clk``, ``rst_n``, scan pins, south edge (Metal2)
+     - x 20.16, 30.24, 60.48 to 259.20
+     - the same x
+   * - BIST pins, south edge (Metal2)
+     - x 830.40 to 1,493.76
+     - x 812.16 to 1,469.28, under the narrower centre strip, the same order, pitch scaled by 0.9906
+   * - TopMetal1 supply pins
+     - 8 VDD and VSS pairs, 302.4 um apart
+     - 8 pairs, 302.4 um apart, at other x (the LEF gives them)
+   * - Power at the workload, typical corner, 150 MHz
+     - 56.4 mW (run 37)
+     - 55.6 mW (run 42), about 46 mA on each rail
+   * - Static IR drop inside the macro, worst rail
+     - 3.77 mV (0.314%)
+     - 4.34 mV (0.362%)
+   * - Clock arrival at the registers, slow corner on max RC (earliest, mean, latest)
+     - 1.876, 1.981, 2.122 ns
+     - 2.037, 2.364, 2.491 ns (earliest at an SRAM clock pin)
+   * - Clock arrival, fast corner on min RC
+     - 0.822, 0.885, 0.949 ns
+     - 0.884, 1.032, 1.097 ns
+   * - Timing arcs, LEF antenna data, spare cells
+     - its own views, 98 spare clusters
+     - its own views (``make views RELEASE=3.0``), 98 spare clusters of the same cells at other places
+       (doc/spares.rst)
+
+Release 3.0's pin table is doc/pins_3_0.rst (``make pin-table RELEASE=3.0``), in the same form as the tables of
+releases 1.0 to 2.1 below; ``make check-pin-table RELEASE=3.0`` compares it with the routed DEF and the LEF. Keep
+the same halo of 10 um from the west, south and east edges. The SRAMs are clocked about 0.35 ns ahead of their
+lanes' registers, so the earliest clock arrival is at an SRAM clock pin, and the registers see the clock about
+0.38 ns later than in release 2.1, since the trees are balanced to the FP32 unit's, the latest. The port budgets
+count from the mean arrival at the registers, as before, so balance your tree against release 3.0's views.
+The drop inside the macro leaves 3% - 0.362% = 2.638% of the supply, about 32 mV on each rail, to your grid,
+package and TopMetal2 connection, much as release 2.1 left.
+
 Outline and keep-outs
 ---------------------
 

@@ -415,8 +415,53 @@ an enable at 0 or 1 are caught as soon as the run opens and closes the gate, so 
 reached and named rather than that every row is right. The runs never raise ``scan_en``, so the scan term is
 not exercised here; the scan shift simulation of the routed netlist clocks every register through the gates.
 
+Release 3.0
+-----------
+
+Release 3.0's RTL is release 2.1's: no patch set of its own changes a source file, so the locked bench, the unit
+benches, the proofs and the gate check judge the same RTL in release 3.0's copy, and CI runs them there. The bench
+passes all nine runs bit-exact at ``+period_ns=6.666`` with a latency of 17 cycles and 534,212 cycles for the
+workload tile; coverage is 98.3% of lines and 97.6% of branches, and sign-off's mutants give 27 of 30 and 17 of 20, release
+2.1's scores, with the survivors of release 2.1 (runs/42). The
+gate check and its 480 planted faults run as release 3.0's own check ``gate-faults``.
+
+What is new is in the layout, and each part is judged on the routed design:
+
+- The routed utilization, standard cells and SRAMs over the core, and the die's aspect: own check ``utilization``
+  (``scripts/area_table.py --utilization 53.5 54.5 --aspect 1.55 1.65`` on the routed DEF). ``make
+  utilization-faults RELEASE=3.0`` runs it on two faulty copies of the routed DEF, which it must fail: one with the
+  die 4% wider (52.28% and an aspect of 1.663) and one with 15% of the logic cells copied (55.87%).
+- The pin order: own check ``pin-order`` compares each edge's order of pins and their layers in the routed DEF
+  with eco/release-3.0/pin_order.txt, which scripts/pin_order.py wrote from release 2.1's routed DEF. ``make
+  pin-order-faults RELEASE=3.0`` swaps ``s_axis_tlast`` and ``s_axis_tready`` in a copy, which the check fails at
+  the west edge's first pin. Sign-off's ``frozen`` check holds the ports and pin order to release 2.1's DEF.
+- The power grid is derived anew from the outline, so the own ``power-grid`` comparison with the release before
+  does not apply; sign-off's grid and IR drop checks stand.
+- Shared tie cells, the scan enable tree and downsizing change the netlist's structure but not its function: the
+  placed netlist is proved equal to the RTL by ``make equivalence`` in CI, and sign-off's ``rtl`` and gate-level
+  checks read the routed netlist. The downsizing script keeps every SRAM input's edge at 0.357 ns or less without
+  crosstalk, 60% of the SRAM's limit; the router warns that with switching neighbours up to 75 SRAM inputs could
+  pass that share (the worst at 0.541 ns, under the limit of 0.595 ns). Sign-off's slew check reads no crosstalk.
+
 Known weaknesses
 ----------------
+
+- Release 3.0's routed utilization, 54.39%, lies inside its band of 53.5% to 54.5% but above the specification's
+  54%, which the recovered netlist would reach only in a die over the goal (implementation specification, Release
+  3.0). Its margin to the band's top is about 3,400 um2, and the flow's outcome moved by up to 5,000 um2 between
+  placements of one netlist with different pins (runs/41), so a change that reruns its placement can leave the
+  band. The own check ``utilization`` would then fail ``make signoff RELEASE=3.0``.
+- Release 3.0's downsizing and ECO judge setup, hold, slew and load on the ECO's stand-in extraction, the typical
+  rules scaled by 1.12 and 0.88. Sign-off's max RC read one net 2 fF over its load limit where the stand-in read it
+  under (run 41); the ECO now keeps 5% of every load limit in hand. No figure says how close the other nets come.
+- In release 3.0 the router warns that with switching neighbours up to 75 SRAM inputs could pass the 60% of their
+  slew limit that repair keeps to, the worst at 0.541 ns against the limit of 0.595 ns. Neither the project nor
+  sign-off times crosstalk.
+- Release 3.0's clock insertion, 2.491 ns at the slow corner on max RC, keeps 0.21 ns to its limit of 2.7 ns,
+  against 0.58 ns in release 2.1: the trees are balanced to the FP32 unit's, the latest, and the SRAM clocks stand
+  0.35 ns ahead.
+- The area trials of run 40 placed release 2.1's netlist with the pin script's default pins, not those mapped from
+  release 2.1's order, and their figures differ from the release's by a few thousand um2.
 
 - Sign-off's ``rtl`` check does not prove every compare point of the routed netlist equal to the RTL. In release
   1.0 (run 16) 51 of 23,265 points, product bits of the FP32 multiplier (``u_fp32.u_mul.fm1_product``), rest on

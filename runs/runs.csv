@@ -82,3 +82,7 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 36_lp_signoff_fixes,ba93485 (leaf buffers) and 990b1d0 (RTL),signoff,0.305,0.000,0.059,0,0,995378,first sign-off failed clock slew 355 ps (1238 pins over 150); a buf_4 below each gate copy and Metal2 cut 0.15; second sign-off 29 checks passed power 56.4 mW insertion 2.122 skew 0.246; rtl failed on the band buffers read as a memory (fixed) and record not yet written
 37_lp_signoff,edbac36 (export without .git),signoff,0.305,0.000,0.059,0,0,995378,SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150_lp; every own check passed (gate-faults 480/480); insertion 2.122 skew 0.246; IR 0.314%; power 56.4 mW (78.0 in release 2.0); 44187 logic cells; mutants 27/30 17/20; rtl 72 of 23676 points on random cycles
 38_lp_release,a43dd8a (clean clone),signoff,0.305,0.000,0.059,0,0,995378,SIGNOFF PASS with --release for edelweiss_mfd_150_lp: 31 checks record 17/17 held; all five releases equal their hashes; every own check passed; release 2.0 and release 1.2 signed off in the same clone (SIGNOFF PASS 31 checks records held); views check-pin-table grid-faults check-spare-table passed there; CI passed on 8f835d7 in 3211 s loaded and 1775 s idle
+39_area_measurement,0720eb6 (reads release 2.1's rebuilt layout),area,-,-,-,-,-,995378,release 2.1 standard-cell area by class: flops 447507 clock gates 18075 clock tree 32966 hold 23894 repair 119188 (rebuffers 77230 kept from the timing-driven placement) spares 12625 ties 6750 logic 332150; 55.43% in the planned core of 4706 x 373
+40_compact_trials,scratch copies of release 2.1 with the settings of 387abcf,route,0.100,0.000,0.111,0,-,962969,ten trials in the planned core: no placement repair kept; shared ties; scan enable tree; hold once behind the tree with the SRAM clock 0.25 ns early; synthesis at high effort; ECO margin 0.1 with downsizing; best 962969 um2 routed (54.42%); BIST port region and passage region cuts dropped
+41_compact_first_signoff,fd258f1 (export without .git),signoff,0.145,0.000,0.055,0,0,961490,first layout with pins mapped from release 2.1's order: 961490 um2 (54.37%) after the buffer list came out again and balancing with buf_4 and no setup repair on the global routes and downsizing in three passes with a second ECO round; every own check passed; SIGNOFF FAIL on electrical only (fanout55046/X 302 fF against 300 fF); power 55.6 mW IR 0.362%; CI on 7f28a39 failed the floorplan check (east outer passage 41.17 um and channels of 168.11 um)
+42_compact_signoff,862f5c0 (export without .git),signoff,0.212,0.000,0.055,0,0,962218,first attempt on b24ce30 failed electrical on rebuffer58469/Y (319 fF against 300) that the ECO's first round routed; a further ECO round while a slew or load limit is broken; SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150_compact; every own check passed; die 3246401 um2 utilization 54.39%; power 55.6 mW; IR 0.362%; insertion 2.491 skew 0.454; CI passed on 862f5c0 in 1183 s loaded

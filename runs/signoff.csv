@@ -29,6 +29,21 @@ edelweiss_mfd_150,setup_slack_ns,0.279756
 edelweiss_mfd_150,synth_cells,53847
 edelweiss_mfd_150,timed_endpoints,33158
 edelweiss_mfd_150,wire_length_um,6.25933e+06
+edelweiss_mfd_150_compact,bench_latency_cycles,17
+edelweiss_mfd_150_compact,bench_tile_cycles,534212
+edelweiss_mfd_150_compact,cell_area_um2,962218
+edelweiss_mfd_150_compact,core_area_um2,3.18489e+06
+edelweiss_mfd_150_compact,die_area_um2,3.2464e+06
+edelweiss_mfd_150_compact,excepted_endpoints,4
+edelweiss_mfd_150_compact,exceptions,7
+edelweiss_mfd_150_compact,hold_slack_ns,0.05524
+edelweiss_mfd_150_compact,max_delays_ns,3.466
+edelweiss_mfd_150_compact,period_ns,6.666
+edelweiss_mfd_150_compact,power_mw,55.6
+edelweiss_mfd_150_compact,setup_slack_ns,0.212274
+edelweiss_mfd_150_compact,synth_cells,44906
+edelweiss_mfd_150_compact,timed_endpoints,34826
+edelweiss_mfd_150_compact,wire_length_um,5.99727e+06
 edelweiss_mfd_150_lp,bench_latency_cycles,17
 edelweiss_mfd_150_lp,bench_tile_cycles,534212
 edelweiss_mfd_150_lp,cell_area_um2,995378
