@@ -7,6 +7,142 @@ laid out anew in a smaller outline of its own. Every release is built
 from release 1.0's tree with its patch sets, and its figures come from ``signoff`` runs on its layout, named
 below with their commits, newest release first.
 
+Release 3.0, the 150 MHz grade in a smaller outline
+---------------------------------------------------
+
+Release 3.0 is release 2.1 in a smaller outline of its own, with its standard-cell area recovered from 995,378 to
+962,218 um2 so that the die comes down from 3,419,970 to 3,246,401 um2 (2,278.08 x 1,425.06 um), under the goal of
+3.25 mm2. Its function, ports, latency, tile time, clock and power limit are release 2.1's, and its pins keep
+release 2.1's edges, order and layers, mapped onto the new outline from eco/release-3.0/pin_order.txt; the
+footprint and the LEF change (integration notes, Release 3.0, smaller outline). No RTL change was made. The
+recovery, the outline's derivation and the floorplan in the new outline are in the implementation specification
+(Release 3.0: area recovery in a smaller outline). ``RELEASE=3.0`` selects it for every make target: ``make
+signoff RELEASE=3.0`` signs it off with signoff/edelweiss_mfd_150_compact.toml (level
+``edelweiss_mfd_150_compact``), with the own checks ``utilization`` and ``pin-order`` in place of ``power-grid``,
+whose comparison with release 2.1's grid does not apply to a grid derived anew; the grid's own rules, the IR drop
+and sign-off's grid check stand.
+
+.. image:: placement_150_compact.png
+   :width: 480
+   :alt: Placement of release 3.0
+
+The picture shows release 3.0's placement by unit, with its clock gate copies in orange and its spare clusters in
+yellow (doc/layout_routed_150_compact.png is its routed layout). The figures come from run 42, ``make signoff
+RELEASE=3.0`` with the record in a tree exported without .git from commit 862f5c0, which ended ``SIGNOFF PASS``
+with 30 checks passed and every own check passed (runs/42_compact_signoff.rst). Release 3.0 is commit 09f67b1, which holds that record, its layout's
+hashes and its tables; ``signoff run --release`` from a clean clone of that commit is run 43. .ci/run passed on
+862f5c0 in 19.7 minutes while the sign-off ran beside it (runs/42_compact_signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 30 6 6
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+     - Commit
+   * - Die area
+     - 3,250,000 um2 (locked goal)
+     - 3,246,401 um2, 2,278.08 x 1,425.06 um
+     - 42
+     - 862f5c0
+   * - Routed utilization, standard cells and SRAMs over the core (own ``utilization``)
+     - 53.5% to 54.5%, at 54%
+     - 54.39% (962,218 um2 of cells, 995,378 in release 2.1)
+     - 42
+     - 862f5c0
+   * - Die aspect (own ``utilization``)
+     - 1.55:1 to 1.65:1
+     - 1.599:1
+     - 42
+     - 862f5c0
+   * - Power at the workload, typical corner, 150 MHz
+     - 62.0 mW (locked goal)
+     - 55.6 mW, against 56.4 mW for release 2.1 (clock 16.2, registers 22.1, other logic 13.7, SRAMs 3.6 mW)
+     - 42
+     - 862f5c0
+   * - Logic cells after synthesis
+     - 64,000 (locked goal)
+     - 43,296 (44,906 cells synthesized)
+     - 42
+     - 862f5c0
+   * - Setup slack, 6.666 ns with 0.21 ns uncertainty and 5% OCV, slow corner, both modes
+     - 0 or better
+     - +0.212 ns (sign-off); +0.192 ns (own, max RC)
+     - 42
+     - 862f5c0
+   * - Hold slack with 0.05 ns, fast and slow corners
+     - 0 or better
+     - +0.055 ns fast, +0.115 ns slow (sign-off); +0.055 / +0.116 ns (own)
+     - 42
+     - 862f5c0
+   * - Scan shift at 25 MHz, eight chains
+     - met
+     - setup +17.081 ns, hold +0.055 ns; own scan shift simulation of the routed netlist passed
+     - 42
+     - 862f5c0
+   * - Clock gates and the gate check (own ``gate-faults``)
+     - every enable against its load condition, every planted fault caught
+     - 240 gates, 586 copies; 480 of 480 faults caught
+     - 42
+     - 862f5c0
+   * - Port budgets
+     - input 3.2 ns, output 3.6 ns
+     - met (sign-off ``slack``, ``sdc``)
+     - 42
+     - 862f5c0
+   * - Clock insertion / skew, slow corner, max RC (own ``routed-clock-tree``)
+     - 2.7 / 0.6 ns
+     - 2.491 / 0.454 ns (SRAM clock pins 0.35 ns ahead of their lanes)
+     - 42
+     - 862f5c0
+   * - Lane and FP32 stages, routed
+     - all within 1.5 ns of the tightest
+     - 45 of 45
+     - 42
+     - 862f5c0
+   * - Latency / tile time, 4,096 pixels, P = 4
+     - exactly 17 cycles / 600,000 cycles
+     - 17 / 534,212 cycles
+     - 42
+     - 862f5c0
+   * - Static IR drop
+     - 3% per rail
+     - 4.34 mV (0.362%)
+     - 42
+     - 862f5c0
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - met (sign-off ``routing``, ``grid``)
+     - 42
+     - 862f5c0
+   * - DRC, LVS, antennas
+     - none
+     - none (sign-off ``drc``, ``lvs``, ``antenna``)
+     - 42
+     - 862f5c0
+   * - Global route
+     - no track over capacity
+     - none over; tightest area 119%, 3.2% of the die above 100%
+     - 41
+     - fd258f1
+   * - Pins (own ``pin-order``, sign-off ``frozen``)
+     - release 2.1's ports and pin order
+     - held; a swapped pair fails the own check
+     - 42
+     - 862f5c0
+   * - Coverage, lines / branches
+     - 98.0 / 97.0% (locked)
+     - 98.3 / 97.6%
+     - 42
+     - 862f5c0
+   * - Mutants, all / control
+     - no lower than release 2.1's, 27 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+     - 42
+     - 862f5c0
+
 Release 2.1, the 150 MHz grade at lower power
 ---------------------------------------------
 
