@@ -3,13 +3,15 @@ Edelweiss-MFD implementation specification
 
 Edelweiss-MFD is the cluster-based matched-filter detector of the hyperspectral payload processor. It is
 one flat hard macro in IHP SG13G2 that runs at 140 MHz in releases 1.0 to 1.2, and at 150 MHz in the speed grade
-of release 2.0, which drops into the same place in the chip (150 MHz grade). The pixel stream and the result stream are
+of release 2.0, which drops into the same place in the chip (150 MHz grade), in release 2.1 with register clock
+gating, and in release 3.0 in a smaller outline of its own. The pixel stream and the result stream are
 specified in the interface specification (doc/interface.rst). This document gives the implementation: the
 units, the pipeline, the memories, the clocking and the floorplan, with the sizes and margins derived from
 the specification's limits.
 
 The top module and the sign-off level are both ``edelweiss_mfd``; the 150 MHz grade is signed off as level
-``edelweiss_mfd_150`` with the same top module. There is no hardened partition.
+``edelweiss_mfd_150``, release 2.1 as ``edelweiss_mfd_150_lp`` and release 3.0 as ``edelweiss_mfd_150_compact``,
+with the same top module. There is no hardened partition.
 
 Targets
 -------
@@ -42,7 +44,8 @@ Targets
      - at most 600,000 cycles for 4,096 pixels and P = 4
    * - Outline
      - rectangle of about 1.6:1 at 54% utilization, fixed at RTL freeze: die 2,331.84 x 1,466.64 um
-       (3,419,970 um2), core 2,312.64 x 1,451.52 um
+       (3,419,970 um2), core 2,312.64 x 1,451.52 um; release 3.0 has an outline of its own, die 2,278.08 x
+       1,425.06 um (3,246,401 um2), core 2,258.88 x 1,409.94 um, at 53.5% to 54.5% (Release 3.0 below)
    * - Layers
      - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip
    * - IR drop
