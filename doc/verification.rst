@@ -437,11 +437,14 @@ What is new is in the layout, and each part is judged on the routed design:
   the west edge's first pin. Sign-off's ``frozen`` check holds the ports and pin order to release 2.1's DEF.
 - The power grid is derived anew from the outline, so the own ``power-grid`` comparison with the release before
   does not apply; sign-off's grid and IR drop checks stand.
-- Shared tie cells, the scan enable tree and downsizing change the netlist's structure but not its function: the
-  placed netlist is proved equal to the RTL by ``make equivalence`` in CI, and sign-off's ``rtl`` and gate-level
-  checks read the routed netlist. The downsizing script keeps every SRAM input's edge at 0.357 ns or less without
-  crosstalk, 60% of the SRAM's limit; the router warns that with switching neighbours up to 75 SRAM inputs could
-  pass that share (the worst at 0.541 ns, under the limit of 0.595 ns). Sign-off's slew check reads no crosstalk.
+- Shared tie cells, the scan enable tree and downsizing change the netlist's structure but not its function.
+  Sign-off's ``equiv`` check proves the routed netlist equal to the synthesized one (with ``scan_en`` at 0, the
+  scan outputs left out), ``make equivalence`` proves the placed netlist equal to the RTL in CI, and the own scan
+  shift simulation of the routed netlist clocks every chain through the new scan enable tree. The downsizing
+  script swaps a cell only for one of the same function and keeps every SRAM input's edge at 0.357 ns or less
+  without crosstalk, 60% of the SRAM's limit; the router warns that with switching neighbours up to 75 SRAM inputs
+  could pass that share (the worst at 0.541 ns, under the limit of 0.595 ns). Sign-off's slew check reads no
+  crosstalk.
 
 Known weaknesses
 ----------------
