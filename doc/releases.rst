@@ -30,7 +30,11 @@ The picture shows release 3.0's placement by unit, with its clock gate copies in
 yellow (doc/layout_routed_150_compact.png is its routed layout). The figures come from run 42, ``make signoff
 RELEASE=3.0`` with the record in a tree exported without .git from commit 862f5c0, which ended ``SIGNOFF PASS``
 with 30 checks passed and every own check passed (runs/42_compact_signoff.rst). Release 3.0 is commit 09f67b1, which holds that record, its layout's
-hashes and its tables; ``signoff run --release`` from a clean clone of that commit is run 43. .ci/run passed on
+hashes and its tables. ``signoff run --release``, through ``make signoff RELEASE=3.0`` from a clean clone of
+09f67b1, built all six releases equal to their hashes and ended ``SIGNOFF PASS`` with 31 checks passed and all 17
+recorded figures held; ``make views check-pin-table check-spare-table utilization-faults pin-order-faults
+RELEASE=3.0`` passed in the same clone, where ``make signoff RELEASE=2.1`` and ``make signoff`` (release 1.2)
+still ended ``SIGNOFF PASS`` with their records held (runs/43_compact_release.rst). .ci/run passed on
 862f5c0 in 19.7 minutes while the sign-off ran beside it (runs/42_compact_signoff.rst).
 
 .. list-table::

@@ -430,7 +430,7 @@ What is new is in the layout, and each part is judged on the routed design:
 - The routed utilization, standard cells and SRAMs over the core, and the die's aspect: own check ``utilization``
   (``scripts/area_table.py --utilization 53.5 54.5 --aspect 1.55 1.65`` on the routed DEF). ``make
   utilization-faults RELEASE=3.0`` runs it on two faulty copies of the routed DEF, which it must fail: one with the
-  die 4% wider (52.28% and an aspect of 1.663) and one with 15% of the logic cells copied (55.87%).
+  die 4% wider (52.28% and an aspect of 1.663) and one with 15% of the logic cells copied (55.88%), in run 43.
 - The pin order: own check ``pin-order`` compares each edge's order of pins and their layers in the routed DEF
   with eco/release-3.0/pin_order.txt, which scripts/pin_order.py wrote from release 2.1's routed DEF. ``make
   pin-order-faults RELEASE=3.0`` swaps ``s_axis_tlast`` and ``s_axis_tready`` in a copy, which the check fails at

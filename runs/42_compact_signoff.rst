@@ -94,11 +94,11 @@ The survivors are release 2.1's: the FP32 ``write_previous`` without reset (4), 
 without reset (96) and the FP32 class base (101), with the causes given in Verification, Release 2.1.
 
 The power falls by 0.8 mW with fewer cells, although the trees are balanced to a later arrival; the IR drop rises
-with the smaller grid. The own checks' faults were run on this layout in the working tree (same hashes): ``make
-utilization-faults RELEASE=3.0`` fails the check on the die 4% wider (52.28%, aspect 1.663) and on 15% more logic
-cells (55.87%), and ``make pin-order-faults RELEASE=3.0`` fails it on ``s_axis_tlast`` and ``s_axis_tready``
-swapped. ``make views RELEASE=3.0`` built and checked the hand-off views on the layout of run 41; those of this
-layout are built and checked in run 43.
+with the smaller grid. The own checks' fault runs and the hand-off views of this layout were made in run 43. Before, on the layout of
+b24ce30 in the working tree, ``make utilization-faults RELEASE=3.0`` failed the check on the die 4% wider (52.28%,
+aspect 1.663) and on 15% more logic cells (55.87%), ``make pin-order-faults RELEASE=3.0`` failed it on
+``s_axis_tlast`` and ``s_axis_tready`` swapped, and ``make views RELEASE=3.0`` built and checked the views of run
+41's layout.
 
 .. list-table:: CI
    :header-rows: 1
