@@ -35,7 +35,8 @@ hashes and its tables. ``signoff run --release``, through ``make signoff RELEASE
 recorded figures held; ``make views check-pin-table check-spare-table utilization-faults pin-order-faults
 RELEASE=3.0`` passed in the same clone, where ``make signoff RELEASE=2.1`` and ``make signoff`` (release 1.2)
 still ended ``SIGNOFF PASS`` with their records held (runs/43_compact_release.rst). .ci/run passed on
-862f5c0 in 19.7 minutes while the sign-off ran beside it (runs/42_compact_signoff.rst).
+862f5c0 in 19.7 minutes while the sign-off ran beside it (runs/42_compact_signoff.rst), and on b01c1f7 in 17.4
+minutes on an otherwise idle machine (runs/43_compact_release.rst).
 
 .. list-table::
    :header-rows: 1

@@ -30,5 +30,13 @@ clean clone of 09f67b1, with an empty home folder and its build folder empty:
    SIGNOFF PASS edelweiss_mfd: 31 passed; not applicable: rebuilt, levels, faults
 
 The three sign-offs shared the machine, so their times (release 3.0's about 24 minutes, 2.1's and 1.2's about 38)
-are not those of a quiet machine. CI passed on 862f5c0 (runs/42); the commits after it change documents and run
-records only.
+are not those of a quiet machine.
+
+.ci/run then passed on b01c1f7, which adds this record to the release, in 1,042 s (17.4 minutes) on an otherwise
+idle machine, under the 40 minutes asked, with every step's time:
+
+.. code-block:: text
+
+   sources 2 s, model 1 s, cases 9 s, formal 127 s, units 50 s, fp32_units 50 s, gates 126 s, mutants 102 s,
+   bench_3.0 356 s, bench_2.1 47 s, flow_3.0 172 s; 11 passed, 0 failed in 1042 s
+

@@ -86,4 +86,4 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 40_compact_trials,scratch copies of release 2.1 with the settings of 387abcf,route,0.100,0.000,0.111,0,-,962969,ten trials in the planned core: no placement repair kept; shared ties; scan enable tree; hold once behind the tree with the SRAM clock 0.25 ns early; synthesis at high effort; ECO margin 0.1 with downsizing; best 962969 um2 routed (54.42%); BIST port region and passage region cuts dropped
 41_compact_first_signoff,fd258f1 (export without .git),signoff,0.145,0.000,0.055,0,0,961490,first layout with pins mapped from release 2.1's order: 961490 um2 (54.37%) after the buffer list came out again and balancing with buf_4 and no setup repair on the global routes and downsizing in three passes with a second ECO round; every own check passed; SIGNOFF FAIL on electrical only (fanout55046/X 302 fF against 300 fF); power 55.6 mW IR 0.362%; CI on 7f28a39 failed the floorplan check (east outer passage 41.17 um and channels of 168.11 um)
 42_compact_signoff,862f5c0 (export without .git),signoff,0.212,0.000,0.055,0,0,962218,first attempt on b24ce30 failed electrical on rebuffer58469/Y (319 fF against 300) that the ECO's first round routed; a further ECO round while a slew or load limit is broken; SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150_compact; every own check passed; die 3246401 um2 utilization 54.39%; power 55.6 mW; IR 0.362%; insertion 2.491 skew 0.454; CI passed on 862f5c0 in 1183 s loaded
-43_compact_release,09f67b1 (clean clone),signoff,0.212,0.000,0.055,0,0,962218,SIGNOFF PASS with --release for edelweiss_mfd_150_compact: 31 checks record 17/17 held; all six releases equal their hashes; every own check passed; release 2.1 and release 1.2 signed off in the same clone (SIGNOFF PASS 31 checks records held); views check-pin-table check-spare-table utilization-faults pin-order-faults passed there
+43_compact_release,09f67b1 (clean clone),signoff,0.212,0.000,0.055,0,0,962218,SIGNOFF PASS with --release for edelweiss_mfd_150_compact: 31 checks record 17/17 held; all six releases equal their hashes; every own check passed; release 2.1 and release 1.2 signed off in the same clone (SIGNOFF PASS 31 checks records held); views check-pin-table check-spare-table utilization-faults pin-order-faults passed there; CI passed on b01c1f7 in 1042 s idle
