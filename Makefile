@@ -13,15 +13,15 @@ MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
 
 # Releases, oldest first. The tree holds release 1.0, and each later release is a copy of the tree with the
 # patches under eco/ applied (flow/release.mk). Release 2.0 is the 150 MHz speed grade of release 1.2, and
-# release 2.1 the same grade with register-level clock gating, and release 3.0 release 2.1 in a smaller outline
-# with its standard-cell area recovered. RELEASE selects the release that the bench,
+# release 2.1 the same grade with register-level clock gating, release 3.0 release 2.1 in a smaller outline
+# with its standard-cell area recovered, and release 4.0 release 3.0 with single-port banks in an outline of its own. RELEASE selects the release that the bench,
 # sign-off, views, own checks and pictures act on, release 1.2 by default.
 # make runs in a release's copy with RELEASE_SOURCE set to that release.
-RELEASES := 1.0 1.1 1.2 2.0 2.1 3.0
-# Releases of the 150 MHz grade, laid out anew: 2.0 and 2.1 in release 1.2's outline, 3.0 in its own
-GRADE_RELEASES := 2.0 2.1 3.0
+RELEASES := 1.0 1.1 1.2 2.0 2.1 3.0 4.0
+# Releases of the 150 MHz grade, laid out anew: 2.0 and 2.1 in release 1.2's outline, 3.0 and 4.0 in their own
+GRADE_RELEASES := 2.0 2.1 3.0 4.0
 # Releases in an outline of their own, whose pins are mapped onto it from release 2.1's order
-OUTLINE_RELEASES := 3.0
+OUTLINE_RELEASES := 3.0 4.0
 RELEASE ?= 1.2
 ifdef RELEASE_SOURCE
 override RELEASE := $(RELEASE_SOURCE)
@@ -37,6 +37,7 @@ CONFIG_1.2 := signoff/edelweiss_mfd.toml
 CONFIG_2.0 := signoff/edelweiss_mfd_150.toml
 CONFIG_2.1 := signoff/edelweiss_mfd_150_lp.toml
 CONFIG_3.0 := signoff/edelweiss_mfd_150_compact.toml
+CONFIG_4.0 := signoff/edelweiss_mfd_150_sp.toml
 TREE_CONFIG := $(if $(filter $(GRADE_RELEASES),$(RELEASE_SOURCE)),$(CONFIG_$(RELEASE_SOURCE)),$(CONFIG_1.0))
 # The grade's configuration names its copy's files from the project's root, and the copy's own from its root
 TREE_CONFIG_VARS := $(if $(filter $(GRADE_RELEASES),$(RELEASE_SOURCE)),-D tree=. -D design=design.json -D route=build/route)

@@ -14,6 +14,7 @@ RELEASE_PREVIOUS_1.2 := 1.1
 RELEASE_PREVIOUS_2.0 := 1.2
 RELEASE_PREVIOUS_2.1 := 2.0
 RELEASE_PREVIOUS_3.0 := 2.1
+RELEASE_PREVIOUS_4.0 := 3.0
 
 # Patches of each release, applied in name order on those of the releases before it
 RELEASE_PATCHES_1.1 := $(sort $(wildcard eco/release-1.1/*.patch))
@@ -21,6 +22,7 @@ RELEASE_PATCHES_1.2 := $(RELEASE_PATCHES_1.1) $(sort $(wildcard eco/release-1.2/
 RELEASE_PATCHES_2.0 := $(RELEASE_PATCHES_1.2) $(sort $(wildcard eco/release-2.0/*.patch))
 RELEASE_PATCHES_2.1 := $(RELEASE_PATCHES_2.0) $(sort $(wildcard eco/release-2.1/*.patch))
 RELEASE_PATCHES_3.0 := $(RELEASE_PATCHES_2.1) $(sort $(wildcard eco/release-3.0/*.patch))
+RELEASE_PATCHES_4.0 := $(RELEASE_PATCHES_3.0) $(sort $(wildcard eco/release-4.0/*.patch))
 
 # ECO patch of each release's layout, derived from its RTL and the previous release's layout
 RELEASE_ECO_PATCH_1.1 := eco/release-1.1/clamp_flag.eco
@@ -58,6 +60,12 @@ RELEASE_SETTINGS_2.1 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRAD
 # 2.1's DEF.
 RELEASE_SETTINGS_3.0 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRADE_SETTINGS=flow/grade_150_compact.tcl \
   PIN_ORDER=eco/release-3.0/pin_order.txt PICTURE_CLOCK_GATES=1
+
+# Release 4.0 is release 3.0 with a single-port SRAM in each lane's bank, laid out anew in an outline of its own.
+# Its stream, clock, reset and scan pins keep release 3.0's edges and order, and the BIST pins that remain keep
+# theirs, read from a committed list. Its ports differ from release 3.0's, so no earlier layout is compared.
+RELEASE_SETTINGS_4.0 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRADE_SETTINGS=flow/grade_150_sp.tcl \
+  PIN_ORDER=eco/release-4.0/pin_order.txt PICTURE_CLOCK_GATES=1
 
 # Mutant runs of each release's own change, made in its copy
 RELEASE_MUTANTS_1.1 := flag-mutants
@@ -165,6 +173,10 @@ release-2.1: release-2.0 $(RELEASE_DIR)/2.1/design.json
 release-3.0: $(RELEASE_DIR)/3.0/design.json
 	$(call make_layout,3.0)
 
+# Release 4.0 needs no earlier layout, and its sign-off compares none
+release-4.0: $(RELEASE_DIR)/4.0/design.json
+	$(call make_layout,4.0)
+
 # The selected release's layout with the netlist and abstract that sign-off reads
 ifeq ($(RELEASE),1.0)
 release-views: release-1.0 $(VIEWS_LAYOUT)
@@ -173,8 +185,9 @@ release-views: release-$(RELEASE)
 	@$(call release_make,$(RELEASE)) $(VIEWS_LAYOUT) < /dev/null
 endif
 
-# A grade release's sign-off compares its outline, ports and pins with the previous release's layout
-ifneq ($(filter $(GRADE_RELEASES),$(RELEASE)),)
+# A grade release's sign-off compares its outline, ports and pins with the previous release's layout, but for
+# release 4.0, whose ports differ
+ifneq ($(filter $(filter-out 4.0,$(GRADE_RELEASES)),$(RELEASE)),)
 release-views power-grid grid-faults own-checks: release-$(RELEASE_PREVIOUS_$(RELEASE))
 endif
 

@@ -57,8 +57,8 @@ endif
 ifneq ($(filter $(OUTLINE_RELEASES),$(RELEASE)),)
 OWN_CHECKS += utilization pin-order
 endif
-# The clock gates of releases 2.1 and 3.0, each checked against its load condition and with its enable stuck
-ifneq ($(filter 2.1 3.0,$(RELEASE)),)
+# The clock gates of releases 2.1 and later, each checked against its load condition and with its enable stuck
+ifneq ($(filter 2.1 3.0 4.0,$(RELEASE)),)
 OWN_CHECKS += gate-faults
 endif
 GRID_REFERENCE_DEF ?=
