@@ -26,3 +26,6 @@ sdc = ["$tree/constraints/shift.sdc"]
 
 # The release is a derivative with its own footprint and BIST port: port b's BIST pins are gone, so no earlier
 # release's ports are kept, and the order of the remaining pins is held by the project's own pin-order check.
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
