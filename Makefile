@@ -54,6 +54,21 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error design.json names no RTL files)
 endif
 
+# SRAM macro that design.json names, and its views in the kit. The flow's scripts take them from the
+# environment, so that a release with another macro changes only its design file.
+SRAM_VIEWS := $(shell $(PYTHON) scripts/sram_views.py cell lef gds lib:slow_1p08V_125C lib:fast_1p32V_m55C models)
+ifneq ($(.SHELLSTATUS),0)
+$(error no views of the SRAM macro that design.json names)
+endif
+SRAM_CELL := $(word 1,$(SRAM_VIEWS))
+SRAM_LEF := $(word 2,$(SRAM_VIEWS))
+SRAM_GDS := $(word 3,$(SRAM_VIEWS))
+SRAM_SLOW_LIB := $(word 4,$(SRAM_VIEWS))
+SRAM_FAST_LIB := $(word 5,$(SRAM_VIEWS))
+# The macro's model, then the behavioral core that it instantiates
+SRAM_MODELS := $(wordlist 6,7,$(SRAM_VIEWS))
+export SRAM_CELL SRAM_LEF SRAM_GDS SRAM_SLOW_LIB SRAM_FAST_LIB SRAM_MODELS
+
 .PHONY: synth equivalence early bench ci check-constraints check-cases FORCE
 .DELETE_ON_ERROR:
 

@@ -6,6 +6,9 @@ endif
 ifndef content_sum
 $(error content_sum is not defined: the root Makefile defines it before it includes this file)
 endif
+ifndef SRAM_CELL
+$(error SRAM_CELL is not set: the root Makefile reads it from design.json before it includes this file)
+endif
 
 PNR_DIR ?= build/pnr
 DESIGN_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/edelweiss_mfd.v)
@@ -15,14 +18,10 @@ PYTHON ?= python3
 export PNR_DIR DESIGN_NETLIST DESIGN_SDC
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_KIT := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef sg13g2_stdcell.lef) \
-  $(addprefix $(PDK_ROOT)/ihp-sg13g2/, \
-  libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-  libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
-  libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells)
+FLOW_KIT := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef sg13g2_stdcell.lef) $(SRAM_LEF) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells
 FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FLOW_KIT)
 PNR_SETTINGS := $(PNR) $(shell $(firstword $(PNR)) -version 2>/dev/null | tail -1) $(DESIGN_NETLIST) $(DESIGN_SDC)
 
@@ -100,7 +99,8 @@ $(PNR_DIR)/place_congestion.log: $(PNR_DIR)/place.odb flow/congestion.tcl
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --derivation $(PNR_DIR)/floorplan.json \
-	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/settings.tcl $(GRADE_SETTINGS) $(if $(OUTLINE_FROM),--outline-from $(OUTLINE_FROM))
+	  --chains $(PNR_DIR)/scan_chains.txt --sram-cell $(SRAM_CELL) --sram-lef $(SRAM_LEF) \
+	  --settings flow/settings.tcl $(GRADE_SETTINGS) $(if $(OUTLINE_FROM),--outline-from $(OUTLINE_FROM))
 
 stage-slack: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/stage_slack.py $(PNR_DIR)/place_endpoints.tsv

@@ -11,15 +11,16 @@ if {[info exists ::env(FLOW_HOME)]} {
 set rc_rules [file dirname $platform_lef_dir]/rcx_patterns.rules
 set tech_lef $platform_lef_dir/sg13g2_tech.lef
 set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
-set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
-set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+# SRAM macro and its views, as make derives them from design.json
+set sram_cell $::env(SRAM_CELL)
+set sram_lef $::env(SRAM_LEF)
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+  $::env(SRAM_SLOW_LIB)]
 # The SRAM has no view at -40 C, so its fast corner is the one at -55 C
 set fast_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+  $::env(SRAM_FAST_LIB)]
 
 set pnr_dir $::env(PNR_DIR)
 

@@ -15,8 +15,7 @@ GDS := $(ROUTE_DIR)/$(TOP_CELL).gds
 
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
 GDS_LEFS := $(filter %.lef,$(FLOW_KIT))
-GDS_CELLS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $(KIT_DIR)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+GDS_CELLS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_GDS)
 GDS_MAP := $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map
 KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>&1)
 

@@ -11,7 +11,6 @@ from collections import defaultdict
 
 TARGET_UTILIZATION = 54.0
 TARGET_ASPECT = 1.6
-SRAM_CELL = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SIGNAL_PIN_LAYERS = {"Metal2", "Metal3"}
 TOP_SIGNAL_LAYER = "Metal5"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -132,7 +131,7 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_floorplan(design, derivation, settings, sizes, outline_from=None):
+def check_floorplan(design, derivation, settings, sizes, sram_cell, outline_from=None):
     dbu = design.dbu
     core_width = float(settings["core_width"])
     core_height = float(settings["core_height"])
@@ -171,7 +170,7 @@ def check_floorplan(design, derivation, settings, sizes, outline_from=None):
         if cell not in sizes:
             raise SystemExit(f"no LEF size for cell {cell}")
         width, height = sizes[cell]
-        if cell == SRAM_CELL:
+        if cell == sram_cell:
             macros += width * height
         elif not re.match(r"sg13g2_(fill|decap)", cell):
             cells += width * height
@@ -187,14 +186,14 @@ def snap_down(value, origin, step):
     return origin + int(math.floor((value - origin) / step + 1e-6)) * step
 
 
-def check_macros(design, core, settings, sizes):
+def check_macros(design, core, settings, sizes, sram_cell):
     dbu = design.dbu
-    width, height = (int(round(v * dbu)) for v in sizes[SRAM_CELL])
+    width, height = (int(round(v * dbu)) for v in sizes[sram_cell])
     halo = float(settings["macro_halo"]) * dbu
     bands = int(settings["bands_per_column"])
     banks = {}
     for name, (cell, status, x, y, orient) in design.components.items():
-        if cell == SRAM_CELL:
+        if cell == sram_cell:
             match = re.search(r"lane_bank\[(\d+)\]", name)
             if not match:
                 check(False, f"SRAM {name} belongs to no lane")
@@ -281,7 +280,7 @@ def check_macros(design, core, settings, sizes):
     on_bank = []
     in_passage = []
     for name, (cell, status, x, y, orient) in design.components.items():
-        if cell != SRAM_CELL and cell in sizes:
+        if cell != sram_cell and cell in sizes:
             cell_box = (x, y, x + int(sizes[cell][0] * dbu), y + int(sizes[cell][1] * dbu))
             if any(overlap(cell_box, box) for box in boxes.values()):
                 on_bank.append(name)
@@ -444,18 +443,19 @@ def main():
                         help="flow/settings.tcl, then the speed grade's settings that override it")
     parser.add_argument("--chains", help="scan_chains.txt of the placement stage, for a count check")
     parser.add_argument("--outline-from", help="release whose outline this one keeps, which its netlist must fit")
+    parser.add_argument("--sram-cell", required=True, help="the SRAM macro of the banks")
+    parser.add_argument("--sram-lef", required=True, help="the SRAM macro's LEF")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    sizes = read_lef_sizes([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-                            os.path.join(kit, "sg13g2_sram", "lef", SRAM_CELL + ".lef")])
+    sizes = read_lef_sizes([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"), args.sram_lef])
     settings = read_settings(args.settings)
     derivation = json.load(open(args.derivation))
     print(f"checking {args.def_path}")
     design = Def(args.def_path)
 
-    core = check_floorplan(design, derivation, settings, sizes, args.outline_from)
-    columns = check_macros(design, core, settings, sizes)
+    core = check_floorplan(design, derivation, settings, sizes, args.sram_cell, args.outline_from)
+    columns = check_macros(design, core, settings, sizes, args.sram_cell)
     check_pins(design, settings)
     check_stream_pins(design, columns, settings)
     chain_count = int(settings["scan_chains"])

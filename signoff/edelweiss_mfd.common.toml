@@ -5,9 +5,6 @@
 [decks]
 extra_rules = false
 
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 [[coverage.exclude]]
 module = "cov_sat_add"
 text = ["end else if (exact[32]) begin"]

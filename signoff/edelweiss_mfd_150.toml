@@ -28,3 +28,7 @@ sdc = ["$tree/constraints/shift.sdc"]
 [frozen]
 start = "build/release/1.2/build/route/route.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# SRAM of the banks, the macro that the release's design file names
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

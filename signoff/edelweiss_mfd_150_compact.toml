@@ -30,3 +30,7 @@ sdc = ["$tree/constraints/shift.sdc"]
 [frozen]
 start = "build/release/2.1/build/route/route.def"
 keep = ["ports", "pin_order"]
+
+# SRAM of the banks, the macro that the release's design file names
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

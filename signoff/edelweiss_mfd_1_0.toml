@@ -20,3 +20,7 @@ route = "build/route"
 synth = "build/synth/edelweiss_mfd.v"
 def = "$route/route.def"
 gds = "$route/edelweiss_mfd.gds"
+
+# SRAM of the banks, the macro that the release's design file names
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -44,3 +44,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# SRAM of the banks, the macro that the release's design file names
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -8,10 +8,10 @@ build=$(realpath -m "${1:-$root/build/unit}")
 jobs=2
 seed=${SEED:-1}
 
-sram_models=(
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-)
+# Models of the SRAM macro that design.json names, from make or else from the design file
+models=${SRAM_MODELS:-$(python3 "$root/scripts/sram_views.py" --design "$root/design.json" models)}
+read -ra sram_models <<< "$models"
+
 cell_models=(
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
