@@ -11,11 +11,11 @@ if {[info exists env(FLOW_HOME)]} { set platform $env(FLOW_HOME)/platforms/ihp-s
 set lefs [list \
     $platform/sg13g2_tech.lef \
     $platform/sg13g2_stdcell.lef \
-    $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+    $env(SRAM_LEF)]
 if {[info exists env(CHECK_LEFS)]} { set lefs $env(CHECK_LEFS) }
 set libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+    $env(SRAM_SLOW_LIB)]
 if {[info exists env(CHECK_LIBS)]} { set libs $env(CHECK_LIBS) }
 set design $env(CHECK_DESIGN)
 set sdc $env(CHECK_SDC)

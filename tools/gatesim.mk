@@ -12,10 +12,8 @@ GATESIM_SEED ?= 1
 GATESIM_SECONDS ?= 900
 
 # Kit models, used in place: cells and macros for the chain trace, plus their primitives and the SRAM core
-GATESIM_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-GATESIM_MODELS := $(GATESIM_CELL_MODELS) $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+GATESIM_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(firstword $(SRAM_MODELS))
+GATESIM_MODELS := $(GATESIM_CELL_MODELS) $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(lastword $(SRAM_MODELS))
 
 # Four-state run of a testbench on a netlist, timing off, no initial values: $(call gatesim,TOP,FILES)
 # FUNCTIONAL selects the SRAM model's behavioral core.

@@ -14,7 +14,7 @@ set_thread_count $threads
 # Slow corner views, macro last
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $env(SRAM_SLOW_LIB)
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Cells kept out of the netlist

@@ -15,9 +15,11 @@ EQCHECK := eqcheck
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
 EQCHECK_VERSION = $(shell $(EQCHECK) --version 2>/dev/null)
 
+ifndef SRAM_SLOW_LIB
+$(error SRAM_SLOW_LIB is not set: the root Makefile derives the SRAM's views from design.json)
+endif
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB)
 TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Synthesis

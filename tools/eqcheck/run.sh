@@ -13,7 +13,7 @@ shift 3
 root=$(pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 stdcell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+sram_lib=${SRAM_SLOW_LIB:?is not set, make derives it from design.json}
 threads=${EQCHECK_THREADS:-4}
 wall_seconds=${EQCHECK_WALL_SECONDS:-3600}
 
