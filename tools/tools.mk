@@ -27,9 +27,10 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/edelweiss_mfd.v
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIBS) $(TECH_LEF)
 
-# Synthesis effort: the default, medium, for every release but 3.0, whose area recovery builds at high effort
-# (about 1% less cell area at the same constraints)
+# Synthesis effort: the default, medium, for every release before 3.0, whose area recovery builds at high effort
+# (about 1% less cell area at the same constraints), as release 4.0 does
 SYNTH_EFFORT_3.0 := high
+SYNTH_EFFORT_4.0 := high
 SYNTH_EFFORT ?= $(SYNTH_EFFORT_$(RELEASE_SOURCE))
 export SYNTH_EFFORT
 
