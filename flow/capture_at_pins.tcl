@@ -37,20 +37,22 @@ set moved_gates 0
 set port_places [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^lane_bank\\?\[(\d+)\\?\]\.u_bank\.lr_([ab])_data\\?\[(\d+)\\?\]} $name -> lane port bit]} {
+  # A two-port bank has a register for each port (lr_a_data, lr_b_data), a single-port bank one (lr_data)
+  if {![regexp {^lane_bank\\?\[(\d+)\\?\]\.u_bank\.lr_(?:([ab])_)?data\\?\[(\d+)\\?\]} $name -> lane port bit]} {
     continue
   }
+  set sram_pin [string toupper [expr {$port eq "" ? "a" : $port}]]_DOUT
   set sram [$block findInst "lane_bank\[$lane\].u_bank.u_sram"]
   if {$sram eq "NULL"} {
     error "capture at pins: no SRAM for $name"
   }
-  set pin [$sram findITerm "[string toupper $port]_DOUT\[$bit\]"]
+  set pin [$sram findITerm "$sram_pin\[$bit\]"]
   if {$pin eq "NULL"} {
-    error "capture at pins: no [string toupper $port]_DOUT\[$bit\] on lane $lane's SRAM"
+    error "capture at pins: no $sram_pin\[$bit\] on lane $lane's SRAM"
   }
   lassign [$pin getAvgXY] found pin_x pin_y
   if {!$found} {
-    error "capture at pins: no location for [string toupper $port]_DOUT\[$bit\] of lane $lane"
+    error "capture at pins: no location for $sram_pin\[$bit\] of lane $lane"
   }
   set width [[$inst getMaster] getWidth]
   set box [$sram getBBox]
@@ -66,7 +68,8 @@ foreach inst [$block getInsts] {
 # Put each port's clock gate at the middle of its flops
 dict for {key places} $port_places {
   lassign $key lane port
-  set gate [$block findInst "lane_bank\[$lane\].u_bank.u_${port}_capture_cg.u_icg"]
+  set gate_name [expr {$port eq "" ? "u_capture_cg" : "u_${port}_capture_cg"}]
+  set gate [$block findInst "lane_bank\[$lane\].u_bank.$gate_name.u_icg"]
   if {$gate eq "NULL"} {
     error "capture at pins: no capture clock gate for port $port of lane $lane"
   }
@@ -76,7 +79,21 @@ dict for {key places} $port_places {
   $gate setPlacementStatus PLACED
   incr moved_gates
 }
-if {$moved_flops != 8 * 2 * 32 || $moved_gates != 16} {
-  error "capture at pins: moved $moved_flops flops and $moved_gates clock gates, expected 512 and 16"
+# Expect a flop for every output pin of every SRAM, and a gate for every port
+set sram_ports 0
+set sram_outputs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set term [[$iterm getMTerm] getName]
+      if {[regexp {^[AB]_DOUT\[(\d+)\]$} $term -> bit]} {
+        incr sram_outputs
+        incr sram_ports [expr {$bit == 0}]
+      }
+    }
+  }
+}
+if {$moved_flops != $sram_outputs || $moved_gates != $sram_ports} {
+  error "capture at pins: moved $moved_flops flops and $moved_gates clock gates, expected $sram_outputs and $sram_ports"
 }
 puts "capture at pins: $moved_flops flops and $moved_gates clock gates stand at their SRAM output pins"
