@@ -177,7 +177,8 @@ cause-mutants:
 	  --out $(CAUSE_MUTANTS_DIR) $(CAUSE_MUTANTS_OPTIONS)
 
 # Mutants of the bank's read capture, each of which a unit bench or a bench run must catch. They need release 2.0's
-# RTL. The bench runs only on a mutant that the unit benches miss.
+# RTL or later, and the bank's macro decides between the two-port and one-port sets. The bench runs only on a
+# mutant that the unit benches miss.
 CAPTURE_MUTANTS_DIR ?= $(BUILD)/capture_mutants
 CAPTURE_MUTANTS_OPTIONS ?= --unit-first --jobs 4
 
@@ -185,6 +186,16 @@ CAPTURE_MUTANTS_OPTIONS ?= --unit-first --jobs 4
 capture-mutants:
 	$(PYTHON) scripts/capture_mutants.py --simulator "$(call rtl_sim,$(BENCH_TOP))" --models $(GATESIM_MODELS) \
 	  --out $(CAPTURE_MUTANTS_DIR) $(CAPTURE_MUTANTS_OPTIONS)
+
+# Mutants of the covariance schedule in the lanes and the sequencer, each of which a unit bench or a bench run must
+# catch. They need release 4.0's RTL and unit benches.
+SCHEDULE_MUTANTS_DIR ?= $(BUILD)/schedule_mutants
+SCHEDULE_MUTANTS_OPTIONS ?= --unit-first --jobs 4
+
+.PHONY: schedule-mutants
+schedule-mutants:
+	$(PYTHON) scripts/capture_mutants.py --set schedule --simulator "$(call rtl_sim,$(BENCH_TOP))" \
+	  --models $(GATESIM_MODELS) --out $(SCHEDULE_MUTANTS_DIR) $(SCHEDULE_MUTANTS_OPTIONS)
 
 # Every clock gate's enable against its group's load condition in a bench run, and the same check on one gate at a
 # time with its enable stuck at 0 and at 1, each of which it must catch. They need release 2.1's RTL and unit

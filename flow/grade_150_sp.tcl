@@ -13,3 +13,9 @@ set core_height 1254.96
 set bank_topology columns
 set lane_channel 170.0
 set centre_strip 560.0
+
+# Placement
+# The lanes hold about four fifths of the logic, and the smaller outline leaves about 51 % of the placeable area to
+# the final cells, so the lane regions are sized for a density of 0.52 rather than release 3.0's 0.40 and the
+# placer's target follows them
+set place_density 0.52

@@ -71,6 +71,7 @@ RELEASE_SETTINGS_4.0 = LAYOUT=fresh FUNC_SDC=constraints/grade_150/func.sdc GRAD
 RELEASE_MUTANTS_1.1 := flag-mutants
 RELEASE_MUTANTS_1.2 := cause-mutants
 RELEASE_MUTANTS_2.0 := capture-mutants
+RELEASE_MUTANTS_4.0 := capture-mutants schedule-mutants
 
 # Build folder of a release: $(call release_build,RELEASE)
 release_build = $(if $(filter 1.0,$(1)),build,$(RELEASE_DIR)/$(1)/build)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Mutants of the bank's read capture
+# Mutants of the bank's read capture and of the lanes' schedule
 
 import argparse
 import json
@@ -15,13 +15,21 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BANK = "rtl/bank.sv"
+LANE = "rtl/lane.sv"
+SEQUENCER = "rtl/sequencer.sv"
 UNIT_SCRIPT = "tests/unit/run_unit.sh"
-# The unit benches that build the bank
-UNIT_BENCHES = ["bank_tb", "bist_port_tb"]
+# The unit benches that build each mutated file
+UNIT_BENCHES = {
+    BANK: ["bank_tb", "bist_port_tb"],
+    LANE: ["lane_tb"],
+    SEQUENCER: ["sequencer_tb"],
+}
 BANNER = "Edelweiss-MFD testbench:"
 UNCHANGED = "unchanged"
 
 # Each mutant replaces one text of one RTL file, which must appear there exactly once
+
+# Two-port bank, releases 2.0 to 3.0
 A_ENABLE = "    .enable(a_read_issued || !rst_n),\n"
 B_ENABLE = "    .enable(b_read_issued || !rst_n),\n"
 A_SCAN = A_ENABLE + "    .scan_en(scan_en),\n"
@@ -31,7 +39,7 @@ A_CLEAR = "  always_ff @(posedge a_capture_clk or negedge rst_n) begin\n"
 B_CLEAR = "  always_ff @(posedge b_capture_clk or negedge rst_n) begin\n"
 A_ISSUED = "      a_read_issued <= bist_mode ? (bist_a_men & bist_a_ren) : (a_men & a_ren);\n"
 
-MUTANTS = [
+TWO_PORT_MUTANTS = [
     ("open_a", "port A gate always open", BANK,
      A_ENABLE, "    .enable(1'b1),\n"),
     ("open_b", "port B gate always open", BANK,
@@ -60,21 +68,150 @@ MUTANTS = [
      A_ISSUED, A_ISSUED.replace("(a_men & a_ren)", "a_ren")),
 ]
 
+# One-port bank, release 4.0
+ENABLE = "    .enable(read_issued || !rst_n),\n"
+SCAN = ENABLE + "    .scan_en(scan_en),\n"
+CAPTURE = "      lr_data <= sram_dout;\n"
+CLEAR = "  always_ff @(posedge capture_clk or negedge rst_n) begin\n"
+ISSUED = "      read_issued <= bist_mode ? (bist_men & bist_ren) : (men & ren);\n"
+
+ONE_PORT_MUTANTS = [
+    ("open", "capture gate always open", BANK,
+     ENABLE, "    .enable(1'b1),\n"),
+    ("shut_in_reset", "capture gate not opened in reset", BANK,
+     ENABLE, ENABLE.replace(" || !rst_n", "")),
+    ("scan_low", "scan enable of the capture gate tied low", BANK,
+     SCAN, SCAN.replace(".scan_en(scan_en)", ".scan_en(1'b0)")),
+    ("no_clear", "capture register without its asynchronous clear", BANK,
+     CLEAR, CLEAR.replace(" or negedge rst_n", "")),
+    ("bist_read", "capture gate opened by a BIST read request without its memory enable", BANK,
+     ISSUED, ISSUED.replace("(bist_men & bist_ren)", "bist_ren")),
+    ("read", "capture gate opened by a read request without its memory enable", BANK,
+     ISSUED, ISSUED.replace("(men & ren)", "ren")),
+    ("write", "capture gate opened by a write as well", BANK,
+     ISSUED, ISSUED.replace("(men & ren)", "men")),
+    ("mode", "capture gate opened by the requests of the other mode", BANK,
+     ISSUED, "      read_issued <= bist_mode ? (men & ren) : (bist_men & bist_ren);\n"),
+    ("held", "capture register keeps its word", BANK,
+     CAPTURE, "      lr_data <= lr_data;\n"),
+]
+
+# Covariance schedule of release 4.0: the lanes' frame positions, the hand-over from pending to running pixel,
+# the stage loads, the one bank request a cycle, and the sequencer's beat slots and drain
+SCHEDULE_MUTANTS = [
+    ("class_position", "class taken at frame position 32", LANE,
+     "  localparam logic [5:0] FrameClass     = 6'd33;\n", "  localparam logic [5:0] FrameClass     = 6'd32;\n"),
+    ("second_read_position", "second centering word read at frame position 2", LANE,
+     "  localparam logic [5:0] FrameSecondRead = 6'd0;\n", "  localparam logic [5:0] FrameSecondRead = 6'd2;\n"),
+    ("first_word_position", "first centering word taken at frame position 2", LANE,
+     "  localparam logic [5:0] FrameFirstWord = 6'd0;\n", "  localparam logic [5:0] FrameFirstWord = 6'd2;\n"),
+    ("second_word_position", "second centering word taken at frame position 4", LANE,
+     "  localparam logic [5:0] FrameSecondWord = 6'd3;\n", "  localparam logic [5:0] FrameSecondWord = 6'd4;\n"),
+    ("last_issue", "last product issued at frame position 29", LANE,
+     "  localparam logic [5:0] FrameLastIssue = 6'd31;\n", "  localparam logic [5:0] FrameLastIssue = 6'd29;\n"),
+    ("first_product_position", "first product issued at frame position 33", LANE,
+     "(lb_frame == FrameLast || (lb_frame[0]", "(lb_frame == 6'd33 || (lb_frame[0]"),
+    ("slot_number", "product slot one behind its frame position", LANE,
+     "  assign slot = lb_frame == FrameLast ? 5'd0 : 5'(lb_frame[5:1] + 5'd1);\n",
+     "  assign slot = lb_frame == FrameLast ? 5'd0 : 5'(lb_frame[5:1]);\n"),
+    ("next_slot", "pair lookup of the first slot one cycle late", LANE,
+     "  assign slot_next = lb_frame >= 6'd34 ? 5'd0 : 5'(lb_frame[5:1] + 5'd1);\n",
+     "  assign slot_next = lb_frame == 6'd35 ? 5'd0 : 5'(lb_frame[5:1] + 5'd1);\n"),
+    ("run_early", "pixel runs from its class on, without waiting for its centering words", LANE,
+     "      lb_run <= lb_pending;\n", "      lb_run <= class_valid;\n"),
+    ("run_class", "running pixel takes the class that arrives", LANE,
+     "      lb_run_class <= lb_pending_class;\n", "      lb_run_class <= class_index;\n"),
+    ("pending_kept", "pending pixel never handed on", LANE,
+     "      lb_pending <= class_valid;\n", "      lb_pending <= class_valid || lb_pending;\n"),
+    ("first_stage_band", "first stage centers the second band", LANE,
+     "    lb_first_stage <= {1'b0, pixel_data[11:0]} - {1'b0, lr_data[11:0]};\n",
+     "    lb_first_stage <= {1'b0, pixel_data[23:12]} - {1'b0, lr_data[11:0]};\n"),
+    ("second_stage_band", "second stage centers the first band", LANE,
+     "    lb_second_stage <= {1'b0, pixel_data[23:12]} - {1'b0, lr_data[11:0]};\n",
+     "    lb_second_stage <= {1'b0, pixel_data[11:0]} - {1'b0, lr_data[11:0]};\n"),
+    ("stages_swapped", "stages broadcast in the other order", LANE,
+     "    lb_center_difference <= {lb_second_stage, lb_first_stage};\n",
+     "    lb_center_difference <= {lb_first_stage, lb_second_stage};\n"),
+    ("broadcast_on_class", "broadcast loaded when a class arrives rather than when one is pending", LANE,
+     "  assign center_load = frame_turn && lb_pending;\n", "  assign center_load = frame_turn && class_valid;\n"),
+    ("no_second_read", "second centering word never read", LANE,
+     "  assign read_load = class_valid || second_read || covariance_step || request_read;\n",
+     "  assign read_load = class_valid || covariance_step || request_read;\n"),
+    ("write_reads", "writes issued with the read enable", LANE,
+     "      la_read <= read_load;\n", "      la_read <= read_load || write_load;\n"),
+    ("no_write_enable", "writes issued without the memory enable", LANE,
+     "      la_enable <= read_load || write_load;\n", "      la_enable <= read_load;\n"),
+    ("second_address_class", "covariance pass reads the second centering word of the other passes' class", LANE,
+     "{4'd0, covariance ? lb_pending_class : lb_class, 1'b0}", "{4'd0, lb_class, 1'b0}"),
+    ("second_read_step", "second centering word read a cycle late outside the covariance pass", LANE,
+     "  assign second_read = covariance ? lb_pending && lb_frame == FrameSecondRead : lb_step == 3'd1;\n",
+     "  assign second_read = covariance ? lb_pending && lb_frame == FrameSecondRead : lb_step == 3'd2;\n"),
+    ("covariance_address_class", "covariance words of the pending pixel's class", LANE,
+     "  assign covariance_address = {lb_run_class, 4'b0000} + {5'b00000, lb_run_class} + {3'b000, slot};\n",
+     "  assign covariance_address = {lb_pending_class, 4'b0000} + {5'b00000, lb_pending_class} + {3'b000, slot};\n"),
+    ("first_band_position", "band 0 paced at frame position 35", SEQUENCER,
+     "  localparam logic [5:0] FrameFirstBand = 6'd34;\n", "  localparam logic [5:0] FrameFirstBand = 6'd35;\n"),
+    ("band_positions_odd", "bands 1 to 15 paced at odd frame positions", SEQUENCER,
+     "position == {1'b0, 4'(beat_band - 4'd1), 1'b0}", "position == {1'b0, 4'(beat_band - 4'd1), 1'b1}"),
+    ("frame_length", "frame of 35 cycles", SEQUENCER,
+     "  localparam logic [5:0] FrameLast = 6'd35;\n", "  localparam logic [5:0] FrameLast = 6'd34;\n"),
+    ("slot_of_this_cycle", "beat enable looks up the slot of this cycle's frame position", SEQUENCER,
+     "                          && beat_slot(pass_kind_next, post_count_next, frame_next, band_next);\n",
+     "                          && beat_slot(pass_kind_next, post_count_next, frame, band_next);\n"),
+    ("score_slots", "scoring beats kept off the multipliers a cycle late", SEQUENCER,
+     "    return kind == PassScoring && (count == 7'd8 || count == 7'd9);\n",
+     "    return kind == PassScoring && (count == 7'd9 || count == 7'd10);\n"),
+    ("drain_short", "covariance pass drained after 79 cycles", SEQUENCER,
+     "  localparam logic [6:0] PostIdleCovariance = 7'd80;\n",
+     "  localparam logic [6:0] PostIdleCovariance = 7'd79;\n"),
+    ("drain_equal", "drain ends only at its exact count", SEQUENCER,
+     "  assign post_idle = post_count >= (covariance ? PostIdleCovariance : PostIdle);\n",
+     "  assign post_idle = post_count == (covariance ? PostIdleCovariance : PostIdle);\n"),
+]
+
 UNIT_SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 UNIT_FAILURE = re.compile(r"^unit: .*(FAILED|missed the fault|without the expected assertion)")
 
 print_lock = threading.Lock()
+prefix = "capture-mutants"
+# Unit benches of every file that the chosen set mutates, which the unchanged copy must pass
+set_benches = []
 
 
 def report(text):
     with print_lock:
-        print("capture-mutants: " + text)
+        print(prefix + ": " + text)
         sys.stdout.flush()
+
+
+def read_rtl(name):
+    path = os.path.join(ROOT, name)
+    if not os.path.isfile(path):
+        return ""
+    with open(path) as handle:
+        return handle.read()
+
+
+def choose_mutants(kind):
+    """Mutants of a set and the text that the unchanged copy keeps, chosen from the RTL's content, or a reason."""
+    if kind == "capture":
+        bank = read_rtl(BANK)
+        if "RM_IHPSG13_1P_" in bank:
+            return ONE_PORT_MUTANTS, (BANK, CAPTURE), "one-port bank"
+        if "RM_IHPSG13_2P_" in bank:
+            return TWO_PORT_MUTANTS, (BANK, A_CAPTURE), "two-port bank"
+        return None, None, "%s instantiates neither SRAM macro" % BANK
+    if "FrameClass" not in read_rtl(LANE):
+        return None, None, "%s has no covariance frame, which came with release 4.0" % LANE
+    return SCHEDULE_MUTANTS, (LANE, "      lb_run <= lb_pending;\n"), "covariance frame schedule"
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(
-        description="Run the bench and the unit benches on mutants of the bank's read capture; each must be caught.")
+        description="Run the bench and the unit benches on mutants of the bank's read capture or of the lanes' "
+                    "schedule; each must be caught.")
+    parser.add_argument("--set", dest="kind", choices=["capture", "schedule"], default="capture",
+                        help="mutants of the bank's read capture (default) or of the covariance schedule")
     parser.add_argument("--simulator", required=True,
                         help="command that builds and runs the bench; it is given a file list and plusargs")
     parser.add_argument("--models", nargs="+", default=[], help="kit models of the cells and SRAM macros")
@@ -116,9 +253,11 @@ def write_list(folder, design, target, copy, models):
 
 
 def write_unit_tree(folder, target, copy):
-    """Copy of the RTL and unit benches, with the mutated file in place, for the unit script to build."""
+    """Copy of the design file, RTL and unit benches, with the mutated file in place, for the unit script to build."""
     tree = os.path.join(folder, "tree")
     shutil.rmtree(tree, ignore_errors=True)
+    os.makedirs(tree)
+    shutil.copyfile(os.path.join(ROOT, "design.json"), os.path.join(tree, "design.json"))
     shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(tree, "rtl"))
     shutil.copytree(os.path.join(ROOT, "tests", "unit"), os.path.join(tree, "tests", "unit"),
                     ignore=shutil.ignore_patterns("__pycache__"))
@@ -154,9 +293,9 @@ def run_bench(command, file_list, plusargs, log_path, seconds):
     return "error", "no verdict line (exit %d)" % status
 
 
-def run_units(tree, log_path, seconds):
+def run_units(tree, benches, log_path, seconds):
     """Runs the unit script of a tree; returns "pass", "fail" with the first failed bench, or "error"."""
-    arguments = [os.path.join(tree, UNIT_SCRIPT), os.path.join(os.path.dirname(log_path), "unit")] + UNIT_BENCHES
+    arguments = [os.path.join(tree, UNIT_SCRIPT), os.path.join(os.path.dirname(log_path), "unit")] + benches
     with open(log_path, "w") as log:
         log.write(" ".join(shlex.quote(a) for a in arguments) + "\n")
         log.flush()
@@ -202,7 +341,8 @@ def run_copy(name, target, old, new, design, runs, arguments, stop_at_failure, b
 
     def unit_task():
         started = time.time()
-        verdict, detail = run_units(tree, os.path.join(folder, "unit.log"), arguments.seconds)
+        benches = set_benches if name == UNCHANGED else UNIT_BENCHES.get(target, set_benches)
+        verdict, detail = run_units(tree, benches, os.path.join(folder, "unit.log"), arguments.seconds)
         report("%s: unit benches: %s after %.0f s%s" % (name, verdict, time.time() - started,
                                                         ", " + detail if detail else ""))
         if verdict == "error":
@@ -244,8 +384,10 @@ def run_copy(name, target, old, new, design, runs, arguments, stop_at_failure, b
 
 
 def main():
+    global prefix
     started = time.time()
     arguments = parse_arguments()
+    prefix = arguments.kind + "-mutants"
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     arguments.out = os.path.abspath(arguments.out)
@@ -272,8 +414,14 @@ def main():
         report("FAIL, design.json has no bench run")
         return 1
 
-    mutants = MUTANTS + [(name, "added on the command line", target, old, new)
-                         for name, target, old, new in arguments.add]
+    # Choose the set that the RTL holds
+    chosen, anchor, what = choose_mutants(arguments.kind)
+    if chosen is None:
+        report("FAIL, %s" % what)
+        return 1
+    report("mutants of the %s" % what)
+    mutants = chosen + [(name, "added on the command line", target, old, new)
+                        for name, target, old, new in arguments.add]
     unknown_files = sorted({target for _, _, target, _, _ in mutants} - set(design["files"]))
     if unknown_files:
         report("FAIL, %s is not an RTL file of design.json" % ", ".join(unknown_files))
@@ -289,9 +437,16 @@ def main():
             return 1
         mutants = [mutant for mutant in mutants if mutant[0] in arguments.only]
 
+    for _, _, target, _, _ in mutants:
+        for bench in UNIT_BENCHES.get(target, []):
+            if bench not in set_benches:
+                set_benches.append(bench)
+    if not set_benches:
+        set_benches.extend(UNIT_BENCHES[BANK])
+
     # Every bench must pass on the unchanged copy, or a failing run would prove nothing
     report("runs %s" % "; ".join(runs))
-    report("unit benches from %s, %d simulations at a time" % (UNIT_SCRIPT, arguments.jobs))
+    report("unit benches %s from %s, %d simulations at a time" % (", ".join(set_benches), UNIT_SCRIPT, arguments.jobs))
     baseline_lock = threading.Lock()
     baseline_result = []
 
@@ -299,7 +454,7 @@ def main():
         """Runs the bench on the unchanged RTL once, before the first mutant that needs it."""
         with baseline_lock:
             if not baseline_result:
-                made = run_copy(UNCHANGED, BANK, A_CAPTURE, A_CAPTURE, design, runs, arguments, False)
+                made = run_copy(UNCHANGED, anchor[0], anchor[1], anchor[1], design, runs, arguments, False)
                 baseline_result.append(made is not None and made[0][0] == "pass"
                                        and [run[1] for run in made[1]] == ["pass"] * len(runs))
                 if not baseline_result[0]:
@@ -308,9 +463,13 @@ def main():
 
     if arguments.unit_first:
         folder = os.path.join(arguments.out, UNCHANGED)
-        copy = write_copy(folder, BANK, A_CAPTURE, A_CAPTURE)
-        unit_verdict = run_units(write_unit_tree(folder, BANK, copy), os.path.join(folder, "unit.log"), arguments.seconds)
-        if copy is None or unit_verdict[0] != "pass":
+        copy = write_copy(folder, anchor[0], anchor[1], anchor[1])
+        if copy is None:
+            report("FAIL, the unchanged text is not found exactly once in %s" % anchor[0])
+            return 1
+        unit_verdict = run_units(write_unit_tree(folder, anchor[0], copy), set_benches,
+                                 os.path.join(folder, "unit.log"), arguments.seconds)
+        if unit_verdict[0] != "pass":
             report("FAIL, the unit benches do not pass on the unchanged RTL, see %s" % os.path.join(folder, "unit.log"))
             return 1
         report("%s: unit benches pass" % UNCHANGED)
@@ -360,9 +519,9 @@ def main():
             verdict = "survived"
         verdicts.append((name, verdict, unit_result, bench_result))
 
-    report("%-16s %-9s %-34s %s" % ("mutant", "verdict", "unit benches", "bench"))
+    report("%-24s %-9s %-34s %s" % ("mutant", "verdict", "unit benches", "bench"))
     for name, verdict, unit_result, bench_result in verdicts:
-        report("%-16s %-9s %-34s %s" % (name, verdict, unit_result, bench_result))
+        report("%-24s %-9s %-34s %s" % (name, verdict, unit_result, bench_result))
     caught = sum(1 for _, verdict, _, _ in verdicts if verdict == "caught")
     report("%d of %d caught, %d survived, %d not run to a verdict, after %.0f s" % (
         caught, len(verdicts), sum(1 for _, verdict, _, _ in verdicts if verdict == "survived"),

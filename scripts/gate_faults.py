@@ -23,7 +23,7 @@ def gate_kind(name):
         return "lane unit"
     if name == "u_fp32_cg":
         return "fp32 unit"
-    if re.fullmatch(r"u_[ab]_capture_cg", leaf):
+    if re.fullmatch(r"u_([ab]_)?capture_cg", leaf):
         return "capture"
     if in_lane and ".centroid_store[" in name:
         return "centroid"
