@@ -19,9 +19,13 @@ finish_step read
 
 # Take the SRAM clock pins off the clock, so that the tree builder does not put them on a tree of their own
 set sram_clock_pins {}
+set sram_clock_terms 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_cell} {
     continue
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    incr sram_clock_terms [regexp {_CLK$} [$mterm getName]]
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -32,8 +36,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the clock"
-if {[llength $sram_clock_pins] != 32} {
-  error "expected 32 SRAM clock pins on clk, found [llength $sram_clock_pins]"
+if {[llength $sram_clock_pins] != $sram_clock_terms} {
+  error "expected $sram_clock_terms SRAM clock pins on clk, found [llength $sram_clock_pins]"
 }
 
 # Build with buffers alone, so that the SRAM clock pins can join the tree at any net without a change of phase.

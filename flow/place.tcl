@@ -23,7 +23,8 @@ set row_height [[$row getSite] getHeight]
 set x [expr {([$core xMin] + [$core xMax]) / 2}]
 set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
 set y [expr {([$core yMin] + [$core yMax]) / 2}]
-set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+# Take an even row, whose orientation is the cells' own
+set y [expr {[$core yMin] + ($y - [$core yMin]) / (2 * $row_height) * 2 * $row_height}]
 foreach inst [$block getInsts] {
   if {[string match u_reset_sync.* [$inst getName]]} {
     $inst setLocation $x $y

@@ -129,8 +129,13 @@ foreach cell [get_cells -hierarchical *] {
     continue
   }
   incr srams
-  foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
-    lappend sinks [get_pins [get_full_name $cell]/$name]
+  set clock_pins [get_pins [get_full_name $cell]/*_CLK]
+  if {[llength $clock_pins] == 0} {
+    puts "clock tree: FAIL, no clock pin found on [get_full_name $cell]"
+    exit 1
+  }
+  foreach pin $clock_pins {
+    lappend sinks $pin
   }
 }
 puts "clock tree: $registers register clock pins, $srams SRAMs with [expr {[llength $sinks] - $registers}] clock pins"
