@@ -1,8 +1,8 @@
 # Clock trunk
 
-# The trunk runs from the clk pin east along the south channel to the centre strip and north up the strip to the
-# middle of the core. From there a node on the strip's centre line at each band's channel level feeds the taps
-# of that band: one in each lane channel and one in each half of the strip.
+# With the banks in columns, the trunk runs from the clk pin east along the south channel to the centre strip and
+# north up the strip to the middle of the core. From there a node on the strip's centre line at each band's
+# channel level feeds the taps of that band: one in each lane channel and one in each half of the strip.
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_16
 
@@ -22,30 +22,46 @@ foreach inst [$block getInsts] {
     }]
   }
 }
-set west_outer [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]]
-set east_outer [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
-set west_inner [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 2}]]
-set east_inner [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 0}]]
-if {$west_inner >= $east_inner} {
-  error "clock trunk: expected two SRAM columns"
+if {$bank_topology eq "rows"} {
+  # With the banks in rows, the trunk runs from the clk pin up the west outer passage to the middle of the
+  # centre band and east along it to the centre line. Nodes on the centre line at the level of the north lanes,
+  # the centre band and the south lanes feed a tap under or over each bank's slot at their level.
+  set west_outer [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]]
+  set north_bottom [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 1}]]
+  set south_top [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 3}]]
+  set middle_y [expr {($north_bottom + $south_top) / 2}]
+  set channel_ys [list [expr {($north_bottom - $macro_halo + $middle_y) / 2}] $middle_y \
+    [expr {($south_top + $macro_halo + $middle_y) / 2}]]
+  set centre_x [expr {($core_x0 + $core_x1) / 2}]
+  set slot_xs [lsort -unique -real [lmap box $sram_boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]]
+  puts [format "clock trunk: centre line at x %.1f, middle at y %.1f, levels at y %s, slots at x %s" $centre_x \
+    $middle_y [join [lmap y $channel_ys {format %.1f $y}] ", "] [join [lmap x $slot_xs {format %.1f $x}] ", "]]
+} else {
+  set west_outer [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]]
+  set east_outer [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
+  set west_inner [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 2}]]
+  set east_inner [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 0}]]
+  if {$west_inner >= $east_inner} {
+    error "clock trunk: expected two SRAM columns"
+  }
+  set bank_bottoms [lsort -decreasing -unique -real [lmap box $sram_boxes {lindex $box 1}]]
+  set bank_tops [lsort -decreasing -unique -real [lmap box $sram_boxes {lindex $box 3}]]
+  if {[llength $bank_bottoms] != $bands_per_column} {
+    error "clock trunk: expected $bands_per_column bank levels, found [llength $bank_bottoms]"
+  }
+  set channel_ys {}
+  foreach bottom $bank_bottoms top [concat [lrange $bank_tops 1 end] $core_y0] {
+    lappend channel_ys [expr {($bottom + $top) / 2}]
+  }
+  set centre_x [expr {($west_inner + $east_inner) / 2}]
+  set middle_y [expr {($core_y0 + $core_y1) / 2}]
+  set west_x [expr {($west_outer + $west_inner) / 2}]
+  set east_x [expr {($east_outer + $east_inner) / 2}]
+  set strip_west_x [expr {($west_inner + $centre_x) / 2}]
+  set strip_east_x [expr {($centre_x + $east_inner) / 2}]
+  puts [format "clock trunk: centre line at x %.1f, middle at y %.1f, channels at y %s" $centre_x $middle_y \
+    [join [lmap y $channel_ys {format %.1f $y}] ", "]]
 }
-set bank_bottoms [lsort -decreasing -unique -real [lmap box $sram_boxes {lindex $box 1}]]
-set bank_tops [lsort -decreasing -unique -real [lmap box $sram_boxes {lindex $box 3}]]
-if {[llength $bank_bottoms] != $bands_per_column} {
-  error "clock trunk: expected $bands_per_column bank levels, found [llength $bank_bottoms]"
-}
-set channel_ys {}
-foreach bottom $bank_bottoms top [concat [lrange $bank_tops 1 end] $core_y0] {
-  lappend channel_ys [expr {($bottom + $top) / 2}]
-}
-set centre_x [expr {($west_inner + $east_inner) / 2}]
-set middle_y [expr {($core_y0 + $core_y1) / 2}]
-set west_x [expr {($west_outer + $west_inner) / 2}]
-set east_x [expr {($east_outer + $east_inner) / 2}]
-set strip_west_x [expr {($west_inner + $centre_x) / 2}]
-set strip_east_x [expr {($centre_x + $east_inner) / 2}]
-puts [format "clock trunk: centre line at x %.1f, middle at y %.1f, channels at y %s" $centre_x $middle_y \
-  [join [lmap y $channel_ys {format %.1f $y}] ", "]]
 
 # Place a buffer of the trunk at a point, driven by a net, and return its output net
 proc add_trunk_buffer {name cell input x y} {
@@ -177,17 +193,25 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 
-# Stand the first buffer just east of the outer passage, level with the pin, so that the port's weak driver
-# does not carry the first leg
 set pin_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
 set pin_y [expr {[$pin_box yMax] / double($dbu)}]
 set start_x [expr {$west_outer + 5.0}]
-set south_y [lindex $channel_ys end]
-set net [add_trunk_buffer clock_trunk_pin $trunk_cell $clock_net $start_x [expr {$pin_y + 15.0}]]
+if {$bank_topology eq "rows"} {
+  # Stand the first buffer just east of the outer passage and over the south row's halo, since the bank
+  # stands between the pin and the centre band, then run up the passage and along the middle of the band
+  set start_y [expr {$south_top + $macro_halo + 5.0}]
+  set net [add_trunk_buffer clock_trunk_pin $trunk_cell $clock_net $start_x $start_y]
+  set legs [list [list $start_x $start_y $start_x $middle_y] [list $start_x $middle_y $centre_x $middle_y]]
+} else {
+  # Stand the first buffer just east of the outer passage, level with the pin, so that the port's weak driver
+  # does not carry the first leg, then run along the south channel and up the centre line
+  set south_y [lindex $channel_ys end]
+  set net [add_trunk_buffer clock_trunk_pin $trunk_cell $clock_net $start_x [expr {$pin_y + 15.0}]]
+  set legs [list [list $start_x $south_y $centre_x $south_y] [list $centre_x $south_y $centre_x $middle_y]]
+}
 
-# Run along the south channel and up the centre line with a buffer about every 650 um, because on the upper
-# layers a few long legs are faster than many short ones
-set legs [list [list $start_x $south_y $centre_x $south_y] [list $centre_x $south_y $centre_x $middle_y]]
+# Run along the legs with a buffer about every 650 um, because on the upper layers a few long legs are faster
+# than many short ones
 set count 0
 set spacing 650.0
 foreach leg $legs {
@@ -249,7 +273,15 @@ foreach iterm $sinks {
       set band $index
     }
   }
-  if {$x < $west_inner} {
+  if {$bank_topology eq "rows"} {
+    set part 0
+    for {set index 1} {$index < [llength $slot_xs]} {incr index} {
+      if {abs($x - [lindex $slot_xs $index]) < abs($x - [lindex $slot_xs $part])} {
+        set part $index
+      }
+    }
+    set part slot_$part
+  } elseif {$x < $west_inner} {
     set part west
   } elseif {$x > $east_inner} {
     set part east
@@ -266,7 +298,11 @@ set taps {}
 dict for {region iterms} $regions {
   lassign $region band part
   set y [lindex $channel_ys $band]
-  set x [dict get [list west $west_x east $east_x strip_west $strip_west_x strip_east $strip_east_x] $part]
+  if {$bank_topology eq "rows"} {
+    set x [lindex $slot_xs [string range $part 5 end]]
+  } else {
+    set x [dict get [list west $west_x east $east_x strip_west $strip_west_x strip_east $strip_east_x] $part]
+  }
   set tap [add_trunk_buffer clock_band_${band}_${part} $tap_cell [lindex $band_nodes $band] $x $y]
   foreach iterm $iterms {
     $iterm connect $tap
@@ -290,11 +326,15 @@ foreach gate $gates {
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
-  # Move a gate that would land on an SRAM or its halo to the channel below the bank
+  # Move a gate that would land on an SRAM or its halo to the channel on the bank's pin side
   foreach box $sram_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 - $macro_halo && $x < $x1 + $macro_halo && $y > $y0 - $macro_halo && $y < $y1 + $macro_halo} {
-      set y [expr {$y0 - $macro_halo - 5.0}]
+      if {$bank_topology eq "rows" && $y1 < $middle_y} {
+        set y [expr {$y1 + $macro_halo + 5.0}]
+      } else {
+        set y [expr {$y0 - $macro_halo - 5.0}]
+      }
     }
   }
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

@@ -117,37 +117,67 @@ proc add_box {region x0 y0 x1 y1} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
-dict for {lane box} $banks {
-  lassign $box bank_x0 bank_y0 bank_x1 bank_y1
-  set band_index [expr {$lane % $bands_per_column}]
-  set band_y0 [expr {$core_y1 - ($band_index + 1) * $band_height}]
-  set channel_y0 [expr {$band_index == $bands_per_column - 1 ? $core_y0 : $band_y0 + $macro_halo}]
-  set channel_y1 [expr {$bank_y0 - $macro_halo}]
-  set channel_area [expr {($bank_x1 - $bank_x0) * ($channel_y1 - $channel_y0)}]
-  set needed [expr {[dict get $lane_areas $lane] / $place_density}]
-  set width [expr {max(0.0, ($needed - $channel_area) / ($channel_y1 - $channel_y0))}]
-  set width [expr {ceil($width / $site_width) * $site_width}]
-  set strip_y0 $channel_y0
-  set strip_y1 $channel_y1
-  if {$lane < $bands_per_column} {
-    set strip_x0 [expr {$bank_x1 + $inner_passage}]
-    set strip_x1 [expr {$strip_x0 + $width}]
-  } else {
-    set strip_x1 [expr {$bank_x0 - $inner_passage}]
-    set strip_x0 [expr {$strip_x1 - $width}]
+if {$bank_topology eq "rows"} {
+  # Give each lane the channel on the pin side of its bank, as wide as the bank and as deep as the area of the
+  # lane at the placement density needs, in whole rows. The boxes are kept for the spare cells, which are
+  # placed after the regions are dropped.
+  set lane_region_boxes [dict create]
+  dict for {lane box} $banks {
+    lassign $box bank_x0 bank_y0 bank_x1 bank_y1
+    set width [expr {$bank_x1 - $bank_x0}]
+    set needed [expr {[dict get $lane_areas $lane] / $place_density}]
+    set depth [expr {ceil($needed / $width / $row_height) * $row_height}]
+    if {$lane < 4} {
+      set channel_y1 [expr {$bank_y0 - $macro_halo}]
+      set channel_y0 [expr {$channel_y1 - $depth}]
+    } else {
+      set channel_y0 [expr {$bank_y1 + $macro_halo}]
+      set channel_y1 [expr {$channel_y0 + $depth}]
+    }
+    set region [odb::dbRegion_create $block lane_$lane]
+    $region setRegionType EXCLUSIVE
+    set box [add_box $region $bank_x0 $channel_y0 $bank_x1 $channel_y1]
+    dict set lane_region_boxes $lane [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set group [odb::dbGroup_create $region lane_$lane]
+    foreach inst [dict get $lane_cells $lane] {
+      $group addInst $inst
+    }
+    puts [format "lane regions: lane %d, %d cells of %.0f um2, channel %.1f x %.1f um from y %.1f to %.1f" $lane \
+      [llength [dict get $lane_cells $lane]] [dict get $lane_areas $lane] $width $depth $channel_y0 $channel_y1]
   }
+} else {
+  dict for {lane box} $banks {
+    lassign $box bank_x0 bank_y0 bank_x1 bank_y1
+    set band_index [expr {$lane % $bands_per_column}]
+    set band_y0 [expr {$core_y1 - ($band_index + 1) * $band_height}]
+    set channel_y0 [expr {$band_index == $bands_per_column - 1 ? $core_y0 : $band_y0 + $macro_halo}]
+    set channel_y1 [expr {$bank_y0 - $macro_halo}]
+    set channel_area [expr {($bank_x1 - $bank_x0) * ($channel_y1 - $channel_y0)}]
+    set needed [expr {[dict get $lane_areas $lane] / $place_density}]
+    set width [expr {max(0.0, ($needed - $channel_area) / ($channel_y1 - $channel_y0))}]
+    set width [expr {ceil($width / $site_width) * $site_width}]
+    set strip_y0 $channel_y0
+    set strip_y1 $channel_y1
+    if {$lane < $bands_per_column} {
+      set strip_x0 [expr {$bank_x1 + $inner_passage}]
+      set strip_x1 [expr {$strip_x0 + $width}]
+    } else {
+      set strip_x1 [expr {$bank_x0 - $inner_passage}]
+      set strip_x0 [expr {$strip_x1 - $width}]
+    }
 
-  set region [odb::dbRegion_create $block lane_$lane]
-  $region setRegionType EXCLUSIVE
-  add_box $region $bank_x0 $channel_y0 $bank_x1 $channel_y1
-  if {$width > 0} {
-    add_box $region $strip_x0 $strip_y0 $strip_x1 $strip_y1
+    set region [odb::dbRegion_create $block lane_$lane]
+    $region setRegionType EXCLUSIVE
+    add_box $region $bank_x0 $channel_y0 $bank_x1 $channel_y1
+    if {$width > 0} {
+      add_box $region $strip_x0 $strip_y0 $strip_x1 $strip_y1
+    }
+    set group [odb::dbGroup_create $region lane_$lane]
+    foreach inst [dict get $lane_cells $lane] {
+      $group addInst $inst
+    }
+    puts [format "lane regions: lane %d, %d cells of %.0f um2, channel %.0f um2, strip %.1f x %.1f um" $lane \
+      [llength [dict get $lane_cells $lane]] [dict get $lane_areas $lane] $channel_area $width \
+      [expr {$strip_y1 - $strip_y0}]]
   }
-  set group [odb::dbGroup_create $region lane_$lane]
-  foreach inst [dict get $lane_cells $lane] {
-    $group addInst $inst
-  }
-  puts [format "lane regions: lane %d, %d cells of %.0f um2, channel %.0f um2, strip %.1f x %.1f um" $lane \
-    [llength [dict get $lane_cells $lane]] [dict get $lane_areas $lane] $channel_area $width \
-    [expr {$strip_y1 - $strip_y0}]]
 }

@@ -125,7 +125,8 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
   set die_x1 [$die xMax]
   set die_y1 [$die yMax]
 
-  # Centre the side pins on the lane channel nearest the middle of the side edges
+  # Centre the side pins on the lane channel nearest the middle of the side edges. With the banks in rows, the
+  # only gap between bank edges is the band between the rows.
   set bank_edges [lsort -unique -integer [concat {*}[lmap box $banks {list [lindex $box 1] [lindex $box 3]}]]]
   set middle [expr {($die_y0 + $die_y1) / 2.0}]
   set channel {}
@@ -139,24 +140,42 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
     error "pins: no lane channel between banks on the side edges"
   }
 
-  # Bound the centre strip by the placement blockages of the two inner passages
-  set west_x [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 0}]]
-  set east_x [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 2}]]
-  set west_inner [tcl::mathfunc::max {*}[lmap box $banks {if {[lindex $box 0] != $west_x} continue; lindex $box 2}]]
-  set east_inner [tcl::mathfunc::min {*}[lmap box $banks {if {[lindex $box 2] != $east_x} continue; lindex $box 0}]]
-  set strip_west {}
-  set strip_east {}
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] == $west_inner} {
-      lappend strip_west [$box xMax]
+  if {$bank_topology eq "rows"} {
+    # Bound the centre strip by the two banks of the south row on either side of the die's middle
+    set south_y [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 1}]]
+    set south_row [lsort -integer -index 0 [lmap box $banks {if {[lindex $box 1] != $south_y} continue; set box}]]
+    set die_middle [expr {($die_x0 + $die_x1) / 2}]
+    set strip_west {}
+    set strip_east {}
+    foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
+      if {[lindex $west 2] <= $die_middle && [lindex $east 0] >= $die_middle} {
+        set strip_west [lindex $west 2]
+        set strip_east [lindex $east 0]
+      }
     }
-    if {[$box xMax] == $east_inner} {
-      lappend strip_east [$box xMin]
+    if {$strip_west eq {}} {
+      error "pins: no gap between the banks of the south row at the middle of the die"
     }
-  }
-  if {[llength $strip_west] != 1 || [llength $strip_east] != 1} {
-    error "pins: no single passage blockage on the inner side of each SRAM column"
+  } else {
+    # Bound the centre strip by the placement blockages of the two inner passages
+    set west_x [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 0}]]
+    set east_x [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 2}]]
+    set west_inner [tcl::mathfunc::max {*}[lmap box $banks {if {[lindex $box 0] != $west_x} continue; lindex $box 2}]]
+    set east_inner [tcl::mathfunc::min {*}[lmap box $banks {if {[lindex $box 2] != $east_x} continue; lindex $box 0}]]
+    set strip_west {}
+    set strip_east {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] == $west_inner} {
+        lappend strip_west [$box xMax]
+      }
+      if {[$box xMax] == $east_inner} {
+        lappend strip_east [$box xMin]
+      }
+    }
+    if {[llength $strip_west] != 1 || [llength $strip_east] != 1} {
+      error "pins: no single passage blockage on the inner side of each SRAM column"
+    }
   }
   puts [format "pins: lane channel centre at y %.3f, die west edge at x %.2f, centre strip x %.2f to %.2f" \
     [expr {$channel / $dbu}] [expr {double($die_x0) / $dbu}] [expr {double($strip_west) / $dbu}] \

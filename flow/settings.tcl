@@ -22,12 +22,18 @@ set hold_pad_cells 1600
 set hold_pad_cell sg13g2_dlygate4sd3_1
 
 # Macros
+# Banks in two columns at the west and east edges (columns) or in two rows along the north and south edges (rows)
+set bank_topology columns
 set bands_per_column 4
 set outer_passage 45.0
 set inner_passage 45.0
 set lane_channel 180.0
 set centre_strip 720.0
 set macro_halo 10.0
+# Rows only: a passage under the south row for the wires of the south pins, and the gap between the two middle
+# banks of each row, wide enough for the BIST pins two Metal2 tracks apart
+set south_passage 45.0
+set centre_gap 130.0
 # Global-routing grid, 15 Metal2 tracks from the die origin, and the share of a gcell at most that a bank may
 # cover under its pin edge
 set route_gcell 7.2

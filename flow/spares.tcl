@@ -32,30 +32,56 @@ foreach inst [$block getInsts] {
 if {[dict size $bank_boxes] != 8} {
   error "spares: expected 8 banks, found [dict size $bank_boxes]"
 }
-set west_x1 0
-set east_x0 [$core xMax]
-dict for {lane box} $bank_boxes {
-  lassign $box x0 y0 x1 y1
-  if {$x1 < ($origin_x + [$core xMax]) / 2} {
-    set west_x1 [expr {max($west_x1, $x1)}]
-  } else {
-    set east_x0 [expr {min($east_x0, $x0)}]
+if {$bank_topology eq "rows"} {
+  # Name the unit area that holds the point: a lane's region beside its bank, or the centre band
+  set centre_unit "centre band"
+  if {![info exists ::lane_region_boxes] || [dict size $::lane_region_boxes] != 8} {
+    error "spares: the lane regions of the placement are not known"
   }
-}
-
-# Name the unit area that holds the point: the channel below a bank, or the centre strip
-proc unit_at {x y} {
-  if {$x >= $::west_x1 && $x <= $::east_x0} {
-    return "centre strip"
+  set lane_boxes $::lane_region_boxes
+  set unit_edges {}
+  dict for {lane box} $lane_boxes {
+    lappend unit_edges [lindex $box 0] [lindex $box 2]
   }
-  set above -1
-  dict for {lane box} $::bank_boxes {
+  set unit_edges [lsort -integer -unique $unit_edges]
+  proc unit_at {x y} {
+    dict for {lane box} $::lane_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y < $y1} {
+        return "lane $lane channel"
+      }
+    }
+    return $::centre_unit
+  }
+} else {
+  set west_x1 0
+  set east_x0 [$core xMax]
+  dict for {lane box} $bank_boxes {
     lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y0 >= $y && ($above < 0 || $y0 < [lindex [dict get $::bank_boxes $above] 1])} {
-      set above $lane
+    if {$x1 < ($origin_x + [$core xMax]) / 2} {
+      set west_x1 [expr {max($west_x1, $x1)}]
+    } else {
+      set east_x0 [expr {min($east_x0, $x0)}]
     }
   }
-  return [expr {$above < 0 ? "" : "lane $above channel"}]
+
+  set centre_unit "centre strip"
+  set unit_edges [list $west_x1 $east_x0]
+
+  # Name the unit area that holds the point: the channel below a bank, or the centre strip
+  proc unit_at {x y} {
+    if {$x >= $::west_x1 && $x <= $::east_x0} {
+      return "centre strip"
+    }
+    set above -1
+    dict for {lane box} $::bank_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y0 >= $y && ($above < 0 || $y0 < [lindex [dict get $::bank_boxes $above] 1])} {
+        set above $lane
+      }
+    }
+    return [expr {$above < 0 ? "" : "lane $above channel"}]
+  }
 }
 
 # Cut the rows into site runs outside the placement blockages, which are the passages
@@ -105,7 +131,7 @@ dict for {y spans} $row_spans {
   foreach span $spans {
     lassign $span x0 x1
     set pieces {}
-    foreach edge [list $west_x1 $east_x0] {
+    foreach edge $unit_edges {
       if {$edge > $x0 && $edge < $x1} {
         set edge [snap_down $edge]
         lappend pieces [list $x0 $edge]
@@ -238,7 +264,7 @@ if {[info exists ::spare_clusters] && $::spare_clusters > 0} {
 }
 set cluster_points {}
 set units [lsort -dictionary [dict keys $unit_pieces]]
-set units [concat [lsearch -all -inline -not -exact $units "centre strip"] [list "centre strip"]]
+set units [concat [lsearch -all -inline -not -exact $units $centre_unit] [list $centre_unit]]
 foreach unit $units {
   set x0 inf
   set y0 inf

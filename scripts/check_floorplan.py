@@ -186,6 +186,10 @@ def snap_down(value, origin, step):
     return origin + int(math.floor((value - origin) / step + 1e-6)) * step
 
 
+def snap_up(value, origin, step):
+    return origin + int(math.ceil((value - origin) / step - 1e-6)) * step
+
+
 def check_macros(design, core, settings, sizes, sram_cell):
     dbu = design.dbu
     width, height = (int(round(v * dbu)) for v in sizes[sram_cell])
@@ -200,6 +204,8 @@ def check_macros(design, core, settings, sizes, sram_cell):
                 continue
             banks[int(match.group(1))] = (name, status, x, y, orient)
     print("SRAMs")
+    if settings.get("bank_topology", "columns") == "rows":
+        return check_rows(design, core, settings, sizes, sram_cell, width, height, banks)
     check(sorted(banks) == list(range(LANES)) and 2 * bands == LANES,
           f"SRAMs of lanes {sorted(banks)} in two columns of {bands} bands")
     if sorted(banks) != list(range(LANES)) or 2 * bands != LANES:
@@ -260,6 +266,17 @@ def check_macros(design, core, settings, sizes, sram_cell):
         reach = (design.row_height + 2 * gcell) / dbu
         check(0 <= north < reach, f"{side} column top bank {north:.2f} um from the north core edge, under {reach:.2f} um")
 
+    inner = int(round(float(settings["inner_passage"]) * dbu))
+    passage_boxes = {"west outer": (core[0], core[1], west_x, core[3]),
+                     "west inner": (west_x + width, core[1], west_x + width + inner, core[3]),
+                     "east inner": (east_x - inner, core[1], east_x, core[3]),
+                     "east outer": (east_x + width, core[1], core[2], core[3])}
+    check_keep_outs(design, boxes, passage_boxes, halo, sizes, sram_cell)
+    return columns
+
+
+def check_keep_outs(design, boxes, passage_boxes, halo, sizes, sram_cell):
+    dbu = design.dbu
     print("Keep-outs")
     crowded = []
     for lane, box in boxes.items():
@@ -267,11 +284,6 @@ def check_macros(design, core, settings, sizes, sram_cell):
         if any(overlap(row, keep_out) for row in design.rows):
             crowded.append(lane)
     check(not crowded, f"no row within {halo / dbu:.1f} um of a bank (too close: {crowded or 'none'})")
-    inner = int(round(float(settings["inner_passage"]) * dbu))
-    passage_boxes = {"west outer": (core[0], core[1], west_x, core[3]),
-                     "west inner": (west_x + width, core[1], west_x + width + inner, core[3]),
-                     "east inner": (east_x - inner, core[1], east_x, core[3]),
-                     "east outer": (east_x + width, core[1], core[2], core[3])}
     for side, passage in passage_boxes.items():
         covered = any(hard and b[0] <= passage[0] and b[2] >= passage[2] and b[1] <= passage[1] and b[3] >= passage[3]
                       for hard, *b in design.blockages)
@@ -289,7 +301,74 @@ def check_macros(design, core, settings, sizes, sram_cell):
     check(not on_bank, f"no cell on an SRAM ({len(on_bank)} found{': ' + on_bank[0] if on_bank else ''})")
     check(not in_passage,
           f"no cell in a passage ({len(in_passage)} found{': ' + in_passage[0] if in_passage else ''})")
-    return columns
+
+
+def check_rows(design, core, settings, sizes, sram_cell, width, height, banks):
+    """Banks in a north row with pins down and a mirrored south row with pins up, lanes 0 to 3 and 4 to 7."""
+    dbu = design.dbu
+    check(sorted(banks) == list(range(LANES)), f"SRAMs of lanes {sorted(banks)} in two rows of four")
+    if sorted(banks) != list(range(LANES)):
+        return []
+    if not design.site_width or not design.row_height:
+        check(False, "bank placement unchecked, the DEF has no grid of rows")
+        return []
+
+    # Plan the rows as the macro placement does
+    halo = float(settings["macro_halo"]) * dbu
+    outer = float(settings["outer_passage"]) * dbu
+    gap = float(settings["centre_gap"]) * dbu
+    gcell = int(round(float(settings["route_gcell"]) * dbu))
+    edge_share = float(settings["bank_edge_gcell_share"])
+    middle = (core[0] + core[2]) / 2
+    row_x = [snap_up(core[0] + outer, core[0], design.site_width),
+             snap_down(middle - gap / 2 - width, core[0], design.site_width),
+             snap_up(middle + gap / 2, core[0], design.site_width),
+             snap_down(core[2] - outer - width, core[0], design.site_width)]
+    north_y = snap_down(core[3] - height, core[1], design.row_height)
+    while north_y % gcell < gcell - edge_share * gcell:
+        north_y -= design.row_height
+    south_y = snap_up(core[1] + float(settings["south_passage"]) * dbu, core[1], design.row_height)
+    while (south_y + height) % gcell > edge_share * gcell:
+        south_y += design.row_height
+    boxes = {}
+    for lane, (name, status, x, y, orient) in sorted(banks.items()):
+        row, index = divmod(lane, 4)
+        planned = (row_x[index], (north_y, south_y)[row])
+        planned_orient = ("N", "FS")[row]
+        box = (x, y, x + width, y + height)
+        on_grid = x % MANUFACTURING_GRID == 0 and y % MANUFACTURING_GRID == 0
+        inside = core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3]
+        check(orient == planned_orient and status == "FIXED" and on_grid and inside and (x, y) == planned,
+              f"bank {lane} in the {('north', 'south')[row]} row, slot {index + 1}: {status} {orient} at "
+              f"({x / dbu:.3f}, {y / dbu:.3f}), planned FIXED {planned_orient} at "
+              f"({planned[0] / dbu:.3f}, {planned[1] / dbu:.3f})")
+        boxes[lane] = box
+
+    # Measure the gaps, the passages and the band between the rows
+    rows = [[boxes[lane] for lane in range(row * 4, row * 4 + 4)] for row in range(2)]
+    gaps = [(east[0] - west[2]) / dbu for west, east in zip(rows[1], rows[1][1:])]
+    check(gaps[1] >= float(settings["centre_gap"]) and min(gaps) >= 2 * halo / dbu,
+          f"gaps of {', '.join(f'{g:.2f}' for g in gaps)} um between the banks of a row, the middle one at least "
+          f"{settings['centre_gap']} um")
+    passage = (south_y - core[1]) / dbu
+    check(passage >= float(settings["south_passage"]),
+          f"south passage {passage:.2f} um, at least {settings['south_passage']} um")
+    band = (north_y - south_y - height - 2 * halo) / dbu
+    channel = float(settings["lane_channel"])
+    check(band >= 2 * channel, f"{band:.2f} um between the rows' halos, at least two lane channels of {channel} um")
+    north = (core[3] - north_y - height) / dbu
+    reach = (design.row_height + 2 * gcell) / dbu
+    check(0 <= north < reach, f"north row {north:.2f} um from the north core edge, under {reach:.2f} um")
+
+    passage_boxes = {"south": (core[0], core[1], core[2], south_y)}
+    for row_name, row, y0, y1 in (("north", rows[0], north_y - halo, core[3]),
+                                  ("south", rows[1], core[1], south_y + height + halo)):
+        edges = [core[0]] + [edge for box in row for edge in (box[0], box[2])] + [core[2]]
+        names = ["west outer", "west", "middle", "east", "east outer"]
+        for name, x0, x1 in zip(names, edges[0::2], edges[1::2]):
+            passage_boxes[f"{row_name} row {name}"] = (x0, y0, x1, y1)
+    check_keep_outs(design, boxes, passage_boxes, halo, sizes, sram_cell)
+    return rows
 
 
 def edge_of(box, die, dbu):
@@ -340,7 +419,11 @@ def check_stream_pins(design, columns, settings):
             continue
         low, high = min(box[2] for box in boxes), max(box[4] for box in boxes)
         centres = [(box[2] + box[4]) / 2 for box in boxes]
-        channels = [(below[3], above[1]) for above, below in zip(column, column[1:])]
+        if settings.get("bank_topology", "columns") == "rows":
+            # The side edges meet no bank between the rows, so the pins stand in the band between them
+            channels = [(columns[1][0][3], columns[0][0][1])]
+        else:
+            channels = [(below[3], above[1]) for above, below in zip(column, column[1:])]
         nearest = min(channels, key=lambda channel: abs((channel[0] + channel[1]) / 2 - middle))
         span = float(settings[f"{side}_pin_span"])
         check(nearest[0] <= low and high <= nearest[1] and (max(centres) - min(centres)) / dbu <= span,
