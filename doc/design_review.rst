@@ -438,3 +438,34 @@ findings and where each is covered:
      - Release 2.1's netlist was placed and globally routed in the planned core first. The inner passage below
        the bottom banks came one or two tracks over; a Metal2 cut of 0.10 and no Metal4 cut cleared it.
      - Trials 4 to 9 of runs/40, the global route of every release 3.0 layout (no edge over capacity)
+
+Single-port banks
+-----------------
+
+The plan of release 4.0, release 3.0 with a single-port SRAM in each lane's bank in an outline of its own, and its
+locked limits were read once against the budgets, in ordinary operation, at errors and at mode changes. The outline
+arithmetic, the single-port macro's timing, the iteration and scoring passes, the FP32 phase, the tile-start copy,
+BIST on one port, SRAM power and IR drop were found sound; the risk that the centre strip, which holds the FP32
+unit, loses a quarter of its area was left to the trial placements of both floorplans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The covariance pass needs 36 bank accesses per pixel (two centering words and 17 read-modify-writes), and
+       one port gives at most one product every other cycle. With the input held for the product window the pass
+       takes 47 to 52 cycles per pixel and the tile reaches 600,000 cycles; a same-class read can overtake a
+       pending write; the drain's counter ends before the last pixel's writes.
+     - Serious
+     - The pass runs in 36-cycle frames: products at the odd positions with reads in the even cycles and writes
+       in the odd ones, the centering words in the two cycles left, and the next pixels' beats paced to the even
+       positions between the products. The drains wait 80 cycles after the last beat.
+     - The locked bench's nine runs with the lane's one-access, write-before-read and frame-position assertions
+       (tile 546,565 cycles, latency 17, tile errors and a reset in the covariance pass among them, runs/44);
+       the lane and sequencer unit benches; ``make schedule-mutants``
