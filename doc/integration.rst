@@ -4,7 +4,8 @@ Integration notes
 Edelweiss-MFD is delivered as one flat hard macro of 2,331.84 x 1,466.64 um in IHP SG13G2, at 140 MHz (releases
 1.0 to 1.2) or at 150 MHz (release 2.0, the speed grade, and release 2.1, the same grade at lower power). It has
 one clock, one supply pair and 295 signal pins on its west, south and east edges, and it leaves TopMetal2 to the
-chip. This guide tells you how to place, supply, clock and time it in a chip. The behaviour at the ports is given in the interface specification.
+chip. Release 3.0 has a smaller outline of its own, and release 4.0, with single-port banks and 188 signal pins,
+another (sections below). This guide tells you how to place, supply, clock and time it in a chip. The behaviour at the ports is given in the interface specification.
 
 Release 1.1 adds the score-clamped flag in bit 29 of the result word (interface specification, Result word and
 Score) and spare cells, by a functional ECO on release 1.0's layout that keeps its outline, pins and every placed
@@ -181,6 +182,73 @@ lanes' registers, so the earliest clock arrival is at an SRAM clock pin, and the
 count from the mean arrival at the registers, as before, so balance your tree against release 3.0's views.
 The drop inside the macro leaves 3% - 0.362% = 2.638% of the supply, about 32 mV on each rail, to your grid,
 package and TopMetal2 connection, much as release 2.1 left.
+
+Release 4.0, single-port banks
+------------------------------
+
+Release 4.0 is release 3.0 with a single-port SRAM in each lane's bank, in an outline of its own, for a chip that
+needs the detector in less area. It runs at 150 MHz with release 3.0's function at the stream ports, latency,
+port budgets and supply pin layers, and its stream, clock, reset and scan pins stand on release 3.0's edges, in
+the same order and on the same layers. It is not a drop-in: the footprint, the LEF and the BIST port change
+(interface specification of release 4.0), so your floorplan, your supply straps to its TopMetal1 pins, your routes
+to its pins and your BIST controller must be made again. Sign-off's ``frozen`` check does not apply, since the
+ports differ; the own check ``pin-order`` compares every edge's order and layers with
+eco/release-4.0/pin_order.txt, which is release 3.0's order without port b's BIST pins. What differs for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 3.0
+     - Release 4.0
+   * - Die, origin at the southwest corner
+     - 2,278.08 x 1,425.06 um (3,246,401 um2)
+     - 1,999.20 x 1,251.18 um (2,501,359 um2), 22.9% smaller
+   * - Core, margins
+     - 2,258.88 x 1,409.94 um, 9.60 um (west, east) and 7.56 um (south, north)
+     - 1,980.00 x 1,236.06 um, the same margins
+   * - Stream pins, west and east edges (Metal3)
+     - y 716.10 to 895.02 (west), 716.10 to 834.54 (east)
+     - y 627.48 to 806.40 (west), 627.48 to 745.92 (east), beside the middle lane channel
+   * - ``clk``, ``rst_n``, scan pins, south edge (Metal2)
+     - x 20.16, 30.24, 60.48 to 259.20
+     - the same x
+   * - BIST pins, south edge (Metal2)
+     - 219 pins, x 812.16 to 1,469.28
+     - 112 pins, x 543.36 to 649.92, under the centre strip, release 3.0's order without port b, 0.96 um apart
+   * - TopMetal1 supply pins
+     - 8 VDD and VSS pairs, 302.4 um apart
+     - 7 pairs, 302.4 um apart, x 89.76 to 1,909.36 (the LEF gives them)
+   * - Power at the workload, typical corner, 150 MHz
+     - 55.6 mW (run 42)
+     - 57.4 mW, about 48 mA on each rail
+   * - Static IR drop inside the macro, worst rail
+     - 4.34 mV (0.362%)
+     - 4.68 mV (0.390%)
+   * - Clock arrival at the registers, slow corner on max RC (earliest, mean, latest)
+     - 2.037, 2.364, 2.491 ns
+     - 2.136, 2.370, 2.464 ns (earliest at an SRAM clock pin)
+   * - Clock arrival, fast corner on min RC
+     - 0.884, 1.032, 1.097 ns
+     - 0.940, 1.037, 1.079 ns
+   * - Timing arcs, LEF antenna data, spare cells
+     - its own views, 98 spare clusters
+     - its own views (``make views RELEASE=4.0``), 98 spare clusters of the same cells at other places
+       (doc/spares.rst)
+
+Release 4.0's pin table is doc/pins_4_0.rst (``make pin-table RELEASE=4.0``); ``make check-pin-table
+RELEASE=4.0`` compares it with the routed DEF and the LEF. Keep the same halo of 10 um from the west, south and east
+edges. The SRAMs are clocked about 0.35 ns ahead of their lanes' registers, as in release 3.0. The drop inside the
+macro leaves 3% - 0.390% = 2.610% of the supply, about 31 mV on each rail, to your grid, package and TopMetal2
+connection.
+
+Your BIST controller drives one port of each bank: ``bist_a_men``, ``bist_a_wen``, ``bist_a_ren``,
+``bist_a_addr``, ``bist_a_din``, ``bist_a_bm`` and ``bist_sel`` with the timing of release 3.0's port a, and reads
+``bist_a_dout`` four edges after the request. An algorithm that used both ports in one cycle must make the two
+accesses in turn, which doubles its cycle count; one that wrote through port a and read through port b on one word
+in a cycle can use a write-through (read and write enables both high), which returns the new word. Entry and exit,
+with ``bist_en`` and ``bist_ack``, are unchanged.
 
 Outline and keep-outs
 ---------------------

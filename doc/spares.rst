@@ -36,3 +36,8 @@ Release 3.0
 -----------
 
 .. include:: spares_3_0.rst
+
+Release 4.0
+-----------
+
+.. include:: spares_4_0.rst

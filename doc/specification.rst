@@ -4,14 +4,15 @@ Edelweiss-MFD implementation specification
 Edelweiss-MFD is the cluster-based matched-filter detector of the hyperspectral payload processor. It is
 one flat hard macro in IHP SG13G2 that runs at 140 MHz in releases 1.0 to 1.2, and at 150 MHz in the speed grade
 of release 2.0, which drops into the same place in the chip (150 MHz grade), in release 2.1 with register clock
-gating, and in release 3.0 in a smaller outline of its own. The pixel stream and the result stream are
+gating, in release 3.0 in a smaller outline of its own, and in release 4.0 with single-port banks in an outline of
+its own. The pixel stream and the result stream are
 specified in the interface specification (doc/interface.rst). This document gives the implementation: the
 units, the pipeline, the memories, the clocking and the floorplan, with the sizes and margins derived from
 the specification's limits.
 
 The top module and the sign-off level are both ``edelweiss_mfd``; the 150 MHz grade is signed off as level
-``edelweiss_mfd_150``, release 2.1 as ``edelweiss_mfd_150_lp`` and release 3.0 as ``edelweiss_mfd_150_compact``,
-with the same top module. There is no hardened partition.
+``edelweiss_mfd_150``, release 2.1 as ``edelweiss_mfd_150_lp``, release 3.0 as ``edelweiss_mfd_150_compact`` and
+release 4.0 as ``edelweiss_mfd_150_sp``, with the same top module. There is no hardened partition.
 
 Targets
 -------
@@ -45,7 +46,9 @@ Targets
    * - Outline
      - rectangle of about 1.6:1 at 54% utilization, fixed at RTL freeze: die 2,331.84 x 1,466.64 um
        (3,419,970 um2), core 2,312.64 x 1,451.52 um; release 3.0 has an outline of its own, die 2,278.08 x
-       1,425.06 um (3,246,401 um2), core 2,258.88 x 1,409.94 um, at 53.5% to 54.5% (Release 3.0 below)
+       1,425.06 um (3,246,401 um2), core 2,258.88 x 1,409.94 um, at 53.5% to 54.5% (Release 3.0 below), and
+       release 4.0 one of its own, die 1,999.20 x 1,251.18 um (2,501,359 um2), core 1,980.00 x 1,236.06 um, at
+       53.5% to 54.5% with a die of at most 2.65 mm2 (Release 4.0 below)
    * - Layers
      - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip
    * - IR drop
@@ -718,6 +721,268 @@ flow/grade_150_compact.tcl reads release 2.1's settings and changes these:
 
 Synthesis runs at high effort for this release (tools/README.rst).
 
+Release 4.0: single-port banks
+------------------------------
+
+Release 4.0 is release 3.0 with one single-port SRAM, RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 x 118.78 um), in each
+lane's bank in place of the two-port macro, in an outline of its own, for a chip that needs the detector in less
+area. Its function at the stream ports, its latency, its 150 MHz clock, power limit and tile-time limit are release
+3.0's; its footprint, LEF and BIST port are its own (the interface specification of release 4.0 gives every
+difference). It is a copy of the tree with the patches of releases 1.1 to 2.1 and eco/release-4.0/*.patch (RTL,
+design description, constraints, bench, gate-level benches, unit benches and proofs), laid out anew with
+flow/grade_150_sp.tcl read after release 3.0's settings (``make release-4.0``), and signed off by
+signoff/edelweiss_mfd_150_sp.toml (level ``edelweiss_mfd_150_sp``). ``RELEASE=4.0`` selects it. Its flow needs no
+earlier release's layout, and sign-off's ``frozen`` check does not apply, since its ports differ from release 3.0's.
+
+Bank schedules
+~~~~~~~~~~~~~~
+
+A bank serves one access a cycle, and the functional logic never raises its read and write enables together (both
+together write through in this macro; BIST may use it). Each lane issues at most one request a cycle into one
+request register, and its assertions check that a read and a write never meet and that at most one read source is
+active. The schedules, per bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Phase
+     - Accesses
+     - Cycles
+     - Order
+   * - Iteration pass, per pixel
+     - 2 reads, 2 writes of band sums
+     - 16
+     - reads 1 and 2 cycles after the class, writes 4 and 5 cycles after; the next pixel's class comes 16 cycles
+       later at the earliest
+   * - Covariance pass, per pixel
+     - 2 centering reads, 17 reads and 17 writes of covariance words
+     - 36
+     - the 36-cycle frame below
+   * - Scoring pass, per pixel
+     - 2 centering reads
+     - 18
+     - 1 and 2 cycles after the class; each word lands in the capture register in the cycle of the product that
+       uses it, so the latency stays 17 cycles
+   * - Tile start copy, per word
+     - 1 read, 1 write
+     - 1
+     - the word read from bank i is written to bank i - 2 four cycles later: never one bank in one cycle
+   * - Centroid update, per band
+     - 1 read, 1 write
+     - about 20
+     - the read, then the divide, then the write
+   * - Pass clears
+     - 1 write
+     - 1
+     - writes only
+   * - FP32 phase
+     - reads and writes of any bank
+     - unchanged
+     - conversion writes a word into the bank after the one it reads (bank i + 7 read while bank i is written),
+       weights are written two banks behind their reads, and a loop's result is written only once its reads are
+       done: no read and write of one bank meet in a cycle, so the phase needs no ordering and takes no longer
+
+The number of read and write pairs on one bank in one cycle in the FP32 phase was counted by an assertion at the
+top (``central_one_access``) in every bench run: none in all nine runs, so none had to be ordered.
+
+The covariance pass runs in frames of 36 cycles, identical in every lane. The lane reads a covariance word one
+cycle after it issues the product and writes it four cycles after, so products issued at the odd frame positions
+read the bank at the even positions and write it at the odd ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Frame position
+     - Work
+   * - 33
+     - the argmin's class of the pixel whose last beat came at position 28; its first centering word is requested
+   * - 34 (bank)
+     - first centering word read; the stage register takes its centered difference at position 0
+   * - 1 (bank, next frame)
+     - second centering word read; its centered difference is staged at position 3
+   * - 33 (next frame)
+     - the staged differences move into the broadcast register, after the last product of that frame
+   * - 35, then 1 to 31 odd (frame after next)
+     - the pixel's 17 products, reads at positions 0 to 32 even, writes at 3 to 35 odd
+   * - 34, then 0 to 28 even
+     - beats 0 to 15 of the next pixels, between the products
+
+Every bank cycle of a frame is used. A covariance word of one class is read again 36 cycles after it was read,
+long after its write; an assertion checks every read against the writes still in the lane's pipeline. The pixel's
+own components are still in the input's pixel register when its centering words return, since the next pixel's
+last beat comes at position 28 of the next frame. The pass drain and the error drain wait 80 cycles after the last
+beat; the last write lands 79 cycles after it.
+
+Outline
+~~~~~~~
+
+The plan's first estimate, a core of 4,176 sites by 332 rows (2,004.48 x 1,254.96 um), held release 3.0's cell area
+at 54% with the smaller SRAMs. Both floorplans below were placed, given their tree and globally routed in it with
+release 4.0's netlist before the outline was fixed (runs/45). The columns floorplan, routed there, had 927,240 um2
+of standard cells (52.60%). At 54.0% with 395,908 um2 of SRAMs that needs a core of 2,450,385 um2, at 1.6:1 about
+1,980.1 x 1,237.6 um, and as whole sites and rows 4,125 x 327:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.0
+     - Release 4.0
+   * - Core
+     - 2,258.88 x 1,409.94 um (4,706 sites, 373 rows)
+     - 1,980.00 x 1,236.06 um (4,125 sites, 327 rows)
+   * - Die, with margins of 9.60 and 7.56 um
+     - 2,278.08 x 1,425.06 um, 3,246,401 um2
+     - 1,999.20 x 1,251.18 um, 2,501,359 um2
+   * - Die aspect
+     - 1.599:1
+     - 1.598:1
+   * - Utilization, standard cells and SRAMs over the core
+     - 54.39%
+     - 54.09%
+
+The die is 22.9% smaller than release 3.0's, and 148,641 um2 under the goal of 2.65 mm2.
+
+Floorplans tried
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (planned core, runs/45)
+     - Columns (taken)
+     - Rows
+   * - Global-route edges over capacity
+     - 0
+     - 0
+   * - Wire length at global route
+     - 5,696,349 um
+     - 5,787,951 um
+   * - Share of the die over 100% at global route
+     - 0.8%
+     - 2.1%
+   * - Worst placed slack, FP32 stages and output ports
+     - 0.396 and 0.551 ns
+     - 0.308 and 0.252 ns
+   * - Setup after repair at global route
+     - 0.258 ns
+     - 0.154 ns
+
+The columns keep release 3.0's topology: each bank at the side edge at the top of its band with its pins down, its
+lane in the channel below it (about 170 um inside the halos) and in a strip level with the channel toward the
+centre. The narrower bank leaves less channel, so the strips are 312 to 408 um wide, sized for a density of 0.52
+rather than 0.40, which left room in the middle of the centre strip for the FP32 unit and the shared logic. In the
+rows floorplan all eight lanes and the shared logic meet along the edges of the centre band, where its congestion
+lay, and the lanes' results cross the band to the east pins.
+
+Area by class
+~~~~~~~~~~~~~
+
+Standard-cell area of the routed layouts by class, without fill (``make area-table``): release 3.0's from the layout
+that run 42 signed off, release 4.0's from its signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 3.0 (um2)
+     - Release 4.0 (um2)
+     - Change (um2)
+   * - Flip-flops
+     - 447,152
+     - 438,170
+     - -8,982
+   * - Clock gates and their copies
+     - 18,075
+     - 18,569
+     - +494
+   * - Clock tree
+     - 31,436
+     - 29,782
+     - -1,654
+   * - Hold padding
+     - 15,150
+     - 13,354
+     - -1,796
+   * - Repair buffers and rebuilt logic, with the scan enable tree
+     - 99,400
+     - 73,215
+     - -26,185
+   * - Port buffers
+     - 2,642
+     - 1,582
+     - -1,060
+   * - Spare cells
+     - 12,625
+     - 12,625
+     - 0
+   * - Tie cells
+     - 8,310
+     - 8,005
+     - -305
+   * - Logic
+     - 327,428
+     - 332,668
+     - +5,240
+   * - Standard cells
+     - 962,218
+     - 927,969
+     - -34,249 (-3.6%)
+
+The flip-flops fall by about 140: the 256 capture registers of the ports b and port b's BIST registers go, and
+each lane gains its 26-bit staging register, its copy of the frame position and its class registers. Repair falls most: the BIST port's broadcast to eight banks
+has half its nets, and the smaller die shortens the nets that were buffered for length.
+
+Grid, clock tree and congestion in the new outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid, spare clusters (98 of 12 cells, the same kinds), clock trunk, taps and lane regions are found from the
+new outline by the same scripts. The bank columns stand at x = 53.28 and 1,531.68 um, the bands are 309.01 um high
+with lane channels of 170.23 um inside the halos, and the narrower banks leave a centre strip of 971.76 um between
+the inner passages. The single-port macro's
+address and control pins have the two-port macro's setup and hold windows at both corners and its data and mask
+pins hold 0.04 to 0.12 ns less, so the SRAMs stay clocked 0.35 ns ahead of their lanes; hold padding came to
+13,354 um2. At the slow corner on max RC the tree's insertion delay is 2.464 ns and its skew 0.329 ns over every
+register and SRAM clock pin (own check ``routed-clock-tree``). Global routing leaves no edge over capacity; the
+tightest area, 113% of what detailed routing fills, lies in the centre strip where the lanes' strips meet the
+FP32 unit, as in release 3.0, and 1.0% of the die is above 100%.
+
+Layout settings of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/grade_150_sp.tcl reads release 3.0's settings and changes these; every other recovery setting of release 3.0
+holds as it was judged there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 26 42
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``core_width``, ``core_height``
+     - 1,980.00, 1,236.06 um
+     - the outline above
+   * - ``bank_topology``
+     - ``columns``
+     - the floorplan taken
+   * - ``lane_channel``, ``centre_strip``
+     - 165, 560 um
+     - the floorplan's minimum channel and centre strip in the new outline
+   * - ``place_density``
+     - 0.52
+     - lane regions and placement for about 51% of the placeable area in final cells
+   * - ``sram_clock_advance``
+     - 0.35 ns
+     - derived again from the single-port macro's setup and hold
+
+Synthesis runs at high effort, as for release 3.0 (tools/README.rst).
+
 Units
 -----
 
@@ -766,7 +1031,8 @@ Lane k owns bank k. The bank map is given in the interface specification. Port A
 every functional phase except scoring, in which both ports read so that a lane fetches its two centering
 words in one cycle. Two accesses to one word meet only in a read-modify-write, and its repeat distance (16
 cycles in an iteration pass, 33 in the covariance pass) exceeds the update latency. In the FP32 phase the
-FP32 unit reads through port A and writes through port B of any bank, never both on one word in a cycle.
+FP32 unit reads through port A and writes through port B of any bank, never both on one word in a cycle. Release 4.0
+has one port a bank, and its schedules are given in its section.
 
 Every pass clears the words that it accumulates before its first pixel. The configuration packet writes the
 initial centroids, and every tile start copies them into the lane registers and the centering words, so a

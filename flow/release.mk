@@ -151,7 +151,7 @@ endef
 
 # Layouts: release 1.0 is the tree's own, and each later one of the 140 MHz grade starts from the one before.
 # Releases 2.0, 2.1 and 3.0 start from their own placement.
-release-layouts: release-1.2 release-2.0 release-2.1 release-3.0
+release-layouts: release-1.2 release-2.0 release-2.1 release-3.0 release-4.0
 
 release-1.0: $(ROUTED_DEF) $(ROUTED_NETLIST) $(GDS) $(PLACED_DB)
 	$(call check_layout,1.0,.)
