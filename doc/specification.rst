@@ -728,7 +728,7 @@ Release 4.0 is release 3.0 with one single-port SRAM, RM_IHPSG13_1P_256x32_c2_bm
 lane's bank in place of the two-port macro, in an outline of its own, for a chip that needs the detector in less
 area. Its function at the stream ports, its latency, its 150 MHz clock, power limit and tile-time limit are release
 3.0's; its footprint, LEF and BIST port are its own (the interface specification of release 4.0 gives every
-difference). It is a copy of the tree with the patches of releases 1.1 to 2.1 and eco/release-4.0/*.patch (RTL,
+difference). It is a copy of the tree with the patches of releases 1.1 to 2.1 and the patches in eco/release-4.0 (RTL,
 design description, constraints, bench, gate-level benches, unit benches and proofs), laid out anew with
 flow/grade_150_sp.tcl read after release 3.0's settings (``make release-4.0``), and signed off by
 signoff/edelweiss_mfd_150_sp.toml (level ``edelweiss_mfd_150_sp``). ``RELEASE=4.0`` selects it. Its flow needs no

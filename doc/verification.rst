@@ -446,9 +446,49 @@ What is new is in the layout, and each part is judged on the routed design:
   could pass that share (the worst at 0.541 ns, under the limit of 0.595 ns). Sign-off's slew check reads no
   crosstalk.
 
+Release 4.0
+-----------
+
+Release 4.0's RTL changes the lane, the bank wrapper, the BIST port, the sequencer and the top
+(eco/release-4.0/rtl.patch). Its function is judged by the locked bench with a patch that changes only the BIST
+port's signals and tasks (eco/release-4.0/tb.patch, 11 insertions and 89 deletions): each two-port BIST cycle
+becomes the same accesses on the one port in turn, every read checked against the same expectation of the bench's
+bank model, and the 2,804 BIST reads of the bist run are all still checked. No two-port cycle of the bench used one
+address on both ports, so no expectation had to change. The bench passes all nine runs bit-exact at
+``+period_ns=6.666`` with a latency of 17 cycles and 546,565 cycles for the workload tile; coverage is 98.6% of
+lines and 97.9% of branches, and sign-off's mutants give 28 of 30 and 15 of 20 (runs/44, runs/46).
+
+The RTL carries assertions that every bench run checks: per lane, that a read and a write are never requested in
+one cycle and that at most one read source is active; that a class of the covariance pass arrives at its frame
+position; that a covariance word is read only after its previous write has left the lane's pipeline; per bank, that
+the read and write enables are never high together in functional mode; and at the top, that a central read and
+write never meet in one bank (which counts the FP32 phase's same-bank pairs: none). A probe in a scratch copy showed
+that the errors run ends three tiles with an error in the covariance pass, two with bank work in flight, and that
+each resets run ends one that way and resets the block once in the covariance pass (runs/44).
+
+The unit benches follow the change (eco/release-4.0/units.patch): the bank and BIST port benches drive one port and
+check a write-through; a new lane bench builds lanes 0 and 7 with their banks and checks each lane's bank pins in
+every cycle against a schedule of the iteration, covariance and scoring passes written from the frame table, with
+the distances, centered differences, partial sums and final bank contents; a new sequencer bench checks the frame
+position, every band's beat position and the covariance drain. The gate check states each new gate's load
+condition from the frame timing, not from the RTL's enables, and its 480 planted faults are caught. ``make
+schedule-mutants`` plants 28 mutants in the frame logic (frame positions, the hand-over of pending and running
+pixels, the stage loads, the request select, the sequencer's beat slots and drain), and ``make capture-mutants``
+nine in the one-port capture; the unit benches catch all 37, and CI runs both. The proofs that build the sequencer
+take its frame output, and ``make proofs`` and ``make proof-faults`` pass in the copy.
+
+In the layout, the own checks of release 3.0 hold: ``utilization`` (54.09%, aspect 1.598) and ``pin-order``
+against eco/release-4.0/pin_order.txt, which scripts/pin_order.py derives from release 3.0's list without port b's
+pins. Sign-off's ``frozen`` check does not apply, since the ports differ, and the ``power-grid`` comparison does
+not apply to a grid derived anew.
+
 Known weaknesses
 ----------------
 
+- Release 4.0's control mutant score, 15 of 20, is below release 3.0's 17: two new survivors change no output
+  (Releases, Open items), and neither is proved invisible by an own proof.
+- Release 4.0's input stall in the covariance pass costs up to a frame of 36 cycles; the bench's runs with stalls
+  pass, and the cost was not measured.
 - Release 3.0's routed utilization, 54.39%, lies inside its band of 53.5% to 54.5% but above the specification's
   54%, which the recovered netlist would reach only in a die over the goal (implementation specification, Release
   3.0). Its margin to the band's top is about 3,400 um2, and the flow's outcome moved by up to 5,000 um2 between

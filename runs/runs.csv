@@ -87,3 +87,5 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 41_compact_first_signoff,fd258f1 (export without .git),signoff,0.145,0.000,0.055,0,0,961490,first layout with pins mapped from release 2.1's order: 961490 um2 (54.37%) after the buffer list came out again and balancing with buf_4 and no setup repair on the global routes and downsizing in three passes with a second ECO round; every own check passed; SIGNOFF FAIL on electrical only (fanout55046/X 302 fF against 300 fF); power 55.6 mW IR 0.362%; CI on 7f28a39 failed the floorplan check (east outer passage 41.17 um and channels of 168.11 um)
 42_compact_signoff,862f5c0 (export without .git),signoff,0.212,0.000,0.055,0,0,962218,first attempt on b24ce30 failed electrical on rebuffer58469/Y (319 fF against 300) that the ECO's first round routed; a further ECO round while a slew or load limit is broken; SIGNOFF PASS 30 checks with --record for edelweiss_mfd_150_compact; every own check passed; die 3246401 um2 utilization 54.39%; power 55.6 mW; IR 0.362%; insertion 2.491 skew 0.454; CI passed on 862f5c0 in 1183 s loaded
 43_compact_release,09f67b1 (clean clone),signoff,0.212,0.000,0.055,0,0,962218,SIGNOFF PASS with --release for edelweiss_mfd_150_compact: 31 checks record 17/17 held; all six releases equal their hashes; every own check passed; release 2.1 and release 1.2 signed off in the same clone (SIGNOFF PASS 31 checks records held); views check-pin-table check-spare-table utilization-faults pin-order-faults passed there; CI passed on b01c1f7 in 1042 s idle
+44_sp_rtl,bc85569 (release 4.0's RTL on the locked bench with its BIST patch),bench,-,-,-,-,-,-,release 4.0 RTL: covariance pass in 36-cycle frames; nine bench runs bit-exact; tile 546565 cycles latency 17; coverage 98.6/97.9; mutants 28/30 and 15/20 (two new control survivors that change no output)
+45_sp_floorplans,068b8d6 and b9f905b,route,0.061,0.000,0.032,0,0,927969,columns and rows floorplans in the planned core 4176 x 332: both no global-route overflow; rows 1.6% longer wires and worse placed slack in 7 of 9 classes; columns taken; 927240 um2 routed (52.60%) gave the outline 4125 x 327 (die 2501359 um2); laid out there 54.09% setup +0.061 hold +0.032 insertion 2.464 skew 0.329
