@@ -16,6 +16,12 @@ set bank_topology columns
 set lane_channel 165.0
 set centre_strip 560.0
 
+# The floorplan's estimate of the final cells takes the growth measured in the planned core (runs/45): clock tree,
+# gate copies and repair 13 % of the scan netlist rather than 15 %, and hold padding worth 820 delay cells rather
+# than 1,600, since the recovery settings of release 3.0 hold here too
+set tree_repair_growth 0.13
+set hold_pad_cells 820
+
 # Clock tree
 # The single-port macro's address and control pins have the two-port macro's setup and hold windows at both
 # corners, and its data and mask pins hold 0.04 to 0.12 ns less, so each SRAM keeps release 3.0's clock 0.35 ns

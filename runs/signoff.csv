@@ -59,6 +59,21 @@ edelweiss_mfd_150_lp,setup_slack_ns,0.305037
 edelweiss_mfd_150_lp,synth_cells,45948
 edelweiss_mfd_150_lp,timed_endpoints,34826
 edelweiss_mfd_150_lp,wire_length_um,6.17162e+06
+edelweiss_mfd_150_sp,bench_latency_cycles,17
+edelweiss_mfd_150_sp,bench_tile_cycles,546565
+edelweiss_mfd_150_sp,cell_area_um2,927969
+edelweiss_mfd_150_sp,core_area_um2,2.4474e+06
+edelweiss_mfd_150_sp,die_area_um2,2.50136e+06
+edelweiss_mfd_150_sp,excepted_endpoints,4
+edelweiss_mfd_150_sp,exceptions,7
+edelweiss_mfd_150_sp,hold_slack_ns,0.053796
+edelweiss_mfd_150_sp,max_delays_ns,3.466
+edelweiss_mfd_150_sp,period_ns,6.666
+edelweiss_mfd_150_sp,power_mw,57.4027
+edelweiss_mfd_150_sp,setup_slack_ns,0.177677
+edelweiss_mfd_150_sp,synth_cells,44966
+edelweiss_mfd_150_sp,timed_endpoints,32542
+edelweiss_mfd_150_sp,wire_length_um,4.4993e+06
 edelweiss_mfd_1_0,bench_latency_cycles,17
 edelweiss_mfd_1_0,bench_tile_cycles,534212
 edelweiss_mfd_1_0,cell_area_um2,1.00957e+06
