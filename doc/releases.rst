@@ -1,11 +1,151 @@
 Releases
 ========
 
-Edelweiss-MFD has had six releases: releases 1.0 to 1.2 at 140 MHz, each later one an ECO on the layout of the
-one before, releases 2.0 and 2.1 at 150 MHz, laid out anew in release 1.2's outline, and release 3.0, release 2.1
-laid out anew in a smaller outline of its own. Every release is built
+Edelweiss-MFD has had seven releases: releases 1.0 to 1.2 at 140 MHz, each later one an ECO on the layout of the
+one before, releases 2.0 and 2.1 at 150 MHz, laid out anew in release 1.2's outline, release 3.0, release 2.1
+laid out anew in a smaller outline of its own, and release 4.0, release 3.0 with single-port banks in an outline of
+its own. Every release is built
 from release 1.0's tree with its patch sets, and its figures come from ``signoff`` runs on its layout, named
 below with their commits, newest release first.
+
+Release 4.0, the 150 MHz grade with single-port banks
+-----------------------------------------------------
+
+Release 4.0 is release 3.0 with one single-port SRAM, RM_IHPSG13_1P_256x32_c2_bm_bist, in each lane's bank, in an
+outline of its own, so that the die comes down from 3,246,401 to 2,501,359 um2 (1,999.20 x 1,251.18 um), under the
+goal of 2.65 mm2. Its function at the stream ports, latency, clock and power limit are release 3.0's; the
+covariance pass costs 36 cycles per pixel instead of 33, since a bank serves 36 accesses per pixel in it, and the
+tile takes 546,565 cycles against 534,212. Port b's 107 BIST pins are gone, and the remaining pins keep release
+3.0's edges, order and layers, mapped onto the new outline from eco/release-4.0/pin_order.txt (interface
+specification of release 4.0; integration notes, Release 4.0, single-port banks). The bank schedules, the floorplans
+tried, the outline's derivation and the layout settings are in the implementation specification (Release 4.0:
+single-port banks). ``RELEASE=4.0`` selects it for every make target: ``make signoff RELEASE=4.0`` signs it off with
+signoff/edelweiss_mfd_150_sp.toml (level ``edelweiss_mfd_150_sp``), with the own checks ``utilization``,
+``pin-order`` and ``gate-faults``. Sign-off's ``frozen`` check does not apply to a derivative whose ports differ.
+
+.. image:: placement_150_sp.png
+   :width: 480
+   :alt: Placement of release 4.0
+
+The picture shows release 4.0's placement by unit, with its clock gate copies in orange and its spare clusters in
+yellow (doc/layout_routed_150_sp.png is its routed layout). The figures come from run 46, ``make signoff
+RELEASE=4.0`` with the record on commit 6d5449a, which ended ``SIGNOFF PASS`` with every own check passed
+(runs/46_sp_signoff.rst). Release 4.0 is commit f7b484f, which holds that record, its layout's hashes and its tables.
+``signoff run --release``, through ``make signoff RELEASE=4.0`` from a clean clone of f7b484f, built release 4.0
+equal to its hashes (it needs no earlier layout) and ended ``SIGNOFF PASS`` with its recorded figures held; ``make views
+check-pin-table check-spare-table utilization-faults pin-order-faults RELEASE=4.0`` passed in the same clone, where
+``make signoff RELEASE=3.0`` and ``make signoff`` (release 1.2) still ended ``SIGNOFF PASS`` with their records held
+(runs/47_sp_release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 30 6 6
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+     - Commit
+   * - Die area
+     - 2,650,000 um2 (locked goal)
+     - 2,501,359 um2, 1,999.20 x 1,251.18 um
+     - 46
+     - 6d5449a
+   * - Routed utilization, standard cells and SRAMs over the core (own ``utilization``)
+     - 53.5% to 54.5%, at 54%
+     - 54.09% (927,969 um2 of cells, 962,218 in release 3.0)
+     - 46
+     - 6d5449a
+   * - Die aspect (own ``utilization``)
+     - 1.55:1 to 1.65:1
+     - 1.598:1
+     - 46
+     - 6d5449a
+   * - Power at the workload, typical corner, 150 MHz
+     - 62.0 mW (locked goal)
+     - 57.4 mW, against 55.6 mW for release 3.0 (clock 15.7, registers 22.0, other logic 13.8, SRAMs 5.9 mW)
+     - 46
+     - 6d5449a
+   * - Logic cells after synthesis
+     - 64,000 (locked goal)
+     - 43,256 (44,966 cells synthesized)
+     - 46
+     - 6d5449a
+   * - Setup slack, 6.666 ns with 0.21 ns uncertainty and 5% OCV, slow corner, both modes
+     - 0 or better
+     - +0.178 ns (sign-off)
+     - 46
+     - 6d5449a
+   * - Hold slack with 0.05 ns, fast and slow corners
+     - 0 or better
+     - +0.054 ns fast, +0.155 ns slow (sign-off)
+     - 46
+     - 6d5449a
+   * - Scan shift at 25 MHz, eight chains
+     - met
+     - setup +17.138 ns, hold +0.054 ns; own scan shift simulation of the routed netlist passed
+     - 46
+     - 6d5449a
+   * - Clock gates and the gate check (own ``gate-faults``)
+     - every enable against its load condition, every planted fault caught
+     - 240 gates; 480 of 480 faults caught
+     - 46
+     - 6d5449a
+   * - Port budgets
+     - input 3.2 ns, output 3.6 ns
+     - met (sign-off ``slack``, ``sdc``)
+     - 46
+     - 6d5449a
+   * - Clock insertion / skew, slow corner, max RC (own ``routed-clock-tree``)
+     - 2.7 / 0.6 ns
+     - 2.464 / 0.329 ns (SRAM clock pins 0.35 ns ahead of their lanes)
+     - 46
+     - 6d5449a
+   * - Lane and FP32 stages, routed
+     - all within 1.5 ns of the tightest
+     - 45 of 45, the widest 1.040 ns above the tightest
+     - 46
+     - 6d5449a
+   * - Latency / tile time, 4,096 pixels, P = 4
+     - exactly 17 cycles / 600,000 cycles
+     - 17 / 546,565 cycles
+     - 46
+     - 6d5449a
+   * - Static IR drop
+     - 3% per rail
+     - 4.68 mV (0.390%)
+     - 46
+     - 6d5449a
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - met (sign-off ``routing``, ``grid``)
+     - 46
+     - 6d5449a
+   * - DRC, LVS, antennas
+     - none
+     - none (sign-off ``drc``, ``lvs``, ``antenna``)
+     - 46
+     - 6d5449a
+   * - Global route
+     - no track over capacity
+     - none over; tightest area 113%, 1.0% of the die above 100%
+     - 45
+     - b9f905b
+   * - Pins (own ``pin-order``)
+     - release 3.0's order without port b
+     - held; a swapped pair fails the own check
+     - 46
+     - 6d5449a
+   * - Coverage, lines / branches
+     - 98.0 / 97.0% (locked)
+     - 98.6 / 97.9%
+     - 46
+     - 6d5449a
+   * - Mutants, all / control
+     - no lower than release 3.0's, 27 of 30 / 17 of 20
+     - 28 of 30 / 15 of 20: missed in control logic (Open items)
+     - 46
+     - 6d5449a
 
 Release 3.0, the 150 MHz grade in a smaller outline
 ---------------------------------------------------
@@ -686,6 +826,22 @@ exceptions were each seen to fail on a faulty copy (``make spare-faults``).
 Open items
 ----------
 
+- Release 4.0: sign-off's mutants catch 15 of 20 in control logic, against release 3.0's 17 (runs/44, runs/46).
+  Three survivors are release 3.0's (``tile_start`` in ``first_of_tile``, proved invisible by ``make proofs``;
+  lane 0's ``lb_enable`` without reset; the FP32 class base). Two are new draws that change no output, so no bench
+  run can catch them: lane 7's load enable of ``lb_pending_class`` stuck at 1 (the register then follows the
+  argmin's class, which changes only at frame position 32, so it holds the same value where it is read), and lane
+  6 taking a configuration beat as a pixel beat (argued for releases 1.x). Neither is proved by an own proof.
+- Release 4.0: the FP32 phase's reads and writes of one bank in one cycle are counted by an assertion in every
+  bench run (none) and follow from the unit's fixed bank offsets; there is no ordering logic, so a change of the
+  FP32 sequence that made them meet would be found by the assertion, not handled.
+- Release 4.0: the rows floorplan was tried once, with lanes as wide as their banks and a south passage of 75.6 um
+  that the alignment of the banks to the routing grid gave; it was not tuned (runs/45).
+- Release 4.0: a stall of the input in the covariance pass costs up to one 36-cycle frame, since each band has its
+  frame position; the bench's workload has no stall, and the tile time with stalls was not measured.
+- Release 4.0: its clock skew, 0.329 ns, and insertion delay, 2.464 ns, come from trees balanced to the FP32 unit's
+  as before; the tree builder's report reads 0.603 ns with the derates on both sides, which the own check, without
+  derates, does not.
 - Release 3.0: its routed utilization is 54.39%, inside the band of 53.5% to 54.5% but not the specification's
   54.0%. The recovered netlist, 962,218 um2 of standard cells, would need a die of about 3.27 mm2 at 54.0%, over
   the goal of 3.25 mm2; the flip-flops, clock gates, spares and the SRAM inputs' hold padding, about half the
