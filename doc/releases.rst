@@ -35,7 +35,7 @@ RELEASE=4.0`` with the record on commit 6d5449a, which ended ``SIGNOFF PASS`` wi
 equal to its hashes (it needs no earlier layout) and ended ``SIGNOFF PASS`` with its recorded figures held; ``make views
 check-pin-table check-spare-table utilization-faults pin-order-faults RELEASE=4.0`` passed in the same clone, where
 ``make signoff RELEASE=3.0`` and ``make signoff`` (release 1.2) still ended ``SIGNOFF PASS`` with their records held
-(runs/47_sp_release.rst).
+(runs/47_sp_release.rst). .ci/run passed on 49a3541 in 18.7 minutes on an otherwise idle machine.
 
 .. list-table::
    :header-rows: 1

@@ -29,3 +29,10 @@ clean clone of f7b484f, with an empty home folder and its build folder empty:
    SIGNOFF PASS edelweiss_mfd_150_sp: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS edelweiss_mfd_150_compact: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS edelweiss_mfd: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (.ci/run: release 4.0's sources, model, cases, proofs, unit and FP32 unit benches, gate sample, capture and
+schedule mutants, its bench with coverage and mutants, release 3.0's bench on its frozen sources, and release 4.0's
+flow through placement with its floorplan, constraint and equivalence checks) passed on 49a3541 from a clean clone
+with an empty home folder, 11 of 11 steps in 1,120 s (18.7 minutes) on an otherwise idle machine. The longest
+steps were release 4.0's bench with coverage and mutants (354 s), the mutant runs (208 s), the proofs (140 s) and
+the flow (137 s). The commits after it change documents only.
