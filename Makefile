@@ -79,6 +79,12 @@ define content_sum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
+# Tcl scripts of a stage and every file that they source, the speed grade's settings and the files that those
+# source among them: $(call stage_reads,SCRIPTS)
+# The list is found anew on each run, so a file that a script sources later is covered as well. A source line
+# that can't be followed leaves a name that no file has, and the stage's content sum then fails.
+stage_reads = $(shell $(PYTHON) scripts/stage_reads.py --env GRADE_SETTINGS=$(GRADE_SETTINGS) $(1) || echo stage-reads-failed)
+
 include tools/tools.mk
 include tools/gatesim.mk
 -include flow/flow.mk

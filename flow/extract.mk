@@ -6,7 +6,7 @@ endif
 
 # Extraction of the routed DEF by OpenROAD's extractor, which sign-off uses, written once for each RC corner
 EXTRACT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-EXTRACT_INPUTS := $(ROUTE_DIR)/route.def flow/extract.tcl flow/kit.tcl $(FLOW_KIT) $(EXTRACT_RULES)
+EXTRACT_INPUTS = $(ROUTE_DIR)/route.def $(call stage_reads,flow/extract.tcl) $(FLOW_KIT) $(EXTRACT_RULES)
 
 $(VIEWS_DIR)/extract.sum: $(ROUTE_DIR)/route.def FORCE | $(VIEWS_DIR)
 	$(call content_sum,$(EXTRACT_INPUTS),$(shell $(OPENROAD) -version 2>/dev/null | tail -1))
@@ -26,7 +26,7 @@ PLACED_CONTROL := $(ROUTED_CHECK_DIR)/control_placed.tsv
 # The routed checks read the cell views that sign-off reads (flow/rc_corners.tcl)
 SIGNOFF_CELL_VIEWS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_,slow_1p08V_125C.lib \
   fast_1p32V_m40C.lib)
-ROUTED_CHECK_COMMON := flow/kit.tcl flow/rc_corners.tcl $(FLOW_KIT) $(SIGNOFF_CELL_VIEWS) \
+ROUTED_CHECK_COMMON := $(FLOW_KIT) $(SIGNOFF_CELL_VIEWS) \
   $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) $(MODE_SDCS)
 
 $(ROUTED_CHECK_DIR):
@@ -34,7 +34,7 @@ $(ROUTED_CHECK_DIR):
 
 # Control registers of the placed design, on estimated wires
 $(ROUTED_CHECK_DIR)/placed_control.sum: $(PLACED_DB) FORCE | $(ROUTED_CHECK_DIR)
-	$(call content_sum,$(PLACED_DB) flow/placed_control.tcl flow/control_nets.tcl $(ROUTED_CHECK_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$(PLACED_DB) $(call stage_reads,flow/placed_control.tcl) $(ROUTED_CHECK_COMMON),$(PNR_SETTINGS))
 $(PLACED_CONTROL): $(ROUTED_CHECK_DIR)/placed_control.sum
 	@rm -f $@
 	@CONTROL_TABLE=$@ $(PNR) flow/placed_control.tcl < /dev/null > $(ROUTED_CHECK_DIR)/placed_control.log 2>&1; \

@@ -22,7 +22,8 @@ FLOW_KIT := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, sg13g2_tech.lef 
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB) \
   $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells
-FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FLOW_KIT)
+# Every stage reads the kit; each stage's scripts and the settings that they source come from stage_reads
+FLOW_COMMON := $(FLOW_KIT)
 PNR_SETTINGS := $(PNR) $(shell $(firstword $(PNR)) -version 2>/dev/null | tail -1) $(DESIGN_NETLIST) $(DESIGN_SDC)
 
 .PHONY: floorplan macros pins scan pdn place place-reports check-floorplan stage-slack layout-clean FORCE
@@ -50,12 +51,12 @@ define run_stage
 endef
 
 $(PNR_DIR)/floorplan.sum: FORCE | $(PNR_DIR)
-	$(call content_sum,$(DESIGN_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$(DESIGN_NETLIST) $(call stage_reads,flow/floorplan.tcl) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.sum
 	$(call run_stage,floorplan)
 
 $(PNR_DIR)/macros.sum: $(PNR_DIR)/floorplan.odb FORCE
-	$(call content_sum,$< flow/macros.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(call stage_reads,flow/macros.tcl) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/macros.odb: $(PNR_DIR)/macros.sum
 	$(call run_stage,macros)
 
@@ -65,22 +66,22 @@ PIN_REFERENCE_DEF ?=
 PIN_ORDER ?=
 export PIN_REFERENCE_DEF PIN_ORDER
 $(PNR_DIR)/pins.sum: $(PNR_DIR)/macros.odb FORCE
-	$(call content_sum,$< flow/pins.tcl $(PIN_REFERENCE_DEF) $(PIN_ORDER) $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(call stage_reads,flow/pins.tcl) $(PIN_REFERENCE_DEF) $(PIN_ORDER) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/pins.odb: $(PNR_DIR)/pins.sum
 	$(call run_stage,pins)
 
 $(PNR_DIR)/scan.sum: $(PNR_DIR)/pins.odb FORCE
-	$(call content_sum,$< flow/scan_swap.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(call stage_reads,flow/scan_swap.tcl) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/scan.odb: $(PNR_DIR)/scan.sum
 	$(call run_stage,scan_swap)
 
 $(PNR_DIR)/pdn.sum: $(PNR_DIR)/scan.odb FORCE
-	$(call content_sum,$< flow/pdn.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(call stage_reads,flow/pdn.tcl) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.sum
 	$(call run_stage,pdn)
 
 $(PNR_DIR)/place.sum: $(PNR_DIR)/pdn.odb FORCE
-	$(call content_sum,$< $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/endpoint_slack.tcl flow/spares.tcl flow/ties.tcl flow/scan_enable_tree.tcl flow/capture_at_pins.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) $(call stage_reads,flow/place.tcl) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(PNR_DIR)/place.odb: $(PNR_DIR)/place.sum
 	$(call run_stage,place)
 

@@ -17,7 +17,7 @@ export METAL_START_DB
 # Nets whose driver has less than the margin of setup slack in the start layout, which the patch must not load
 $(ECO_WORK)/critical_nets.sum: FORCE
 	@mkdir -p $(@D)
-	$(call content_sum,$(METAL_START_DB) flow/critical_nets.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) margin=$(METAL_MARGIN))
+	$(call content_sum,$(METAL_START_DB) $(call stage_reads,flow/critical_nets.tcl) $(ROUTE_COMMON),$(PNR_SETTINGS) margin=$(METAL_MARGIN))
 $(METAL_CRITICAL): $(ECO_WORK)/critical_nets.sum
 	@rm -f $@
 	@CRITICAL_NETS=$@ CRITICAL_MARGIN=$(METAL_MARGIN) $(PNR) flow/critical_nets.tcl < /dev/null > $(ECO_WORK)/critical_nets.log 2>&1; \

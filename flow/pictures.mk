@@ -26,7 +26,7 @@ endif
 
 $(PICTURES_DIR)/route.sum: $(PICTURE_DEF) FORCE
 	@mkdir -p $(@D)
-	$(call content_sum,$(PICTURE_DEF) $(PICTURE_LEFS) flow/route_picture.tcl flow/kit.tcl,$(PICTURE_TOOLS) \
+	$(call content_sum,$(PICTURE_DEF) $(PICTURE_LEFS) $(call stage_reads,flow/route_picture.tcl),$(PICTURE_TOOLS) \
 	  def=$(PICTURE_DEF) width=$(PICTURE_WIDTH))
 
 # Spares that the metal-only ECO took, from its mapping

@@ -18,7 +18,7 @@ CLOCK_INSERTION_LIMIT ?=
 CLOCK_SKEW_LIMIT ?=
 export ROUTE_DIR PLACED_DB CLOCK_TRUNK
 
-ROUTE_COMMON := flow/corners.tcl $(FLOW_COMMON) $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
+ROUTE_COMMON := $(FLOW_COMMON) $(DESIGN_SDC) $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl)
 
 .PHONY: cts clock-tree grt route eco eco-inputs route-clean
 
@@ -41,7 +41,7 @@ define run_route_stage
 endef
 
 $(ROUTE_DIR)/cts.sum: $(PLACED_DB) FORCE | $(ROUTE_DIR)
-	$(call content_sum,$(PLACED_DB) flow/cts.tcl flow/clock_trunk.tcl flow/sram_clock.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) trunk=$(CLOCK_TRUNK))
+	$(call content_sum,$(PLACED_DB) $(call stage_reads,flow/cts.tcl) $(ROUTE_COMMON),$(PNR_SETTINGS) trunk=$(CLOCK_TRUNK))
 $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sum
 	$(call run_route_stage,cts)
 
@@ -54,12 +54,12 @@ clock-tree: $(ROUTE_DIR)/cts.odb
 	  test $$status -eq 0 && grep -q '^clock tree: PASS' $(ROUTE_DIR)/clock_tree.log
 
 $(ROUTE_DIR)/grt.sum: $(ROUTE_DIR)/cts.odb FORCE
-	$(call content_sum,$< flow/grt.tcl $(ROUTE_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(call stage_reads,flow/grt.tcl) $(ROUTE_COMMON),$(PNR_SETTINGS))
 $(ROUTE_DIR)/grt.odb: $(ROUTE_DIR)/grt.sum
 	$(call run_route_stage,grt)
 
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/grt.odb FORCE
-	$(call content_sum,$< flow/drt.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
+	$(call content_sum,$< $(call stage_reads,flow/drt.tcl) $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 	$(call run_route_stage,drt,$(PNR_ROUTE))
 
@@ -67,13 +67,13 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 SHIFT_SDC ?= constraints/shift.sdc
 export SHIFT_SDC
 $(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb FORCE
-	$(call content_sum,$< flow/eco.tcl flow/downsize.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
+	$(call content_sum,$< $(call stage_reads,flow/eco.tcl) $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
 	$(call run_route_stage,eco,$(PNR_ROUTE))
 
 ifeq ($(LAYOUT),fresh)
 $(ROUTE_DIR)/final.sum: $(ROUTE_DIR)/eco.odb FORCE
-	$(call content_sum,$< flow/shift_hold.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE) $(SHIFT_SDC))
+	$(call content_sum,$< $(call stage_reads,flow/shift_hold.tcl) $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE) $(SHIFT_SDC))
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sum
 	$(call run_route_stage,shift_hold,$(PNR_ROUTE))
 endif
@@ -88,7 +88,7 @@ eco-inputs:
 	$(call require_inputs,functional eco,ECO_START_DB ECO_PATCH,flow/functional_eco.tcl flow/spares.tcl)
 
 $(ROUTE_DIR)/final.sum: eco-inputs $(SYNTH_NETLIST) FORCE | $(ROUTE_DIR)
-	$(call content_sum,$(ECO_START_DB) $(ECO_PATCH) $(SYNTH_NETLIST) flow/functional_eco.tcl flow/spares.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
+	$(call content_sum,$(ECO_START_DB) $(ECO_PATCH) $(SYNTH_NETLIST) $(call stage_reads,flow/functional_eco.tcl) $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sum
 	$(check_patch_inputs)
 	$(call run_route_stage,functional_eco,$(PNR_ROUTE))
@@ -104,7 +104,7 @@ eco-inputs:
 	$(call require_inputs,metal eco,METAL_START_DB ECO_PATCH METAL_SPARE_MAP,flow/metal_eco.tcl)
 
 $(ROUTE_DIR)/final.sum: eco-inputs $(SYNTH_NETLIST) FORCE | $(ROUTE_DIR)
-	$(call content_sum,$(METAL_START_DB) $(ECO_PATCH) $(METAL_SPARE_MAP) $(SYNTH_NETLIST) flow/metal_eco.tcl $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
+	$(call content_sum,$(METAL_START_DB) $(ECO_PATCH) $(METAL_SPARE_MAP) $(SYNTH_NETLIST) $(call stage_reads,flow/metal_eco.tcl) $(ROUTE_COMMON),$(PNR_SETTINGS) $(PNR_ROUTE))
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sum
 	$(check_patch_inputs)
 	$(check_map_inputs)

@@ -25,7 +25,7 @@ gds: $(GDS)
 
 # Routed DEF and netlist, read back from the routed database
 $(ROUTE_DIR)/def.sum: $(ROUTE_DIR)/final.odb FORCE
-	$(call content_sum,$< flow/def.tcl,$(PNR_SETTINGS))
+	$(call content_sum,$< $(call stage_reads,flow/def.tcl),$(PNR_SETTINGS))
 $(ROUTED_DEF) $(ROUTED_NETLIST) &: $(ROUTE_DIR)/def.sum
 	@rm -f $(ROUTED_DEF) $(ROUTED_NETLIST)
 	@$(PNR) flow/def.tcl < /dev/null > $(ROUTE_DIR)/def.log 2>&1; status=$$?; \
@@ -191,8 +191,8 @@ endif
 
 # Time each corner in a session of its own, the slow one on max RC and the fast one on min RC. Setup and hold
 # slack below 0 fail the session.
-ROUTED_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) flow/routed_timing.tcl flow/endpoint_slack.tcl \
-  flow/control_nets.tcl $(ROUTED_CHECK_COMMON)
+ROUTED_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) $(call stage_reads,flow/routed_timing.tcl) \
+  $(ROUTED_CHECK_COMMON)
 
 $(ROUTED_CHECK_DIR)/timing.sum: $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) FORCE | $(ROUTED_CHECK_DIR)
 	$(call content_sum,$(ROUTED_TIMING_INPUTS),$(PNR_SETTINGS))

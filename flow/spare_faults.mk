@@ -21,7 +21,7 @@ SPARE_FAULTS_SPEF ?= $(SPARE_FAULTS_PARASITICS)/$(TOP_CELL)_max.spef
 
 $(SPARE_FAULTS_PARASITICS)/extract.sum: $(SPARE_FAULTS_DEF) FORCE
 	@mkdir -p $(@D)
-	$(call content_sum,$(SPARE_FAULTS_DEF) flow/extract.tcl flow/kit.tcl $(FLOW_KIT) $(EXTRACT_RULES), \
+	$(call content_sum,$(SPARE_FAULTS_DEF) $(call stage_reads,flow/extract.tcl) $(FLOW_KIT) $(EXTRACT_RULES), \
 	  $(shell $(OPENROAD) -version 2>/dev/null | tail -1))
 
 # The extraction script reads route.def from ROUTE_DIR, so the DEF is linked under that name

@@ -44,7 +44,7 @@ VIEWS_BLOCKED_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
 VIEWS_FREE_LAYERS := TopMetal2
 
 $(VIEWS_DIR)/abstract.sum: $(ROUTE_DIR)/final.odb FORCE | $(VIEWS_DIR)
-	$(call content_sum,$< flow/views.tcl $(FLOW_COMMON),$(PNR_SETTINGS))
+	$(call content_sum,$< $(call stage_reads,flow/views.tcl) $(FLOW_COMMON),$(PNR_SETTINGS))
 $(VIEWS_DIR)/abstract.lef $(VIEWS_DIR)/$(TOP_CELL).v &: $(VIEWS_DIR)/abstract.sum scripts/check_netlist.py
 	$(call run_view,abstract,$(VIEWS_DIR)/abstract.lef $(VIEWS_DIR)/$(TOP_CELL).v)
 	@$(PYTHON) scripts/check_netlist.py $(VIEWS_DIR)/$(TOP_CELL).v --top $(TOP_CELL)
@@ -64,7 +64,7 @@ check-netlist: $(VIEWS_DIR)/$(TOP_CELL).v
 endif
 
 # Constraints of each mode and the timing model of each corner, on the parasitics of the RC corners
-VIEWS_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) flow/views.tcl $(FLOW_COMMON) \
+VIEWS_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) $(call stage_reads,flow/views.tcl) $(FLOW_COMMON) \
   $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl) $(MODE_SDCS)
 VIEWS_SLOW_LIBS := $(filter %slow_1p08V_125C.lib,$(FLOW_KIT))
 VIEWS_FAST_LIBS := $(filter %fast_1p32V_m40C.lib %fast_1p32V_m55C.lib,$(FLOW_KIT))
