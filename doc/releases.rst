@@ -839,10 +839,6 @@ Open items
   that the alignment of the banks to the routing grid gave; it was not tuned (runs/45).
 - Release 4.0: a stall of the input in the covariance pass costs up to one 36-cycle frame, since each band has its
   frame position; the bench's workload has no stall, and the tile time with stalls was not measured.
-- Release 4.0: the stages' content sums hash the grade settings file that a release names, not the files that it
-  reads in turn (flow/grade_150_sp.tcl reads flow/grade_150_compact.tcl and flow/grade_150_lp.tcl), so a change
-  in one of those would not rerun release 4.0's (or 3.0's) layout stages by itself; releases 1.0 to 4.0 were
-  rebuilt from an empty build folder in run 47.
 - Release 4.0: its clock skew, 0.329 ns, and insertion delay, 2.464 ns, come from trees balanced to the FP32 unit's
   as before; the tree builder's report reads 0.603 ns with the derates on both sides, which the own check, without
   derates, does not.

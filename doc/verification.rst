@@ -249,6 +249,10 @@ Layout checks
      - A copy of eco/release-1.1/clamp_flag.eco whose recorded hash of the new synthesis differs from the netlist's
    * - scripts/eco_patch.py (``make eco-patch``)
      - Release 1.0's RTL given as the changed RTL (the RTL did not change)
+   * - Stage content sums (scripts/stage_reads.py, in every layout stage's sum)
+     - A settings file that sources ``[glob flow/*.tcl]``, one that sources a file that does not exist, and a
+       script that reads the grade settings with no value given for them: each fails with the line named, and
+       the first stopped release 4.0's floorplan stage in a scratch copy (runs/48_stage_sums.rst)
    * - Release copies and layouts (flow/release.mk, ``make release-sources`` and ``make release-1.0``)
      - A hash file with one digit changed, a release 1.1 patch whose context line differs from the tree, the tree's
        rtl/score.sv with one line added above the patch's hunks (taken at an offset of one line), and a copy
