@@ -101,6 +101,7 @@ endif
 -include flow/docs.mk
 -include flow/pictures.mk
 -include flow/release.mk
+-include flow/gaps.mk
 
 # The layout starts from the synthesized netlist; its last netlist and placed DEF feed the checks
 ifdef PNR_DIR
