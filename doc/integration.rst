@@ -250,6 +250,25 @@ accesses in turn, which doubles its cycle count; one that wrote through port a a
 in a cycle can use a write-through (read and write enables both high), which returns the new word. Entry and exit,
 with ``bist_en`` and ``bist_ack``, are unchanged.
 
+Input rate
+~~~~~~~~~~
+
+The specification allows 600,000 cycles for the workload tile (4,096 pixels, P = 4). With your source never idle
+and the sink always ready, release 3.0 takes 534,212 cycles and release 4.0 546,565, which leaves 65,788 and 53,435
+cycles for your source's gaps. Each cycle in which your source holds ``s_axis_tvalid`` low while
+``s_axis_tready`` is high costs one cycle, except in release 4.0's covariance pass, where the input waits for the
+lanes every other cycle and a gap costs nothing until a beat misses its frame position, and then costs 36 cycles.
+Your source must therefore keep the idle cycles while ``s_axis_tready`` is high, with 36 for each beat late in
+release 4.0's covariance pass, below 65,788 over the tile for release 3.0 and below 53,435 for release 4.0.
+
+With gaps at random, in the source gap bench's runs (interface specification of release 4.0, Covariance pass),
+release 3.0 met 600,000 cycles with the source idle in up to 14.4% of the cycles in which it held no beat (14.6%
+with a second seed), 11.1% of all the tile's cycles, and release 4.0 up to 13.7% (both seeds), 10.4% to 10.5% of
+all its cycles. One idle cycle
+after every 16 beats stayed within the limit in both releases (558,803 and 567,059 cycles), and one after every 4
+beats did not (628,463 and 628,526). A DMA that pauses for four cycles or more in release 4.0's covariance pass,
+or in short pauses close together, loses a frame for each beat that it makes late.
+
 Outline and keep-outs
 ---------------------
 

@@ -46,11 +46,78 @@ The pass runs in frames of 36 cycles. Beat b of a pixel (b = 0 to 15) enters the
 2b - 2 modulo 36, so that a pixel's beats take every other cycle and its last beat comes at position 28. A beat
 that is offered early waits in the input register, and ``s_axis_tready`` falls while it waits, so that with no
 backpressure the input takes one beat every two cycles and 16 beats in each frame. A beat that comes after its
-position waits for that position in the next frame: a stall on the input costs at most one frame. Between a
-pixel's beats, the lanes multiply the products of the pixel two frames earlier.
+position waits for that position in the next frame, so the pass takes 36 cycles more. Between a pixel's beats, the
+lanes multiply the products of the pixel two frames earlier.
 
 The FP32 phase starts 80 cycles after the last pixel's last beat is accepted (32 in release 3.0), once every
 lane's last covariance write has landed. A tile error in the covariance pass waits as long before its error word.
+
+Because the pass takes a beat at most every other cycle, the input register and its skid register hold the next
+beats while the lanes wait for their positions, and a pause of the source costs nothing as long as the next beat
+is in the input register by its position. A pause that lets a beat miss its position costs one frame, and every
+later beat of the pass moves with it. In every other pass, and in each pass of release 3.0, a cycle in which the
+source holds ``s_axis_tvalid`` low while ``s_axis_tready`` is high costs one cycle, and an idle cycle while
+``s_axis_tready`` is low costs nothing. In the bench's runs with source gaps (table below), a pause of three cycles
+after the same band of every pixel cost no frame, and a pause of four cycles cost one frame in every pixel.
+
+The table gives the workload tile (4,096 pixels, P = 4) with the sink always ready. A fixed pattern holds
+``s_axis_tvalid`` low for one cycle after every 16 or 4 beats taken. A random pattern holds it low with the given
+probability in each cycle in which no beat waits on the bus (seed 1), since a beat, once offered, stays until it is
+taken. Every result word matched the model's and the latency stayed 17 cycles in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Source
+     - Release 3.0, cycles
+     - Release 3.0, covariance pass lost
+     - Release 4.0, cycles
+     - Release 4.0, covariance pass lost
+   * - No gaps
+     - 534,212
+     - 0
+     - 546,565
+     - 0
+   * - Idle after every 16 beats
+     - 558,803
+     - 4,097
+     - 567,059
+     - 0
+   * - Idle after every 4 beats
+     - 628,463
+     - 12,290
+     - 628,526
+     - 0
+   * - Random, 1%
+     - 538,170
+     - 624
+     - 549,899
+     - 0
+   * - Random, 2%
+     - 542,164
+     - 1,263
+     - 553,254
+     - 0
+   * - Random, 5%
+     - 554,711
+     - 3,266
+     - 563,798
+     - 0
+   * - Random, 10%
+     - 577,205
+     - 7,022
+     - 583,004
+     - 468 (13 frames)
+
+Release 4.0 thus loses fewer cycles to gaps in its covariance pass than release 3.0, but starts 12,353 cycles
+closer to the 600,000 that the specification allows, mostly from the three extra cycles per pixel. With random
+gaps the workload tile finishes within 600,000 cycles up to 14.4% in release 3.0 (14.6% with seed 2) and up to
+13.7% in release 4.0 (both seeds). At 13.8% release 4.0 takes 600,406 cycles with seed 1, of which 1,620 are 45
+lost frames: as the rate rises, pauses of four cycles and more, and shorter pauses close together, become more
+frequent, and each one that makes a beat miss its position costs a whole frame. The full tables, with the cycles
+lost per idle cycle in each pass, are in Tile time with source gaps (doc/source_gaps.rst, made by ``make
+gap-table``).
 
 The iteration pass keeps 16 cycles per pixel, with its two band-sum reads and two writes a pixel, and the scoring
 pass keeps 18, with its two centering words read in successive cycles. With no backpressure, a 4,096-pixel tile

@@ -486,6 +486,36 @@ against eco/release-4.0/pin_order.txt, which scripts/pin_order.py derives from r
 pins. Sign-off's ``frozen`` check does not apply, since the ports differ, and the ``power-grid`` comparison does
 not apply to a grid derived anew.
 
+Source gaps
+~~~~~~~~~~~
+
+The source gap bench (tb/gaps/source_gaps_tb.sv) runs one tile case on a release copy's RTL with the sink always
+ready and the source idle by a fixed pattern (L idle cycles after every N beats) or at random with a given rate and
+seed, from its own generator. The source lowers ``s_axis_tvalid`` only in a cycle in which no beat waits on the bus,
+and drives random data, TUSER and TLAST while it is idle. Every result word and its TLAST are compared with the
+model's word in the case file, ``tile_done`` must come once, in the cycle after the TLAST word, no word may be
+missing or extra in the 100 cycles after it, and every pixel's latency must be exactly 17 cycles. A run fails on a
+mismatch, a case file of the wrong length, 300,000 cycles without a transfer or 5,000,000 cycles in all. It reports
+the tile time as the locked bench counts it and, for each pass, the cycles, the idle source cycles, those of them
+with ``s_axis_tready`` high, the longest pause and the beats. A pass owns the cycles after the previous pass's last
+beat is accepted, up to its own last beat, so the centroid update and the FP32 phase count in the pass that follows.
+
+``make gap-table`` runs the workload tile on releases 3.0 and 4.0 with seven patterns and searches, with seeds 1
+and 2, the highest random rate within 600,000 cycles, on a grid of 1% and then in steps of 0.1% (run 49, all 124
+runs bit-exact with latency 17). ``make gap-short RELEASE=4.0``, in CI, runs tile r3_p4 with five patterns and
+checks each pass against the table's rule: a cycle lost for each idle cycle with ``s_axis_tready`` high, to within
+the pass's longest pause, and in release 4.0's covariance pass (taken with the scoring pass that follows it) whole
+frames of 36 cycles, at most one for each such idle cycle. ``make gap-faults`` shows the short case failing on a
+rule that makes idle cycles free in the iteration passes, on a case file with one expected word changed and, for
+release 4.0, on a frame of 33 cycles.
+
+The bench applies no backpressure on the output, no reset, BIST, tile error or configuration reuse, and runs one
+tile a run. It runs in the simulator, not in sign-off's bench runs. The frame rule is loose (one frame for each
+idle cycle with ``s_axis_tready`` high, where the runs lost far fewer), because no count of pauses at the ports
+bounded the frames lost: whether a pause makes a beat late depends on the band at which it falls and on the pauses
+just before it, and a rule that only pauses of four cycles or more cost a frame failed on r3_p4 at 25%. The rates
+found hold for the seeds run, not for every sequence of pauses at that rate.
+
 Known weaknesses
 ----------------
 
