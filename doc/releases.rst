@@ -829,9 +829,12 @@ Open items
 - Release 4.0: sign-off's mutants catch 15 of 20 in control logic, against release 3.0's 17 (runs/44, runs/46).
   Three survivors are release 3.0's (``tile_start`` in ``first_of_tile``, proved invisible by ``make proofs``;
   lane 0's ``lb_enable`` without reset; the FP32 class base). Two are new draws that change no output, so no bench
-  run can catch them: lane 7's load enable of ``lb_pending_class`` stuck at 1 (the register then follows the
-  argmin's class, which changes only at frame position 32, so it holds the same value where it is read), and lane
-  6 taking a configuration beat as a pixel beat (argued for releases 1.x). Neither is proved by an own proof.
+  run can catch them: lane 7's load enable of ``lb_pending_class`` stuck at 1, and lane 6 taking a configuration
+  beat as a pixel beat. ``make proofs`` in release 4.0's copy proves both invisible at the outputs, each on a
+  guarantee proof of the original block's input stage, sequencer, argmin and lane (runs/50). Left open there: the
+  two guarantee proofs ``class_hold`` and ``beat_slot`` were not seen to fail on a faulty copy, ``config_beat``
+  ends UNKNOWN on its fault rather than with a trace, and it compares lane 6's distance only at the argmin's
+  strobe, which rests on reading the argmin's RTL.
 - Release 4.0: the FP32 phase's reads and writes of one bank in one cycle are counted by an assertion in every
   bench run (none) and follow from the unit's fixed bank offsets; there is no ordering logic, so a change of the
   FP32 sequence that made them meet would be found by the assertion, not handled.

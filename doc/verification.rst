@@ -179,6 +179,62 @@ left. The compare qualifications and assumptions are needed: ``fill_kept`` with 
 cycle fails at step 5, ``special_infinite`` without its assumption fails at step 15, and ``first_of_tile``
 without the band rule fails induction.
 
+Release 4.0's two new control survivors are proved invisible in its copy (eco/release-4.0/formal.patch), each in
+two parts. A guarantee proof reads the original RTL of the input stage, the sequencer and the argmin with the one
+lane, wired as at the top, with the other lanes, the banks, the divider, the FP32 unit, the score and the output
+FIFO cut to free inputs that change only after a clock edge, and proves a property of the lane's inputs. The mutant
+proof then takes exactly that property as an assumption. Reset is asserted at once and released at a clock edge,
+as the reset synchronizer releases it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Proof
+     - Property, and what is compared
+     - Engine, time in run 50
+   * - ``class_hold``
+     - Lane 7's class input equals ``lb_pending_class`` while a pixel is pending, except at the frame turn
+     - ABC ``pdr``, 12 s
+   * - ``pending_class``
+     - Lane 7's ``lb_pending_class`` loaded in every cycle: a miter of the lane and its mutated copy with every
+       input free and shared, assuming ``class_hold``; every output in every cycle, every register but five, and
+       the two class registers and three covariance addresses while the lane reads them
+     - ABC ``scorr`` and ``pdr``, 9 s
+   * - ``beat_slot``
+     - Lane 6 never has an open beat slot in a cycle that issues a score or covariance product
+     - ABC ``pdr``, 159 s (its own limit of 600 s)
+   * - ``stray_beat``
+     - After a configuration beat meets an open beat slot of lane 6, no slot opens until the band count clears,
+       and no argmin strobe comes while the stray product may be in the distance
+     - k-induction, depth 6, with a hand-written invariant, 4 s
+   * - ``config_beat``
+     - Lane 6 taking a configuration beat as a pixel beat: the original and the mutated top with every unit but
+       the input stage, the sequencer and the reset synchronizer cut to ports, assuming ``beat_slot`` and
+       ``stray_beat``; every register of the two tops and every pin of the cut units in every cycle
+     - k-induction, depth 6, with a hand-written invariant, 27 s
+
+In ``config_beat``, lane 6's inputs from each top feed a copy of lane 6 of its own, and the original copy's outputs
+go into both tops, which is exact while the two copies' outputs are equal, and that is asserted in every cycle. The
+invariant (formal/config_beat_props.sv) holds every other register of the two copies equal, lets the band count and
+the prefetched centroid differ only until the band count clears, the product kinds only by the stray product in
+its stage, and the distance only until a first band's product replaces it. The mutated copy's product stage takes
+the original copy's multiplier result, which is exact because the proof asserts equal operands whenever that copy
+issues a product. ``stray_beat``'s invariant ties the lane's beat enable and band count to the sequencer's, states
+the beat slot from the sequencer's band and frame position, and follows the stray beat through the error drain, the
+new packet or the BIST entry that it causes.
+
+``make proof-faults`` runs ``pending_class`` on lane 7 loading ``lb_run_class`` in every cycle as well, which fails
+at ABC frame 9 (the covariance address at the bank pins changes), and ``config_beat`` on lane 6 taking every open
+beat slot as a beat without ``head_valid``, which ends UNKNOWN: the base case holds to depth 6 and the induction step
+fails, as for ``first_of_tile``; a trace needs a configuration packet and a tile, several hundred cycles, and a hand
+run of ABC ``pdr`` found none in 22 minutes. That change does reach the outputs: the locked bench's random run
+(seed 1) on a copy with it fails on the first result words of rand_09. ``stray_beat`` with its stale mark set an
+edge early fails its induction step. ``class_hold`` and ``beat_slot`` were not seen to fail on a faulty copy; a
+deliberately wrong ``class_hold`` ran 15 minutes in ``pdr`` without an answer, since a trace needs the covariance
+pass. The proof compares lane 6's distance only at the argmin's strobe, because the argmin loads a distance only
+then, which was read from the RTL and is not proved.
+
 Layout checks
 -------------
 
