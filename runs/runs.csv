@@ -94,3 +94,4 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 48_stage_sums,ec78f25 (clean clone; scratch clones of dee2a08 and ec78f25),layout,-,-,-,-,-,-,stage sums follow every sourced file: a one-line change in flow/grade_150_lp.tcl reran release 4.0's floorplan stage after ec78f25 and not before; releases 1.0 to 4.0 rebuilt from an empty build folder equal to their hashes in 428 s
 49_source_gaps,c9077e6,bench,-,-,-,-,-,-,source gap bench on releases 3.0 and 4.0: 124 workload runs bit-exact latency 17; random 10% 577205 and 583004 cycles; highest random rate within 600000: 3.0 14.4% (seed 2 14.6%) 4.0 13.7% (both seeds); 4.0 misses at 13.8% (45 frames lost); gap-short and gap-faults passed
 50_sp_survivor_proofs,abd3738,formal,-,-,-,-,-,-,release 4.0 control survivors 95 (lane 7 pending class) and 107 (lane 6 configuration beat) proved invisible by guarantee and mutant proofs; proofs and proof-faults passed in 467 s; config_beat fault ends UNKNOWN (bench run on it fails); class_hold and beat_slot not seen to fail
+51_maintenance_ci,71f15d9 (clean clone),ci,-,-,-,-,-,-,CI 12 of 12 in 1437 s idle; formal 376 s with the five new proofs; releases 1.0 to 4.0 equal to their hashes after the maintenance commits with no stage rerun; signoff lock passed
