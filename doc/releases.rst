@@ -831,8 +831,8 @@ Open items
   lane 0's ``lb_enable`` without reset; the FP32 class base). Two are new draws that change no output, so no bench
   run can catch them: lane 7's load enable of ``lb_pending_class`` stuck at 1, and lane 6 taking a configuration
   beat as a pixel beat. ``make proofs`` in release 4.0's copy proves both invisible at the outputs, each on a
-  guarantee proof of the original block's input stage, sequencer, argmin and lane (runs/50). Left open there: the
-  two guarantee proofs ``class_hold`` and ``beat_slot`` were not seen to fail on a faulty copy, ``config_beat``
+  guarantee proof of the original block's input stage, sequencer, argmin and lane (runs/50, abd3738). Left open
+  there: the two guarantee proofs ``class_hold`` and ``beat_slot`` were not seen to fail on a faulty copy, ``config_beat``
   ends UNKNOWN on its fault rather than with a trace, and it compares lane 6's distance only at the argmin's
   strobe, which rests on reading the argmin's RTL.
 - Release 4.0: the FP32 phase's reads and writes of one bank in one cycle are counted by an assertion in every
@@ -843,7 +843,7 @@ Open items
 - Release 4.0: with the source idle at random, the workload tile stays within 600,000 cycles up to a rate of 13.7%,
   against 14.4% for release 3.0 (seed 1; 14.6% with seed 2), because it starts 12,353 cycles closer to the limit
   and a beat that misses its frame position costs a whole frame (45 frames at 13.8%). The source gap bench applies
-  no output backpressure, reset or tile error with the gaps, and its frame rule is loose (runs/49).
+  no output backpressure, reset or tile error with the gaps, and its frame rule is loose (runs/49, c9077e6).
 - Release 4.0: its clock skew, 0.329 ns, and insertion delay, 2.464 ns, come from trees balanced to the FP32 unit's
   as before; the tree builder's report reads 0.603 ns with the derates on both sides, which the own check, without
   derates, does not.
