@@ -123,6 +123,27 @@ foreach line [split $setup_report "\n"] {
 if {$tied_clock_pins} {
     puts "check_constraints: note: $tied_clock_pins unclocked clock pins of spare flip-flops, every input tied, no load"
 }
+
+# Timed endpoints of the ports in CHECK_TIMED_PORTS, one path each. A port under case analysis reaches none, which
+# this mode alone may allow; the caller fails a port that no mode times.
+if {[info exists env(CHECK_TIMED_PORTS)]} {
+    foreach name $env(CHECK_TIMED_PORTS) {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} {
+            puts "check_constraints: FAIL timed port $name: no such port"
+            incr findings
+            continue
+        }
+        set endpoints [dict create]
+        foreach delay {max min} {
+            foreach path [find_timing_paths -from $port -path_delay $delay -group_path_count 1000000 \
+                              -endpoint_path_count 1] {
+                dict set endpoints [get_full_name [get_property $path endpoint]] 1
+            }
+        }
+        puts "check_constraints: timed port $name: [dict size $endpoints] endpoints"
+    }
+}
 if {$findings} {
     puts "check_constraints: FAIL $findings findings in $sdc"
     exit 1
