@@ -69,7 +69,7 @@ SRAM_FAST_LIB := $(word 5,$(SRAM_VIEWS))
 SRAM_MODELS := $(wordlist 6,7,$(SRAM_VIEWS))
 export SRAM_CELL SRAM_LEF SRAM_GDS SRAM_SLOW_LIB SRAM_FAST_LIB SRAM_MODELS
 
-.PHONY: synth equivalence early bench ci check-constraints check-cases FORCE
+.PHONY: synth equivalence early bench ci check-constraints constraint-faults check-cases FORCE
 .DELETE_ON_ERROR:
 
 # Rewrite a stage's content sum only when its inputs' content or settings change: $(call content_sum,FILES,SETTINGS)
@@ -121,15 +121,49 @@ synth: $(SYNTH_NETLIST)
 
 equivalence: $(EQUIVALENCE_PASS)
 
-# Constraints of every mode read clean on the placed design
+# Constraints of every mode read clean on the placed design, and each port of TIMED_PORTS reaches a timed endpoint
+# in some mode. scan_en changes between shift and capture in every scan pattern, so a mode must time it.
+TIMED_PORTS := scan_en
 check-constraints: $(CHECKED_DESIGN)
-	@mkdir -p $(BUILD)/constraints
-	@for sdc in $(MODE_SDCS); do \
-	  log=$(BUILD)/constraints/$$(basename $$sdc .sdc).log; \
-	  $(call check_constraints,$(CHECKED_DESIGN),$$sdc) > $$log 2>&1; status=$$?; \
+	@$(call check_modes,$(CHECKED_DESIGN),$(MODE_SDCS),$(BUILD)/constraints,check-constraints)
+
+# $(call check_modes,DESIGN,SDCS,FOLDER,LABEL): each mode's check, then the timed ports over all modes
+define check_modes
+	mkdir -p $(3); \
+	for sdc in $(2); do \
+	  log=$(3)/$$(basename $$sdc .sdc).log; \
+	  CHECK_TIMED_PORTS='$(TIMED_PORTS)' $(call check_constraints,$(1),$$sdc) > $$log 2>&1; status=$$?; \
 	  grep '^check_constraints:' $$log; \
-	  test $$status -eq 0 || { echo "check-constraints: FAIL on $$sdc, log $$log"; exit 1; }; \
-	done
+	  test $$status -eq 0 || { echo "$(4): FAIL on $$sdc, log $$log"; exit 1; }; \
+	done; \
+	for port in $(TIMED_PORTS); do \
+	  for sdc in $(2); do \
+	    log=$(3)/$$(basename $$sdc .sdc).log; \
+	    grep -qE "^check_constraints: timed port $$port: [0-9]+ endpoints$$" $$log || \
+	      { echo "$(4): FAIL, no count of $$port's timed endpoints in $$log"; exit 1; }; \
+	  done; \
+	  if ! cat $(foreach sdc,$(2),$(3)/$(basename $(notdir $(sdc))).log) | \
+	      grep -qE "^check_constraints: timed port $$port: [1-9][0-9]* endpoints$$"; then \
+	    echo "$(4): FAIL, $$port reaches no timed endpoint in any mode"; exit 1; \
+	  fi; \
+	done; \
+	echo "$(4): PASS, $(TIMED_PORTS) timed in some mode"
+endef
+
+# The same check on a copy of the constraints whose shift mode holds scan_en at 1 must fail
+CONSTRAINT_FAULTS_DIR := $(BUILD)/constraints/faults
+constraint-faults: $(CHECKED_DESIGN)
+	@rm -rf $(CONSTRAINT_FAULTS_DIR) && mkdir -p $(CONSTRAINT_FAULTS_DIR)
+	@cp -r constraints $(CONSTRAINT_FAULTS_DIR)/
+	@sed -i '0,/^source /s//set_case_analysis 1 [get_ports scan_en]\n&/' $(CONSTRAINT_FAULTS_DIR)/$(SHIFT_SDC)
+	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(CONSTRAINT_FAULTS_DIR)/$(SHIFT_SDC) || \
+	  { echo "constraint-faults: FAIL, the faulty copy of $(SHIFT_SDC) was not made"; exit 1; }
+	@( $(call check_modes,$(CHECKED_DESIGN),$(addprefix $(CONSTRAINT_FAULTS_DIR)/,$(MODE_SDCS)),$(CONSTRAINT_FAULTS_DIR)/logs,check-constraints) ) \
+	  > $(CONSTRAINT_FAULTS_DIR)/check.log 2>&1; status=$$?; \
+	  grep -E '^check-constraints:|timed port' $(CONSTRAINT_FAULTS_DIR)/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^check-constraints: FAIL, scan_en reaches no timed endpoint in any mode$$' \
+	      $(CONSTRAINT_FAULTS_DIR)/check.log; then echo "constraint-faults: PASS, scan_en held in every mode: seen"; \
+	  else echo "constraint-faults: FAIL, scan_en held in every mode: not seen (exit $$status)"; exit 1; fi
 
 # Early sign-off of the constraints and taps of this tree's placed design
 EARLY_DIR := $(BUILD)/early
@@ -241,7 +275,7 @@ check-cases:
 ci: bench ci-flow
 	@echo "ci: PASS"
 
-ci-flow: synth $(CI_LAYOUT) check-constraints equivalence early ci-gatesim
+ci-flow: synth $(CI_LAYOUT) check-constraints constraint-faults equivalence early ci-gatesim
 	@echo "ci-flow: PASS"
 
 # Scan shift and reset simulations of the placed netlist, and their runs on faulty copies
