@@ -1,9 +1,10 @@
 # Scan enable tree
 
-# The scan enable reaches every flop and clock gate, over 7,000 pins, and is timed only in shift at 25 MHz. Once
-# the cells are placed, every eight pins in order along rows of scan_enable_row um get a buffer, every eight of
-# those buffers along rows twice as high another, and so on up to the port, so that every net of the tree keeps to
-# the library's fanout limit of eight with short wires. Repair then leaves the tree as it is.
+# The scan enable reaches every flop and clock gate, over 7,000 pins, and is timed in shift mode at 25 MHz, with
+# that mode's input budget, from the pin to each of them. Once the cells are placed, every eight pins in order
+# along rows of scan_enable_row um get a buffer, every eight of those buffers along rows twice as high another, and
+# so on up to the port, so that every net of the tree keeps to the library's fanout limit of eight with short
+# wires. Repair then leaves the tree as it is.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
