@@ -197,12 +197,13 @@ ROUTED_TIMING_INPUTS = $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) $(call stage_reads,
 $(ROUTED_CHECK_DIR)/timing.sum: $(ROUTE_DIR)/final.odb $(VIEWS_SPEFS) FORCE | $(ROUTED_CHECK_DIR)
 	$(call content_sum,$(ROUTED_TIMING_INPUTS),$(PNR_SETTINGS))
 
-# Run the routed timing of one corner and insist on its files: $(call routed_timing,CORNER,RC,FILES)
+# Run the routed timing of one corner and insist on its files: $(call routed_timing,CORNER,RC,FILES,MODE)
 define routed_timing
 	@rm -f $(3)
 	@ROUTED_CORNER=$(1) ROUTED_SPEF=$(VIEWS_DIR)/$(TOP_CELL)_$(2).spef ROUTED_CHECK_DIR=$(ROUTED_CHECK_DIR) \
-	  $(PNR) flow/routed_timing.tcl < /dev/null > $(ROUTED_CHECK_DIR)/timing_$(1).log 2>&1; status=$$?; \
-	  grep -E '^(routed timing:|rc corners:|Error|\[ERROR)' $(ROUTED_CHECK_DIR)/timing_$(1).log; \
+	  ROUTED_MODE=$(or $(4),func) $(if $(filter shift,$(4)),ROUTED_WINDOW_PORTS='$(TIMED_PORTS)') \
+	  $(PNR) flow/routed_timing.tcl < /dev/null > $(ROUTED_CHECK_DIR)/timing_$(if $(4),$(4)_)$(1).log 2>&1; status=$$?; \
+	  grep -E '^(routed timing:|rc corners:|Error|\[ERROR)' $(ROUTED_CHECK_DIR)/timing_$(if $(4),$(4)_)$(1).log; \
 	  test $$status -eq 0 $(foreach file,$(3),-a -s $(file))
 endef
 
@@ -212,7 +213,13 @@ $(ROUTED_ENDPOINTS) $(ROUTED_CONTROL) $(ROUTED_WORST_PATHS) $(ROUTED_CHECK_DIR)/
 $(ROUTED_CHECK_DIR)/timing_fast.rpt: $(ROUTED_CHECK_DIR)/timing.sum
 	$(call routed_timing,fast,min,$@)
 
-routed-timing: $(VIEWS_STAGES) $(ROUTED_CHECK_DIR)/timing_slow.rpt $(ROUTED_CHECK_DIR)/timing_fast.rpt
+# Scan shift at both corners, with the window of each timed port (TIMED_PORTS)
+$(ROUTED_CHECK_DIR)/timing_shift_slow.rpt: $(ROUTED_CHECK_DIR)/timing.sum
+	$(call routed_timing,slow,max,$@,shift)
+$(ROUTED_CHECK_DIR)/timing_shift_fast.rpt: $(ROUTED_CHECK_DIR)/timing.sum
+	$(call routed_timing,fast,min,$@,shift)
+
+routed-timing: $(VIEWS_STAGES) $(addprefix $(ROUTED_CHECK_DIR)/timing_,slow.rpt fast.rpt shift_slow.rpt shift_fast.rpt)
 	@grep -E '^(Worst setup slack of each stage|tightest|FAIL|stage report:)|FLAG$$' $(VIEWS_STAGES)
 	@tail -1 $(VIEWS_STAGES) | grep -qx 'stage report: PASS'
 
