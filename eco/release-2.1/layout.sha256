@@ -1,3 +1,3 @@
 # Release 2.1: routed DEF and GDS of the 150 MHz grade with register clock gates, as make builds them in the release's copy
-bd94ce7a90491521adbabb08eb479a647acec17b1f56b5cb69cff4e27848e92a  build/route/route.def
-aea0d5f4caeb82a7af00c335e44ab1cedbc4371c60a03310bba73393ddc61c97  build/route/edelweiss_mfd.gds
+57974ce1916cf1589be8208fd6111b53473126e6223931216402b06f5d082ec7  build/route/route.def
+a89ec4c4ca4901fcc2831e9fe9743229c0846e281c5a1c6b56ce2edda954f143  build/route/edelweiss_mfd.gds
