@@ -430,9 +430,9 @@ Port budgets
 ------------
 
 Every stream, result, scan and BIST port has a buffer at its pin and meets a register inside the macro, except
-``s_axis_tdata[15:12]``, which reach no gate. ``rst_n`` and ``test_mode`` go to the reset synchronizer and
-``scan_en`` to the clock gates and scan flip-flops, and the constraints hold these three at fixed values in each
-mode. The budgets count from the mean clock arrival at the macro's registers, not from the ``clk`` pin. An input
+``s_axis_tdata[15:12]``, which reach no gate. ``rst_n`` and ``test_mode`` go to the reset synchronizer, and the
+constraints hold them at fixed values in each mode. ``scan_en`` goes to the clock gates and scan flip-flops. It is
+held at 0 in ``func`` and timed in ``shift`` with that mode's budgets (section Scan). The budgets count from the mean clock arrival at the macro's registers, not from the ``clk`` pin. An input
 may change no earlier than the clock edge at the registers and must be settled by the input delay after it. An
 output is valid at its pin by the period less the output delay, and holds until the next edge at the registers.
 
@@ -448,7 +448,7 @@ output is valid at its pin by the period less the output delay, and holds until 
      - 40 ns (25 MHz)
    * - Case analysis
      - ``scan_en`` = 0, ``test_mode`` = 0
-     - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1
+     - ``test_mode`` = 1, ``rst_n`` = 1
    * - Input delay, max / min
      - 3.2 / 0 ns
      - 18.0 / 0 ns (45% of the period)

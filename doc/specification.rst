@@ -1150,7 +1150,7 @@ Clocks, resets and modes
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - 40 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1, ``rst_n`` = 1; ``scan_en`` timed as an input
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``. ``test_mode`` selects ``rst_n``
 directly. Each lane and the FP32 unit have their own clock gate, whose test enable is ``scan_en``. The SRAMs,

@@ -248,6 +248,9 @@ Layout checks
      - An SDC that names a port that does not exist, and one without the BIST budgets; on the hand-off
        netlist of release 1.1, a copy with ``u_score.push_data[28]``'s clock pin on an undriven net fails, while
        the spare flip-flops, whose clock pins are on tie nets, are counted in a note
+   * - Timed ports in ``make check-constraints``
+     - The constraints of c9e9525, which held ``scan_en`` in both modes (run 52), and in every CI run
+       (``make constraint-faults``) a copy whose ``shift`` holds ``scan_en`` at 1: no mode times the port
    * - Equivalence (tools/, make equivalence)
      - A netlist with one gate swapped
    * - scripts/check_floorplan.py
@@ -349,7 +352,8 @@ cell views that sign-off reads.
    * - Check
      - Content
    * - ``routed-timing``
-     - Setup and hold slack of every path group at both corners, each 0 or better, and the per-stage slack
+     - Setup and hold slack of every path group at both corners in ``func`` and in ``shift``, each 0 or better,
+       with the window of ``scan_en`` in ``shift`` (integration notes, Scan), and the per-stage slack
        report at the slow corner on max RC (build/views/edelweiss_mfd_stages.rpt), whose stages must lie within
        1.5 ns of the tightest. The report also lists every lane copy of the broadcast control with its loads,
        tree delay and slack at placement and on the routed design, and the control registers among the worst
