@@ -11,6 +11,8 @@ GAPS_DIR := $(BUILD)/gaps
 GAP_RELEASES := 3.0 4.0
 GAP_TABLE := doc/source_gaps.rst
 GAP_JOBS ?= 4
+GAP_SEEDS ?= 16
+GAP_GRID ?= 13:16:1
 GAP_TABLE_OPTIONS ?=
 GAP_SHORT_OPTIONS ?=
 GAP_CELL_MODELS := $(filter-out $(SRAM_MODELS),$(GATESIM_MODELS))
@@ -22,10 +24,11 @@ GAP_RUNNER = $(PYTHON) scripts/source_gaps.py
 # Runs of one thread each, four side by side
 gap-table gap-short gap-faults: RTL_SIM_THREADS := 1
 
-# Every pattern on the workload tile of each release, and the highest random rate within the limit
+# Every pattern on the workload tile of each release, and the highest random rate that every seed holds
 gap-table: $(foreach release,$(GAP_RELEASES),$(RELEASE_DIR)/$(release)/design.json)
 	$(GAP_RUNNER) table --simulator "$(GAP_SIM)" --models $(GAP_CELL_MODELS) --releases $(GAP_RELEASES) \
-	  --jobs $(GAP_JOBS) --out $(GAPS_DIR)/table --table $(GAP_TABLE) $(GAP_TABLE_OPTIONS)
+	  --jobs $(GAP_JOBS) --seeds $(GAP_SEEDS) --coarse $(GAP_GRID) --out $(GAPS_DIR)/table --table $(GAP_TABLE) \
+	  $(GAP_TABLE_OPTIONS)
 
 # A small tile with gaps on the selected release, bit-exact and within the table's rule
 gap-short: $(RELEASE_DIR)/$(RELEASE)/design.json
