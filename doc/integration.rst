@@ -14,13 +14,14 @@ Release 1.1's sign-off, run 20, gave the same slack, clock latency and skew, and
 drop is given beside run 16's. The port slack table and the clock arrival tables were not taken again on release
 1.1, whose clock tree and placed cells are release 1.0's. The pin tables are generated from the routed layout and name the files that they were taken from.
 
-Release 1.2 sets bit 30 of the error word when the tile error was a configuration beat in a tile, so that the
-error word reads 0x50000000 after that error and 0x10000000 after the other four (interface specification, Tile
-errors). That beat was taken as the first beat of a new configuration packet, so after 0x50000000 your DMA must
-send the remaining 144 beats of that packet, and after 0x10000000 a whole packet, before it sends the tile again.
-Bit 30 is 0 on every result word. Release 1.2 is a metal-only ECO on release 1.1's layout (Spare cells): no cell,
-filler or layer below Metal1 or above Metal5 differs from release 1.1, so the abstract, pins and supply are
-unchanged. Its timing views are rebuilt from its layout.
+Release 1.2 sets bit 30 of the error word when the tile error was a configuration beat in a tile, so that the error
+word reads 0x50000000 after that error and 0x10000000 after the other four (interface specification, Tile errors).
+That beat is taken as the first beat of a new configuration packet, which the 144 beats after it complete,
+including any that the block accepted before the error word. So after 0x50000000 your DMA completes that packet,
+and after 0x10000000 it sends a whole packet, before it sends the tile again. Bit 30 is 0 on every result word.
+Release 1.2 is a metal-only ECO on release 1.1's layout (Spare cells): no cell, filler or layer below Metal1 or
+above Metal5 differs from release 1.1, so the abstract, pins and supply are unchanged. Its timing views are rebuilt
+from its layout.
 
 150 MHz grade
 -------------
@@ -261,13 +262,13 @@ lanes every other cycle and a gap costs nothing until a beat misses its frame po
 Your source must therefore keep the idle cycles while ``s_axis_tready`` is high, with 36 for each beat late in
 release 4.0's covariance pass, below 65,788 over the tile for release 3.0 and below 53,435 for release 4.0.
 
-With gaps at random, in the source gap bench's runs (interface specification of release 4.0, Covariance pass),
-release 3.0 met 600,000 cycles with the source idle in up to 14.4% of the cycles in which it held no beat (14.6%
-with a second seed), 11.1% of all the tile's cycles, and release 4.0 up to 13.7% (both seeds), 10.4% to 10.5% of
-all its cycles. One idle cycle
-after every 16 beats stayed within the limit in both releases (558,803 and 567,059 cycles), and one after every 4
-beats did not (628,463 and 628,526). A DMA that pauses for four cycles or more in release 4.0's covariance pass,
-or in short pauses close together, loses a frame for each beat that it makes late.
+With gaps at random, in the source gap bench's runs over 16 seeds (interface specification of release 4.0,
+Covariance pass), every seed met 600,000 cycles in release 3.0 with the source idle in up to 14.4% of the cycles in
+which it held no beat, 11.0% to 11.1% of all the tile's cycles, and in release 4.0 up to 13.6%, 10.3% to 10.4% of
+all its cycles (run 53). At 13.7% one seed took release 4.0 to 600,039 cycles. One idle cycle after every 16 beats
+stayed within the limit in both releases (558,803 and 567,059 cycles), and one after every 4 beats did not (628,463
+and 628,526). A DMA that pauses for four cycles or more in release 4.0's covariance pass, or in short pauses close
+together, loses a frame for each beat that it makes late.
 
 Outline and keep-outs
 ---------------------
@@ -557,12 +558,12 @@ SRAM BIST access
 ----------------
 
 A chip-level BIST controller reaches the eight SRAMs through registered ports on the south edge, clocked by ``clk``
-with the budgets of ``func``. Raise ``bist_en`` and wait for ``bist_ack``, which rises at most 9 edges after entry
-begins. A tile in progress runs to its ``tile_done`` first. While ``bist_ack`` is high, ``bist_sel`` selects one
-bank, and the A and B port signals act on its ports A and B. A write is done one edge after its request is sampled,
-and a read's word is seen on ``bist_a_dout`` or ``bist_b_dout`` four edges after it. To leave, drop ``bist_en`` and
-keep it low until ``bist_ack`` has fallen, then send a configuration packet before the next tile. The interface
-specification, section SRAM BIST access, gives the exact cycles and the bank map.
+with the budgets of ``func``. Raise ``bist_en`` and keep it high until ``bist_ack`` rises, at most 9 edges after
+entry begins. A tile in progress runs to its ``tile_done`` first. While ``bist_ack`` is high, ``bist_sel`` selects
+one bank, and the A and B port signals act on its ports A and B. A write is done one edge after its request is
+sampled, and a read's word is seen on ``bist_a_dout`` or ``bist_b_dout`` four edges after it. To leave, drop
+``bist_en`` and keep it low until ``bist_ack`` has fallen, then send a configuration packet before the next tile.
+The interface specification, section SRAM BIST access, gives the exact cycles and the bank map.
 
 Spare cells
 -----------

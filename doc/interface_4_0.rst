@@ -53,12 +53,12 @@ The FP32 phase starts 80 cycles after the last pixel's last beat is accepted (32
 lane's last covariance write has landed. A tile error in the covariance pass waits as long before its error word.
 
 Because the pass takes a beat at most every other cycle, the input register and its skid register hold the next
-beats while the lanes wait for their positions, and a pause of the source costs nothing as long as the next beat
-is in the input register by its position. A pause that lets a beat miss its position costs one frame, and every
-later beat of the pass moves with it. In every other pass, and in each pass of release 3.0, a cycle in which the
-source holds ``s_axis_tvalid`` low while ``s_axis_tready`` is high costs one cycle, and an idle cycle while
-``s_axis_tready`` is low costs nothing. In the bench's runs with source gaps (table below), a pause of three cycles
-after the same band of every pixel cost no frame, and a pause of four cycles cost one frame in every pixel.
+beats while the lanes wait for their positions, and a pause of the source costs nothing as long as the next beat is
+in the input register by its position. A pause that lets a beat miss its position costs one frame, and every later
+beat of the pass moves with it. In every other pass, and in each pass of release 3.0, a cycle in which the source
+holds ``s_axis_tvalid`` low while ``s_axis_tready`` is high costs one cycle, and an idle cycle while
+``s_axis_tready`` is low costs nothing. With the source otherwise never idle, a pause of up to three cycles after
+any beat costs no frame, and a pause of L cycles costs at most (L - 3) / 36 frames, rounded up (run 53).
 
 The table gives the workload tile (4,096 pixels, P = 4) with the sink always ready. A fixed pattern holds
 ``s_axis_tvalid`` low for one cycle after every 16 or 4 beats taken. A random pattern holds it low with the given
@@ -112,12 +112,12 @@ taken. Every result word matched the model's and the latency stayed 17 cycles in
 
 Release 4.0 thus loses fewer cycles to gaps in its covariance pass than release 3.0, but starts 12,353 cycles
 closer to the 600,000 that the specification allows, mostly from the three extra cycles per pixel. With random
-gaps the workload tile finishes within 600,000 cycles up to 14.4% in release 3.0 (14.6% with seed 2) and up to
-13.7% in release 4.0 (both seeds). At 13.8% release 4.0 takes 600,406 cycles with seed 1, of which 1,620 are 45
-lost frames: as the rate rises, pauses of four cycles and more, and shorter pauses close together, become more
-frequent, and each one that makes a beat miss its position costs a whole frame. The full tables, with the cycles
-lost per idle cycle in each pass, are in Tile time with source gaps (doc/source_gaps.rst, made by ``make
-gap-table``).
+gaps, each of 16 seeds keeps the workload tile within 600,000 cycles up to 14.4% in release 3.0 and up to 13.6% in
+release 4.0 (run 53). Each seed's own highest rate in release 4.0 lies between 13.6% and 13.8%, and at 13.7% seed
+10 takes 600,039 cycles. At 13.8% release 4.0 takes 600,406 cycles with seed 1, of which 1,620 are 45 lost frames:
+as the rate rises, pauses of four cycles and more, and shorter pauses close together, become more frequent, and
+each one that makes a beat miss its position costs a whole frame. The full tables, with the cycles lost per idle
+cycle in each pass, are in Tile time with source gaps (doc/source_gaps.rst, made by ``make gap-table``).
 
 The iteration pass keeps 16 cycles per pixel, with its two band-sum reads and two writes a pixel, and the scoring
 pass keeps 18, with its two centering words read in successive cycles. With no backpressure, a 4,096-pixel tile
@@ -129,10 +129,10 @@ SRAM BIST access
 
 While ``bist_ack`` is high, ``bist_sel`` selects one bank, and the BIST port acts on its one port. A write sampled
 at edge k is done at edge k + 1. A read sampled at edge k returns its word on ``bist_a_dout`` after edge k + 3
-(seen at edge k + 4), and the output holds it until the next read returns. A read sampled at least one edge after
-a write to the same word returns the new word, and write-through (read and write enables both high) returns the
-new word. Entry, exit, the guard cycles with every memory enable low and the need for a new configuration packet
-after a session are as in release 3.0.
+(seen at edge k + 4), and the output holds it until the next read returns or reset clears it. A read sampled at
+least one edge after a write to the same word returns the new word, and write-through (read and write enables both
+high) returns the new word. Entry, exit, the guard cycles with every memory enable low and the need for a new
+configuration packet after a session are as in release 3.0.
 
 A BIST controller that drove both ports in one cycle must now make the two accesses one after the other. The
 functional logic never raises the read and write enables of a bank together.

@@ -840,10 +840,12 @@ Open items
   FP32 sequence that made them meet would be found by the assertion, not handled.
 - Release 4.0: the rows floorplan was tried once, with lanes as wide as their banks and a south passage of 75.6 um
   that the alignment of the banks to the routing grid gave; it was not tuned (runs/45).
-- Release 4.0: with the source idle at random, the workload tile stays within 600,000 cycles up to a rate of 13.7%,
-  against 14.4% for release 3.0 (seed 1; 14.6% with seed 2), because it starts 12,353 cycles closer to the limit
-  and a beat that misses its frame position costs a whole frame (45 frames at 13.8%). The source gap bench applies
-  no output backpressure, reset or tile error with the gaps, and its frame rule is loose (runs/49, c9077e6).
+- Release 4.0: with the source idle at random, each of 16 seeds keeps the workload tile within 600,000 cycles up to
+  a rate of 13.6%, against 14.4% for release 3.0 (runs/53, c9e9525), because it starts 12,353 cycles closer to the
+  limit and a beat that misses its frame position costs a whole frame (45 frames at 13.8% with seed 1, runs/49).
+  The seeds' own highest rates lie between 13.6% and 13.8%, and at 13.7% seed 10 takes 600,039 cycles, so the
+  figure holds for the seeds run, not for every idle pattern at that rate. The source gap bench applies no output
+  backpressure, reset or tile error with the gaps, and its frame rule is loose (runs/49, c9077e6).
 - Release 4.0: its clock skew, 0.329 ns, and insertion delay, 2.464 ns, come from trees balanced to the FP32 unit's
   as before; the tree builder's report reads 0.603 ns with the derates on both sides, which the own check, without
   derates, does not.

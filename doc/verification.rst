@@ -560,14 +560,15 @@ the tile time as the locked bench counts it and, for each pass, the cycles, the 
 with ``s_axis_tready`` high, the longest pause and the beats. A pass owns the cycles after the previous pass's last
 beat is accepted, up to its own last beat, so the centroid update and the FP32 phase count in the pass that follows.
 
-``make gap-table`` runs the workload tile on releases 3.0 and 4.0 with seven patterns and searches, with seeds 1
-and 2, the highest random rate within 600,000 cycles, on a grid of 1% and then in steps of 0.1% (run 49, all 124
-runs bit-exact with latency 17). ``make gap-short RELEASE=4.0``, in CI, runs tile r3_p4 with five patterns and
-checks each pass against the table's rule: a cycle lost for each idle cycle with ``s_axis_tready`` high, to within
-the pass's longest pause, and in release 4.0's covariance pass (taken with the scoring pass that follows it) whole
-frames of 36 cycles, at most one for each such idle cycle. ``make gap-faults`` shows the short case failing on a
-rule that makes idle cycles free in the iteration passes, on a case file with one expected word changed and, for
-release 4.0, on a frame of 33 cycles.
+``make gap-table`` runs the workload tile on releases 3.0 and 4.0 with seven patterns and searches, with each of 16
+seeds (``GAP_SEEDS``), the highest random rate within 600,000 cycles, on a grid of 1% from 13% to 16%
+(``GAP_GRID``) and then in steps of 0.1%. Its figure is the highest rate of the grid that every seed holds, and
+every seed is run at it (run 53, all 432 runs bit-exact with latency 17, 88 minutes with three runs side by side).
+``make gap-short RELEASE=4.0``, in CI, runs tile r3_p4 with five patterns and checks each pass against the table's
+rule: a cycle lost for each idle cycle with ``s_axis_tready`` high, to within the pass's longest pause, and in
+release 4.0's covariance pass (taken with the scoring pass that follows it) whole frames of 36 cycles, at most one
+for each such idle cycle. ``make gap-faults`` shows the short case failing on a rule that makes idle cycles free in
+the iteration passes, on a case file with one expected word changed and, for release 4.0, on a frame of 33 cycles.
 
 The bench applies no backpressure on the output, no reset, BIST, tile error or configuration reuse, and runs one
 tile a run. It runs in the simulator, not in sign-off's bench runs. The frame rule is loose (one frame for each

@@ -95,3 +95,5 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 49_source_gaps,c9077e6,bench,-,-,-,-,-,-,source gap bench on releases 3.0 and 4.0: 124 workload runs bit-exact latency 17; random 10% 577205 and 583004 cycles; highest random rate within 600000: 3.0 14.4% (seed 2 14.6%) 4.0 13.7% (both seeds); 4.0 misses at 13.8% (45 frames lost); gap-short and gap-faults passed
 50_sp_survivor_proofs,abd3738,formal,-,-,-,-,-,-,release 4.0 control survivors 95 (lane 7 pending class) and 107 (lane 6 configuration beat) proved invisible by guarantee and mutant proofs; proofs and proof-faults passed in 467 s; config_beat fault ends UNKNOWN (bench run on it fails); class_hold and beat_slot not seen to fail
 51_maintenance_ci,71f15d9 (clean clone),ci,-,-,-,-,-,-,CI 12 of 12 in 1437 s idle; formal 376 s with the five new proofs; releases 1.0 to 4.0 equal to their hashes after the maintenance commits with no stage rerun; signoff lock passed
+52_scan_enable_timing,c9e9525 (layouts) + 39aa779 (constraints),signoff slack,-,-,0.061,-,-,-,scan_en timed in shift on the seven released layouts by sign-off's slack check (scratch configurations): all met; scan_en worst setup 10.512 ns (2.1 slow) and hold 0.061 ns (2.1 fast); check-constraints fails on c9e9525's constraints and passes on 39aa779's; rebuild with the new constraints: release 2.1 gains one hold buffer on scan_en (new hashes)
+53_gap_seeds,c9e9525 + working tree,bench,-,-,-,-,-,-,source gap rate search over 16 seeds: 432 workload runs bit-exact latency 17 in 5279 s (3 side by side); every seed within 600000 up to 13.6% in 4.0 (598589 to 599671) and 14.4% in 3.0; seeds own highest 13.6 to 13.8% (4.0) and 14.4 to 14.6% (3.0); 4.0 seed 10 over at 13.7% (600039)
