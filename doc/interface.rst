@@ -156,8 +156,8 @@ same order, with TLAST on the last beat of pixel N - 1. The block runs these pas
 The block holds ``s_axis_tready`` low whenever it is not ready for the next beat, for example between passes
 and during the FP32 phase. You may send the next pass as soon as the block accepts it.
 
-A tile is in progress from the edge at which its first pixel beat is accepted until the ``tile_done`` pulse.
-After the last beat of a scoring pass, ``s_axis_tready`` stays low until ``tile_done``.
+A tile is in progress from the edge at which its first pixel beat is accepted until the ``tile_done`` pulse. After
+the last beat of a scoring pass, ``s_axis_tready`` stays low through the edge at which ``tile_done`` is seen high.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -310,10 +310,11 @@ For each class c in turn, in this exact order of operations, with p = a product,
    E = max(e_max - 14, -128), or -128 if every w(i) is 0. The stored weight is
    m(i) = clamp(round(w(i) * 2^-E), -32,768, 32,767), rounded to nearest with ties to even.
 
-q equals u' S^-1 u with S the class's covariance, so w = S^-1 u / (u' S^-1 u), and a pixel equal to the
-target scores 1.0, up to the rounding of the stored weights (within about 0.1%). The weights do not depend on the scale of S, so the covariance words are not divided by
-the class count. A class with no pixel or a single pixel has a singular S, and its pivot test decides whether
-it is valid. A target equal to a class's final centroid gives u = 0 and q = 0, so that class is invalid.
+q equals u' S^-1 u with S the class's covariance, so w = S^-1 u / (u' S^-1 u), and a pixel equal to the target
+scores 1.0, up to the rounding of the stored weights (within about 0.1% when the largest |w(i)| times the sum of
+|u(b)| is below 30). The weights do not depend on the scale of S, so the covariance words are not divided by the
+class count. A class with no pixel or a single pixel has a singular S, and its pivot test decides whether it is
+valid. A target equal to a class's final centroid gives u = 0 and q = 0, so that class is invalid.
 
 Score
 ~~~~~
@@ -348,19 +349,21 @@ Tile errors
    * - Pass too long
      - In a later pass, beat 15 of pixel N - 1 without TLAST
 
-On any tile error the block ends the tile. The result words of the scoring-pass pixels completed before the
-error are delivered as normal, and a pixel whose beat causes the error has no result word. Then one error word
-follows with TLAST, and ``tile_done`` pulses after it is taken. The error word is 0x50000000 after a configuration
-beat in a tile and 0x10000000 after any of the other four errors (bit 28 set, bit 30 the cause, class 0, score 0,
-bits 29 and 31 clear). The cause belongs to its own error word and never carries into a later tile. The time from
-the beat that causes the error to the error word is not specified. A beat that is accepted after the last beat of
-a pass can wait in the input register until the next pass starts, and an error that it causes is then seen only at
-that point.
+On any tile error the block ends the tile at the beat that causes the error, so a later beat with TUSER = 1 counts,
+after ``tile_done``, as a beat of a packet and is no second error. BIST entry still waits for ``tile_done``. The
+result words of the scoring-pass pixels completed before the error are delivered as normal, and a pixel whose beat
+causes the error has no result word. Then one error word follows with TLAST, and ``tile_done`` pulses after it is
+taken. The error word is 0x50000000 after a configuration beat in a tile and 0x10000000 after any of the other four
+errors (bit 28 set, bit 30 the cause, class 0, score 0, bits 29 and 31 clear). The cause belongs to its own error
+word and never carries into a later tile. The time from the beat that causes the error to the error word is not
+specified. A beat that is accepted after the last beat of a pass can wait in the input register until the next pass
+starts, and an error that it causes is then seen only at that point.
 
 The configuration is ended, so every later pixel beat is accepted and dropped until a well-formed configuration
 packet arrives or the block is reset. The beat that caused the error is consumed, and a configuration beat that
-caused it is the first beat of a new packet. After an error word with bit 30 set, the DMA therefore continues that
-packet with its remaining 144 beats rather than starting a new one. After any other error word it sends a whole
+caused it is the first beat of a new packet. That packet is completed by the 144 beats that follow the one that
+caused the error, including any that the block accepted before the error word, so after an error word with bit 30
+set the DMA continues that packet rather than starting a new one. After any other error word it sends a whole
 configuration packet. Either way it then sends the tile again from its first pass.
 
 Backpressure
@@ -391,11 +394,12 @@ two-flop reset synchronizer, and the other two give the SRAMs one cycle with eve
 side of the BIST enable falling, as the SRAM datasheet demands before and after a change of BIST enable.
 
 Let m be the first edge at which ``rst_n`` is seen high. While ``rst_n`` is low, and through edge m + 2,
-``s_axis_tready``, ``m_axis_tvalid``, ``tile_done`` and ``bist_ack`` are low and no port accepts a transfer.
-The first beat can be accepted at edge m + 3, and ``bist_en`` is first sampled for BIST entry at edge m + 2. Reset ends any tile, packet, configuration and BIST session, empties the output FIFO and clears
-the tile-error flag and its cause. A tile interrupted by reset produces no further word and no ``tile_done``. SRAM contents
-are not cleared, and no result depends on them. With ``test_mode`` high, ``rst_n`` acts directly with no
-synchronizer.
+``s_axis_tready``, ``m_axis_tvalid``, ``tile_done`` and ``bist_ack`` are low and no port accepts a transfer. The
+first beat can be accepted at edge m + 3, and ``bist_en`` is first sampled for BIST entry at edge m + 2. Reset ends
+any tile, packet, configuration and BIST session, empties the output FIFO, clears the tile-error flag and its
+cause, and clears ``bist_a_dout`` and ``bist_b_dout`` to 0. A BIST write that is not done when reset is asserted is
+lost. A tile interrupted by reset produces no further word and no ``tile_done``. SRAM contents are not cleared, and
+no result depends on them. With ``test_mode`` high, ``rst_n`` acts directly with no synchronizer.
 
 SRAM BIST access
 ----------------
@@ -409,20 +413,21 @@ switches the SRAMs to their BIST inputs, lets a second such cycle pass, and then
 is seen high at most 9 edges after entry begins. After a tile, entry begins at the edge at which ``tile_done``
 is seen high.
 
-While ``bist_ack`` is high, ``bist_sel`` selects one bank, and the BIST ports act on its ports A and B. A
-request (enables, address, data and mask of a port, and ``bist_sel``) is sampled at an edge and counts only if
-``bist_en`` and ``bist_ack`` are both high at that edge. A write sampled at edge k is done at edge k + 1.
-A read sampled at edge k returns its word on ``bist_p_dout`` after edge k + 3 (seen at edge k + 4), and the
-output holds it until the next read of that port returns, also outside BIST sessions. A read sampled at least
-one edge after a write to the same word returns the new word. Write-through (read and write enables both high) returns the new word.
-Ports A and B on one address in one cycle have no conflict handling: a read beside a write returns an
+While ``bist_ack`` is high, ``bist_sel`` selects one bank, and the BIST ports act on its ports A and B. A request
+(enables, address, data and mask of a port, and ``bist_sel``) is sampled at an edge and counts only if ``bist_en``
+and ``bist_ack`` are both high at that edge. A write sampled at edge k is done at edge k + 1. A read sampled at
+edge k returns its word on ``bist_p_dout`` after edge k + 3 (seen at edge k + 4), and the output holds it until the
+next read of that port returns or reset clears it, also outside BIST sessions. A read sampled at least one edge
+after a write to the same word returns the new word. Write-through (read and write enables both high) returns the
+new word. Ports A and B on one address in one cycle have no conflict handling: a read beside a write returns an
 undefined word, and two writes leave an undefined word.
 
-Once you drop ``bist_en``, keep it low until ``bist_ack`` has fallen. When ``bist_en`` is sampled low at edge
-k, ``bist_ack`` falls after edge k + 1 (seen low at edge k + 2), requests stop counting, one cycle
-passes with every memory enable low, the SRAMs return to their functional inputs, a second such cycle passes,
-and only then can ``s_axis_tready`` rise. A new configuration packet is needed after every BIST session,
-because BIST may have overwritten the stored centroids and target.
+Keep ``bist_en`` high until ``bist_ack`` is seen high. Once you drop ``bist_en``, keep it low until ``bist_ack``
+has fallen. When ``bist_en`` is sampled low at edge k, ``bist_ack`` falls after edge k + 1 (seen low at edge
+k + 2), requests stop counting, one cycle passes with every memory enable low, the SRAMs return to their
+functional inputs, a second such cycle passes, and from edge k + 5 the block can accept beats again. A new
+configuration packet is needed after every BIST session, because BIST may have overwritten the stored centroids
+and target.
 
 Bank map
 --------
@@ -451,6 +456,14 @@ Bank k (0 to 7) holds, for every class c:
 The pair (i, j) with i <= j has the index p = 16i - i(i - 1)/2 + (j - i), from 0 to 135, and is held in bank
 p mod 8 at slot p div 8. Bank contents are visible only through BIST, and are not part of the functional
 specification beyond this map.
+
+Each word keeps the last value written to it. Words 168 to 185 are written as beats 1 to 144 of a packet are
+accepted, also in a packet that is later discarded. The band sums and covariance words hold the sums of the last
+pass that wrote them over the pixels that it took, without the pixel whose beat caused a tile error, until the FP32
+phase overwrites the covariance words with its FP32 values. After ``tile_done`` the centering words hold the
+tile's final centroids and, for each valid class, its stored weights. While the configuration stays in force, the
+block then copies the initial centroids into bits 11:0 of the centering words within 133 edges of ``tile_done``,
+and clears the band sums (P > 0) within 150 edges or the covariance words (P = 0) within 270 edges.
 
 Scan
 ----
