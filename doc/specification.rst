@@ -1102,8 +1102,8 @@ For LANES = 8, N = 4,096 and P = 4, the budget is:
      - 145 beats
      - 145
    * - Tile start
-     - copy of the initial centroids
-     - 40
+     - copy of the 128 initial centroid words, clear of the 16 band sum words
+     - 152
    * - Iteration passes
      - 4 x (16 N + 100)
      - 262,544
@@ -1121,11 +1121,11 @@ For LANES = 8, N = 4,096 and P = 4, the budget is:
      - 73,750
    * - Total
      -
-     - 585,847
+     - 585,959
 
-This leaves about 14,000 cycles to the target of 600,000. The workload run of the testbench measures the
-real figure: 534,212 cycles, with the FP32 phase at about 56,000 cycles and each centroid update at about
-1,400.
+This leaves about 14,000 cycles to the target of 600,000. The workload run of the testbench measures the real
+figure: 534,212 cycles, with the FP32 phase at about 56,000 cycles and each centroid update at about 1,400. The
+first pixel beat came 152 cycles after the packet's last beat in releases 1.2, 3.0 and 4.0 (run 53).
 
 Latency
 -------
