@@ -1,4 +1,4 @@
-# Hold in scan shift on the routed design
+# Hold and load limits in scan shift on the routed design
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/kit.tcl
@@ -50,6 +50,12 @@ proc report_misses {} {
   }
 }
 
+# Load, slew and fanout limits broken in this mode
+proc broken_limits {} {
+  return [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] +
+    [sta::max_fanout_violation_count]}]
+}
+
 read_corner_parasitics $route_dir/eco_final.spef
 report_corner_slack
 report_misses
@@ -60,8 +66,16 @@ finish_step read
 # narrowly, which took 1,276 cells for 29 misses here.
 set misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000]]
 puts "shift hold: $misses ends below the margin of $hold_margin ns"
-if {$misses} {
+
+# A net that func holds constant, such as the scan enable's, has its load limits checked only here, so the ECO
+# before this stage never saw them
+set limits [broken_limits]
+puts "shift hold: $limits load, slew and fanout limits broken"
+if {$misses || $limits} {
   remove_fillers
+  if {$limits} {
+    repair_design
+  }
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -78,16 +92,20 @@ if {$misses} {
   read_corner_parasitics $route_dir/shift_hold.spef
   report_corner_slack
   report_misses
+  puts "shift hold: [broken_limits] load, slew and fanout limits broken after repair"
 }
 report_hold_cells "after repair"
 finish_step repair
 
-# Stop on a hold miss that the repair left at either corner
+# Stop on a hold miss or a broken limit that the repair left at either corner
 foreach corner {slow fast} {
   if {[worst_slack -min -corner $corner] < 0.0} {
     error [format "shift hold: corner %s still misses hold, worst slack %.3f ns" $corner \
       [worst_slack -min -corner $corner]]
   }
+}
+if {[broken_limits]} {
+  error "shift hold: [broken_limits] load, slew and fanout limits still broken"
 }
 
 write_db $route_dir/final.odb
