@@ -311,10 +311,11 @@ For each class c in turn, in this exact order of operations, with p = a product,
    m(i) = clamp(round(w(i) * 2^-E), -32,768, 32,767), rounded to nearest with ties to even.
 
 q equals u' S^-1 u with S the class's covariance, so w = S^-1 u / (u' S^-1 u), and a pixel equal to the target
-scores 1.0, up to the rounding of the stored weights (within about 0.1% when the largest |w(i)| times the sum of
-|u(b)| is below 30). The weights do not depend on the scale of S, so the covariance words are not divided by the
-class count. A class with no pixel or a single pixel has a singular S, and its pivot test decides whether it is
-valid. A target equal to a class's final centroid gives u = 0 and q = 0, so that class is invalid.
+scores 1.0, up to the rounding of the stored weights (within about 0.1% when the largest magnitude of w(i) times
+the sum of the magnitudes of u(b) is below 30). The weights do not depend on the scale of S, so the covariance
+words are not divided by the class count. A class with no pixel or a single pixel has a singular S, and its pivot
+test decides whether it is valid. A target equal to a class's final centroid gives u = 0 and q = 0, so that class
+is invalid.
 
 Score
 ~~~~~
