@@ -89,7 +89,7 @@ session (slow on max RC, fast on min RC).
      - 1.710 / 0.584 ns
      - 14.407 / 0.054 ns
 
-Every path from ``scan_en`` meets setup and hold at both corners, so no release needs an ECO for it. The worst
+Every path from ``scan_en`` meets setup and hold at both corners, so no release needs an ECO for its timing. The worst
 setup path of ``shift`` at the slow corner is now a ``scan_en`` path in every release; before, it was a scan chain
 or port path with more than 17 ns to spare. ``shift``'s worst hold equals ``func``'s worst hold at the fast corner
 in every release, so no ``scan_en`` path is the worst hold path of a release.
@@ -114,5 +114,5 @@ above at 0.022 ns and put one hold buffer (hold26437) on net ``scan_en``:
    shift hold: corner fast, worst 0.051 ns, 0 ends below the margin of 0.05 ns
    release 2.1: FAIL, the layout differs from eco/release-2.1/layout.sha256
 
-Release 2.1's hashes were renewed to that layout at e062855, which the sign-off of run 53 reads. The layout of
-a43dd8a keeps the figures above and needs no change.
+Release 2.1's hashes were renewed to that layout at e062855. Its full sign-off then found a load limit broken on
+the scan enable's net in shift, which the slack check of this run does not look at (runs/54_scan_enable_signoff.rst).
