@@ -554,6 +554,53 @@ To shift, hold ``scan_en``, ``test_mode`` and ``rst_n`` high and run ``clk`` at 
 capture paths are those that ``func`` times at 7.14 ns. Keep ``rst_n`` high through capture, because no mode times
 it as a direct reset.
 
+Every pattern changes ``scan_en`` between shift and capture. ``shift`` times it as an input, with that mode's
+budgets, from the pin to the scan enable of every scan flip-flop and the test enable of every clock gate. Counted
+from the rising edge of ``clk`` at the pin, ``scan_en`` must be settled at the pin the first time below before an
+edge and must keep its value the second time below after it (``make routed-timing``, shift mode, slow corner on max
+RC and fast corner on min RC, run 54). At 40 ns the rest of each period is free for the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Release
+     - Flip-flops and gates
+     - Settled before an edge, slow / fast
+     - Held after an edge, slow / fast
+   * - 1.0
+     - 6,910
+     - 8.829 / 3.411 ns
+     - 1.646 / 0.758 ns
+   * - 1.1
+     - 6,910
+     - 8.842 / 3.415 ns
+     - 1.648 / 0.758 ns
+   * - 1.2
+     - 6,911
+     - 8.843 / 3.416 ns
+     - 1.648 / 0.759 ns
+   * - 2.0
+     - 6,927
+     - 9.444 / 3.449 ns
+     - -0.092 / 0.132 ns
+   * - 2.1
+     - 7,624
+     - 9.735 / 3.323 ns
+     - 1.296 / 0.712 ns
+   * - 3.0
+     - 7,624
+     - 7.934 / 2.977 ns
+     - 1.129 / 0.619 ns
+   * - 4.0
+     - 7,500
+     - 5.334 / 1.911 ns
+     - 0.546 / 0.404 ns
+
+Releases 1.0 to 2.1 take ``scan_en`` through the buffers that repair gave the port, and releases 3.0 and 4.0
+through a scan enable tree of eight loads a buffer. A negative figure for the hold means that ``scan_en`` may
+change that long before the edge.
+
 SRAM BIST access
 ----------------
 

@@ -81,11 +81,11 @@ check-pin-table check-spare-table utilization-faults pin-order-faults RELEASE=4.
      - +0.054 ns fast, +0.155 ns slow (sign-off)
      - 46
      - 6d5449a
-   * - Scan shift at 25 MHz, eight chains
+   * - Scan shift at 25 MHz, eight chains, ``scan_en`` timed
      - met
-     - setup +17.138 ns, hold +0.054 ns; own scan shift simulation of the routed netlist passed
-     - 46
-     - 6d5449a
+     - setup +14.407 ns (``scan_en``), hold +0.054 ns; own scan shift simulation of the routed netlist passed
+     - 54
+     - e062855
    * - Clock gates and the gate check (own ``gate-faults``)
      - every enable against its load condition, every planted fault caught
      - 240 gates; 480 of 480 faults caught
@@ -222,11 +222,11 @@ minutes on an otherwise idle machine (runs/43_compact_release.rst).
      - +0.055 ns fast, +0.115 ns slow (sign-off); +0.055 / +0.116 ns (own)
      - 42
      - 862f5c0
-   * - Scan shift at 25 MHz, eight chains
+   * - Scan shift at 25 MHz, eight chains, ``scan_en`` timed
      - met
-     - setup +17.081 ns, hold +0.055 ns; own scan shift simulation of the routed netlist passed
-     - 42
-     - 862f5c0
+     - setup +11.817 ns (``scan_en``), hold +0.055 ns; own scan shift simulation of the routed netlist passed
+     - 54
+     - cd9a561
    * - Clock gates and the gate check (own ``gate-faults``)
      - every enable against its load condition, every planted fault caught
      - 240 gates, 586 copies; 480 of 480 faults caught
@@ -318,6 +318,13 @@ ended ``SIGNOFF PASS`` with their records held (runs/38_lp_release.rst). .ci/run
 the floorplan check's rule for a kept outline to a43dd8a, in 29.6 minutes on an otherwise idle machine (53.5
 minutes while three sign-offs ran beside it).
 
+The layout that the tree builds for release 2.1 differs from that of a43dd8a in two cells on the scan enable's net,
+added by the shift hold stage once ``shift`` timed ``scan_en``: rebuffer1923 is an sg13g2_buf_2 instead of an
+sg13g2_buf_1, since it drives 341 fF against its 300 fF limit in ``shift``, and hold26437 pads the scan enable pin
+nearest the port. eco/release-2.1/layout.sha256 holds that layout's hashes from 440072e on, and ``make signoff
+RELEASE=2.1`` with the record ended ``SIGNOFF PASS`` on it (runs/54_scan_enable_signoff.rst). The layout of
+a43dd8a breaks that load limit in ``shift``; its timing meets the new constraints (runs/52_scan_enable_timing.rst).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 30 10 10
@@ -342,11 +349,12 @@ minutes while three sign-offs ran beside it).
      - +0.059 ns fast, +0.095 ns slow (sign-off and own)
      - 37
      - edbac36
-   * - Scan shift, 25 MHz on ``clk``, eight chains
+   * - Scan shift, 25 MHz on ``clk``, eight chains, ``scan_en`` timed
      - met
-     - setup +17.282 ns, hold +0.059 ns; scan shift simulated through all eight chains of the routed netlist
-     - 37
-     - edbac36
+     - setup +10.377 ns (``scan_en``), hold +0.059 ns; scan shift simulated through all eight chains of the
+       routed netlist
+     - 54
+     - 440072e
    * - Clock gates
      - on the lanes and the FP32 unit, or register gates in their place
      - 240 in the RTL (215 register gates, the lane rest, FP32 and capture gates), 586 copies in the layout;
@@ -466,11 +474,12 @@ an otherwise idle machine.
      - +0.074 ns fast, +0.196 ns slow (sign-off and own)
      - 32
      - 7bc2d90
-   * - Scan shift, 25 MHz on ``clk``, eight chains
+   * - Scan shift, 25 MHz on ``clk``, eight chains, ``scan_en`` timed
      - met
-     - setup +17.486 ns, hold +0.074 ns; scan shift simulated through all eight chains of the routed netlist
-     - 32
-     - 7bc2d90
+     - setup +10.578 ns (``scan_en``), hold +0.074 ns; scan shift simulated through all eight chains of the
+       routed netlist
+     - 54
+     - 440072e
    * - Port budgets
      - input 3.2 ns, output 3.6 ns
      - met in sign-off's ``sdc``, ``constrained`` and ``slack`` checks
@@ -677,6 +686,64 @@ every hand-off view, and .ci/run passed on it. Its figures are those of runs 16 
 
 The integration notes tell a chip team how to place, supply, clock and time the macro.
 
+Scan enable timing
+------------------
+
+Every scan pattern changes ``scan_en`` between shift and capture. Until 39aa779 the ``func`` constraints held it at
+0 and the ``shift`` constraints at 1, so no mode timed it. ``shift`` now times it with that mode's budgets, and
+``make check-constraints`` fails when no mode times it (``make constraint-faults`` shows the failure in CI). Every
+release was signed off again with the record on these constraints (runs/54_scan_enable_signoff.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 30 30
+
+   * - Release
+     - Run 54 verdict
+     - Commit
+     - ``scan_en`` setup slack, slow / fast
+     - ``scan_en`` hold slack, slow / fast
+   * - 1.0
+     - ``SIGNOFF PASS``
+     - 440072e
+     - +11.205 / +17.733 ns
+     - +0.321 / +0.098 ns
+   * - 1.1
+     - ``SIGNOFF PASS``
+     - 440072e
+     - +11.191 / +17.729 ns
+     - +0.320 / +0.097 ns
+   * - 1.2
+     - ``SIGNOFF PASS``
+     - 440072e
+     - +11.189 / +17.728 ns
+     - +0.320 / +0.097 ns
+   * - 2.0
+     - ``SIGNOFF PASS``
+     - 440072e
+     - +10.577 / +17.685 ns
+     - +2.071 / +0.734 ns
+   * - 2.1
+     - ``SIGNOFF PASS``
+     - 440072e
+     - +10.378 / +17.835 ns
+     - +0.591 / +0.131 ns
+   * - 3.0
+     - ``SIGNOFF PASS``
+     - cd9a561
+     - +11.815 / +18.040 ns
+     - +1.123 / +0.364 ns
+   * - 4.0
+     - ``SIGNOFF PASS``
+     - e062855
+     - +14.409 / +19.101 ns
+     - +1.711 / +0.583 ns
+
+The slacks are the own routed timing's in each run, which sign-off's slack check matched within 3 ps on the
+released layouts (runs/52_scan_enable_timing.rst). Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 4.0 keep their layouts and
+hashes. Release 2.1 is laid out again by the flow as described in its section. The integration notes (Scan) give
+the window of ``scan_en`` at the pin.
+
 Status
 ------
 
@@ -826,6 +893,9 @@ exceptions were each seen to fail on a faulty copy (``make spare-faults``).
 Open items
 ----------
 
+- Release 2.1: the layout of a43dd8a, as released, breaks the load limit of rebuffer1923 on the scan enable's net
+  in ``shift`` (341.2 fF against 300 fF at the slow corner, 311.1 fF at the typical one), which no check saw while
+  both modes held ``scan_en`` constant. The tree builds the repaired layout from 440072e (runs/54).
 - Release 4.0: sign-off's mutants catch 15 of 20 in control logic, against release 3.0's 17 (runs/44, runs/46).
   Three survivors are release 3.0's (``tile_start`` in ``first_of_tile``, proved invisible by ``make proofs``;
   lane 0's ``lb_enable`` without reset; the FP32 class base). Two are new draws that change no output, so no bench
