@@ -287,9 +287,10 @@ Layout checks
        with the insertion limit raised to 3.0 ns
    * - flow/extract.tcl
      - An empty file in place of the routed database
-   * - Hold stop in flow/shift_hold.tcl
+   * - Hold and limit stops in flow/shift_hold.tcl
      - A SPEF without its ``*C_UNIT`` line, and a shift SDC copy with a 45 ns minimum delay into one SRAM
-       address pin, which the repair cannot meet
+       address pin, which the repair cannot meet; a copy of the stage without its load repair on release 2.1's
+       ECO database, which stops on rebuffer1923's load in ``shift`` (run 54)
    * - scripts/check_lef.py, in ``make views``
      - Copies of the abstract without the antenna areas of ``s_axis_tdata[0]``, without those of
        ``m_axis_tdata[0]``, and with an obstruction on TopMetal2, and the abstract as the router writes it, whose

@@ -38,7 +38,8 @@ The shift hold stage, which reads the shift constraints, now repairs such limits
    [INFO RSZ-0032] Inserted 1 hold buffers.
    shift hold: 0 load, slew and fanout limits broken after repair
 
-``make -j3 release-layouts`` then rebuilt every release; all but release 2.1 stayed equal to their hashes, and
+A copy of the stage without the ``repair_design`` line, run on the same database, stopped with ``shift hold: 1
+load, slew and fanout limits still broken``. ``make -j3 release-layouts`` then rebuilt every release; all but release 2.1 stayed equal to their hashes, and
 release 2.1's were renewed at 440072e. The layout of a43dd8a, as released, keeps the broken limit.
 
 Verdicts and figures
