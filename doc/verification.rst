@@ -278,7 +278,8 @@ Layout checks
    * - flow/routed_timing.tcl and flow/rc_corners.tcl (``make routed-timing``)
      - A missing SPEF, the min RC SPEF given to the slow corner, the typical SPEF given to the fast corner, a
        SPEF cut off mid-net, a SPEF cut after 60,000 of its 70,392 nets (10,392 drivers without parasitics),
-       and a copy of the functional constraints at 7.0 ns (setup -0.095 ns)
+       and a copy of the functional constraints at 7.0 ns (setup -0.095 ns); in ``shift``, a copy of the
+       constraints that holds ``scan_en`` at 1, on which its window stops with no timed endpoint (run 54)
    * - Stage report (scripts/stage_slack.py with its control section)
      - A control table without one copy, a table with an unparsed slack, a worst-path table with a rank left
        out, and a missing table

@@ -162,7 +162,9 @@ The own routed timing of each run gives, in ``shift``, the worst setup and hold 
      - 17.733 / 0.098 ns
      - 8.829 / 1.646 ns
 
-The own figures agree with sign-off's slack check of run 52 within 3 ps on the unchanged layouts. Release 2.1's hold
+Given a copy of the shift constraints that holds ``scan_en`` at 1, the own routed timing of release 4.0 stopped with
+``routed timing: scan_en reaches no timed endpoint at the fast corner, min RC in shift`` (exit 1). The own figures
+agree with sign-off's slack check of run 52 within 3 ps on the unchanged layouts. Release 2.1's hold
 on ``scan_en`` went from 0.061 to 0.131 ns at the fast corner with its new hold buffer.
 
 CI
