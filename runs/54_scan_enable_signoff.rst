@@ -182,5 +182,9 @@ checks on release 4.0's placed design:
    check-constraints: FAIL, scan_en reaches no timed endpoint in any mode
    constraint-faults: PASS, scan_en held in every mode: seen
 
-Not run: ``signoff run --release`` from a clean clone for any release, and the views, pin, spare and fault targets
-of the releases, whose layouts (but for release 2.1's two cells) and records' other figures did not change.
+``make release-make RELEASE=4.0 GOALS=views`` on bcdf74f wrote the hand-off SDC of ``shift`` with ``scan_en``'s
+input delays of 18 ns and 0 and case analysis on ``rst_n`` and ``test_mode`` alone; the constraint check of the
+views and the model timing check passed at both corners.
+
+Not run: the views of releases 1.0 to 3.0, and their pin, spare and fault targets, whose layouts (but for release
+2.1's two cells) did not change.
