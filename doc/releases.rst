@@ -742,8 +742,9 @@ release was signed off again with the record on these constraints (runs/54_scan_
 The slacks are the own routed timing's in each run, which sign-off's slack check matched within 3 ps on the
 released layouts (runs/52_scan_enable_timing.rst). Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 4.0 keep their layouts and
 hashes. Release 2.1 is laid out again by the flow as described in its section. The integration notes (Scan) give
-the window of ``scan_en`` at the pin. .ci/run passed on a clean clone of 440072e (run 54); the later commits of this
-work change documents and records only.
+the window of ``scan_en`` at the pin. ``signoff run --release``, through ``make signoff RELEASE=4.0`` from a clean
+clone of bcdf74f, ended ``SIGNOFF PASS`` with the renewed record held. .ci/run passed on a clean clone of 440072e
+(run 54); the later commits of this work change documents and records only.
 
 Status
 ------

@@ -186,5 +186,9 @@ checks on release 4.0's placed design:
 input delays of 18 ns and 0 and case analysis on ``rst_n`` and ``test_mode`` alone; the constraint check of the
 views and the model timing check passed at both corners.
 
-Not run: the views of releases 1.0 to 3.0, and their pin, spare and fault targets, whose layouts (but for release
+``make signoff RELEASE=4.0 SIGNOFF_OPTIONS=--release`` in a clean clone of bcdf74f built release 4.0 equal to its
+hashes and ended ``SIGNOFF PASS`` with 30 checks passed, ``record`` 17 of 17 against the renewed figures, and every
+own check passed, in 1,736 s (sign-off 1,247 s, 14 jobs).
+
+Not run: ``signoff run --release`` for releases 1.0 to 3.0, the views of releases 1.0 to 3.0, and their pin, spare and fault targets, whose layouts (but for release
 2.1's two cells) did not change.

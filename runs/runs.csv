@@ -97,4 +97,4 @@ run,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 51_maintenance_ci,71f15d9 (clean clone),ci,-,-,-,-,-,-,CI 12 of 12 in 1437 s idle; formal 376 s with the five new proofs; releases 1.0 to 4.0 equal to their hashes after the maintenance commits with no stage rerun; signoff lock passed
 52_scan_enable_timing,c9e9525 (layouts) + 39aa779 (constraints),signoff slack,-,-,0.061,-,-,-,scan_en timed in shift on the seven released layouts by sign-off's slack check (scratch configurations): all met; scan_en worst setup 10.512 ns (2.1 slow) and hold 0.061 ns (2.1 fast); check-constraints fails on c9e9525's constraints and passes on 39aa779's; rebuild with the new constraints: release 2.1 gains one hold buffer on scan_en (new hashes)
 53_gap_seeds,c9e9525 + working tree,bench,-,-,-,-,-,-,source gap rate search over 16 seeds: 432 workload runs bit-exact latency 17 in 5279 s (3 side by side); every seed within 600000 up to 13.6% in 4.0 (598589 to 599671) and 14.4% in 3.0; seeds own highest 13.6 to 13.8% (4.0) and 14.4 to 14.6% (3.0); 4.0 seed 10 over at 13.7% (600039)
-54_scan_enable_signoff,440072e (4.0 at e062855; 3.0 at cd9a561),signoff,-,-,-,-,0,-,make signoff --record of releases 1.0 to 4.0 with scan_en timed in shift: all SIGNOFF PASS; release 2.1 first failed electrical (rebuffer1923 341.2 fF > 300 fF in shift) and was repaired by the shift hold stage (new hashes 440072e); scan_en worst setup 10.377 ns (2.1 slow) and hold 0.097 ns (1.1/1.2 fast); CI 12 of 12 in 2398 s beside two sign-offs
+54_scan_enable_signoff,440072e (4.0 at e062855; 3.0 at cd9a561),signoff,-,-,-,-,0,-,make signoff --record of releases 1.0 to 4.0 with scan_en timed in shift: all SIGNOFF PASS; release 2.1 first failed electrical (rebuffer1923 341.2 fF > 300 fF in shift) and was repaired by the shift hold stage (new hashes 440072e); scan_en worst setup 10.377 ns (2.1 slow) and hold 0.097 ns (1.1/1.2 fast); CI 12 of 12 in 2398 s beside two sign-offs; release 4.0 --release from a clean clone of bcdf74f SIGNOFF PASS record 17 of 17
