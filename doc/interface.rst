@@ -462,9 +462,10 @@ Each word keeps the last value written to it. Words 168 to 185 are written as be
 accepted, also in a packet that is later discarded. The band sums and covariance words hold the sums of the last
 pass that wrote them over the pixels that it took, without the pixel whose beat caused a tile error, until the FP32
 phase overwrites the covariance words with its FP32 values. After ``tile_done`` the centering words hold the
-tile's final centroids and, for each valid class, its stored weights. While the configuration stays in force, the
-block then copies the initial centroids into bits 11:0 of the centering words within 133 edges of ``tile_done``,
-and clears the band sums (P > 0) within 150 edges or the covariance words (P = 0) within 270 edges.
+tile's final centroids and, for each valid class, its stored weights. The block copies the initial centroids into
+bits 11:0 of the centering words within 133 edges of the last beat of a well-formed configuration packet, and again
+of each ``tile_done`` while that configuration stays in force, and each time clears the band sums (P > 0) within
+150 edges or the covariance words (P = 0) within 270 edges.
 
 Scan
 ----
